@@ -1,0 +1,339 @@
+PSC interface
+=============
+
+The PSC takes partial-sum vectors from eight drain ports, adds vectors that
+are bound for the same output row, and accumulates them into four SRAM banks.
+Finished rows are read out, and cleared, through the result port. An AXI4-Lite
+port on the register clock holds the tag mapping, the enables and the status.
+Everything on this page is seen at the pins of ``psc_top``.
+
+Clocks
+------
+
+``clk`` is the core clock, 1.485 GHz (673.4 ps). Every port except the
+register port is sampled and driven on its rising edge.
+
+``clk_reg`` is the register clock, 742.5 MHz, made inside the block by a
+register that takes ``clk_reg_phase`` on every rising edge of ``clk``. The SoC
+drives ``clk_reg_phase`` high during the core cycle before each rising edge of
+its own register clock, and low in the other cycle. The block's ``clk_reg``
+then rises on the same core edge as the SoC's register clock, which is the
+clock that the AXI master uses. The divider has no reset and runs through both
+resets. With ``test_mode`` high the register domain is clocked by ``clk``.
+
+In this document an edge is a rising edge of ``clk``, and a register edge is
+an edge on which ``clk_reg`` rises.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - port
+     - dir
+     - function
+   * - ``clk``
+     - in
+     - core clock
+   * - ``clk_reg_phase``
+     - in
+     - next state of the register clock, sampled on ``clk``
+   * - ``rst_n``
+     - in
+     - core reset, active low, synchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - register reset, active low, synchronous to ``clk_reg``
+   * - ``drain<p>_valid`` (p = 0 to 7)
+     - in
+     - port p offers a vector
+   * - ``drain<p>_tag[13:0]``
+     - in
+     - output tag of the vector
+   * - ``drain<p>_data[511:0]``
+     - in
+     - 16 lanes of INT32, lane l at ``[32*l +: 32]``
+   * - ``drain<p>_ready``
+     - out
+     - port p accepts a vector on the next edge
+   * - ``res_req``
+     - in
+     - result read request
+   * - ``res_addr[8:0]``
+     - in
+     - ``{bank[1:0], row[6:0]}`` of the row to read
+   * - ``res_ready``
+     - out
+     - a result read is accepted on the next edge
+   * - ``res_valid``
+     - out
+     - ``res_data`` holds a result
+   * - ``res_data[511:0]``
+     - out
+     - the row read, lane l at ``[32*l +: 32]``
+   * - ``s_axi_*``
+     - in/out
+     - AXI4-Lite slave: AW, W, B, AR and R channels, 12-bit address, 32-bit
+       data, ``wstrb``, no ``prot``
+   * - ``test_mode``
+     - in
+     - test clocking; low in functional use
+   * - ``scan_en``
+     - in
+     - scan shift enable; low in functional use
+   * - ``scan_in[83:0]``, ``scan_out[83:0]``
+     - in/out
+     - one pair for each scan chain
+
+Every output is driven by a register, except the ready outputs, which are the
+AND of a register and the registered reset of the logic behind the port.
+
+Drain ports
+-----------
+
+A transfer takes place on an edge at which ``drain<p>_valid`` and
+``drain<p>_ready`` are both high. The tag and data are sampled on that edge.
+The block puts no rule on ``valid`` while ``ready`` is low, and the sender may
+change the tag or the data while it waits.
+
+Each vector is bound at acceptance for one row of one bank, its destination:
+
+* bank = ``BANK_MAP`` field ``tag[1:0]``
+* row = (``tag[8:2]`` + ``BANK_BASE<bank>``) modulo 128
+
+``tag[13:9]`` takes no part. Tags that differ only in those bits therefore
+share a row, and their vectors are added together. With ``BANK_MAP`` set to a
+permutation, the 512 tags of each aligned window map one to one onto the 512
+rows, and consecutive tags fall into different banks.
+
+Every lane of the row is increased by the same lane of the vector, modulo
+2\ :sup:`32`. Addition is exact and wraps, so the final contents do not
+depend on the order in which vectors are merged or written. Vectors accepted on
+one edge with equal destinations, on one port or on several, are all added.
+
+``drain<p>_ready`` is high only while all of these hold: the core is out of
+reset, ``CTRL.ENABLE`` and ``PORT_ENABLE[p]`` are set, no clear is pending or
+running, and the collision buffer that the port feeds has room. Buffer room is
+judged from registered counts, so ready can fall one cycle before a buffer is
+full and rise one cycle after an entry leaves.
+
+Rates
+~~~~~
+
+The tree pairs ports (0, 1), (2, 3), (4, 5) and (6, 7) at the leaves, and
+ports 0 to 3 and 4 to 7 at the middle nodes. Each middle node, and the root,
+forwards at most two distinct destinations a cycle, and the root's two must be
+in different banks. A cycle in which a middle node or the root has more than
+that is a collision: the surplus waits in the node's buffers.
+
+* While no middle node and not the root sees more than two distinct
+  destinations in a cycle, and the root's two lie in different banks, all
+  eight ports are ready every cycle (8,000 vectors per 1,000 cycles).
+* When every vector has its own destination and consecutive root results fall
+  in different banks, the block accepts two vectors a cycle on average.
+* The buffer depth (8 entries for each of the twelve buffer positions) sets
+  how long a burst of distinct destinations is absorbed before ready falls,
+  not either rate.
+
+Result port
+-----------
+
+A result read is accepted on an edge e at which ``res_req`` and ``res_ready``
+are both high. ``res_addr`` is sampled on that edge. The row is returned on
+``res_data`` with ``res_valid`` high for exactly one cycle, six cycles later:
+both are set by edge e+6 and ``res_valid`` is cleared by edge e+7. Reads are
+returned in order. ``res_data`` is zero whenever ``res_valid`` is low.
+
+Each read returns the row and then clears it to zero. The read is ordered
+after every drain accepted on or before edge e-3 and before every drain
+accepted on or after edge e-2. Its data therefore holds exactly the vectors of
+the first group, and the vectors of the second group accumulate from zero.
+
+``res_ready`` is high only while the core has been out of reset for two
+cycles, no clear is pending or running, and every vector accepted on or before
+edge e-3 has passed the tree's root. When no collision occurs, a read held from
+the edge after the last drain is accepted no later than edge a+7, where a is
+the edge of that drain, and returns that drain's vector. The sequencer needs
+this within 14 edges.
+
+Two reads of one row accepted within three edges of each other both complete:
+the first returns the row and the second returns zero, since the first one has
+cleared it.
+
+Clear
+-----
+
+SRAM contents are unknown after power-up, so software writes
+``CLEAR.START`` before the first drain. The block then:
+
+1. lowers every drain ready and ``res_ready``, from the second edge after the
+   register edge of the write,
+2. waits until every vector and result read already accepted has completed,
+3. writes zero to all 128 rows of every bank (128 cycles, banks in parallel),
+4. clears ``CLEAR.BUSY``, after which the readies rise again.
+
+``CLEAR.BUSY`` reads 1 from the write until the last row is written. A write of
+``CLEAR.START`` while busy has no further effect. Vectors accepted before the
+readies fell are added before the rows are cleared, so every row reads zero
+after the clear.
+
+Registers
+---------
+
+Addresses are byte addresses on the 12-bit AXI address; bits [1:0] are
+ignored. Every write honours ``wstrb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5053_4301
+     - identification word
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - bit 0 ``ENABLE``, the block enable
+   * - 0x008
+     - ``PORT_ENABLE``
+     - RW
+     - 0x0000_0000
+     - bits [7:0], one enable per drain port
+   * - 0x00C
+     - ``BANK_MAP``
+     - RW
+     - 0x0000_00E4
+     - bits [2t+1:2t] give the bank of ``tag[1:0]`` = t
+   * - 0x010 to 0x01C
+     - ``BANK_BASE0`` to ``BANK_BASE3``
+     - RW
+     - 0x0000_0000
+     - bits [6:0], the row offset of the bank
+   * - 0x020
+     - ``CLEAR``
+     - RW
+     - 0x0000_0000
+     - write bit 0 ``START`` = 1 to request a clear; reads bit 0 ``BUSY``
+   * - 0x030
+     - ``ACCEPT_COUNT``
+     - RO
+     - 0
+     - drain transfers on all ports, modulo 2\ :sup:`32`
+   * - 0x034
+     - ``READ_COUNT``
+     - RO
+     - 0
+     - result reads accepted, modulo 2\ :sup:`32`
+   * - 0x038
+     - ``STALL_COUNT``
+     - RO
+     - 0
+     - cycles in which some enabled drain port had ``valid`` high and
+       ``ready`` low, modulo 2\ :sup:`32`
+
+Unused bits read as zero and ignore writes. A read or write of any other
+address gets an ``SLVERR`` response and has no effect; such a read returns
+zero. A write to a read-only register also gets ``SLVERR`` and has no effect.
+Other accesses get ``OKAY``.
+
+The three counters live in the core domain and are cleared by a core reset
+alone. A read returns the count as it stood at most two edges before the read
+data is returned, so a read taken while the block is idle is exact.
+
+Register changes and vectors in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``BANK_MAP`` or a ``BANK_BASE`` register, and a register reset,
+takes effect at a register edge W. Vectors accepted on edge W+1 or earlier use
+the old values, and vectors accepted on edge W+2 or later use the new ones. A
+vector keeps the destination that it was given, so a later write or reset
+never moves it. These writes are allowed while the block is enabled.
+
+A write that clears ``CTRL.ENABLE`` or a bit of ``PORT_ENABLE`` at register
+edge W lowers the ready from edge W+1, so that the last transfer can take place
+at edge W+1. Setting an enable raises the ready from edge W+1 at the earliest.
+
+AXI4-Lite timing
+~~~~~~~~~~~~~~~~
+
+The slave accepts a write when ``awvalid`` and ``wvalid`` are both high and
+no write response is waiting; ``awready`` and ``wready`` rise together for
+that one register cycle. The response follows one register cycle later and is
+held until ``bready``. A read is accepted when ``arvalid`` is high and no read
+data is waiting, and its data follows one register cycle later, held until
+``rready``. A read and a write of the same register accepted on one register
+edge return the value from before the write.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each reset input is registered
+before use, so the block sees a reset one edge after the pin. A transfer on the
+edge at which a reset pin is first seen low is taken while the logic behind the
+port is still running, and is then discarded with everything else in flight.
+From the next edge on no port of that domain accepts a transfer until the
+reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - ``rst_n`` alone (core)
+     - ``cfg_rst_n`` alone (register)
+   * - buffers, tree, bank pipelines
+     - emptied; rows with updates in flight are left unspecified, all others
+       keep their sums
+     - run on; vectors in flight finish with the destination that they carry
+   * - drain ports
+     - ready low from the edge after the pin is first seen low
+     - ready low from the second edge, since the enables reset
+   * - result port
+     - ``res_ready`` low from the second edge after the pin is first seen low;
+       a read accepted on the edge at which the pin is first seen low, or on
+       the next edge, is discarded and returns no data
+     - runs on
+   * - registers
+     - kept
+     - reset values; an AXI transfer on the first register edge is discarded
+   * - counters
+     - cleared
+     - kept
+   * - clear
+     - a pending or running clear starts again from row 0 after the reset
+     - a running clear finishes; a clear not yet started is dropped
+   * - register clock
+     - runs
+     - runs
+
+The result port sees the core reset one edge later than the drain ports,
+because its registers sit at the east edge, one cycle's wire away from the
+reset register. That is why a result read on the edge after the pin is first
+seen low is still taken, and then discarded.
+
+After ``rst_n`` is first seen high at edge k, drain readies can rise from edge
+k+1 and ``res_ready`` from edge k+2, each subject to its other conditions.
+After ``cfg_rst_n`` is first seen high, the AXI port accepts from the next
+register edge. A core reset does not stop the AXI port, and a register reset
+does not stop the drain or result ports beyond the enables that it clears.
+
+Test mode
+---------
+
+With ``test_mode`` high the register clock is ``clk``. With ``scan_en`` high
+every scan chain shifts by one bit on each edge, from ``scan_in[c]`` to
+``scan_out[c]``. A chain holds at most 1,200 flops and lies inside one
+partition: chains 0 to 79 are five for each tile, tile t holding chains 5t to
+5t+4, and chains 80 to 83 are the top's own. A flop of a chain can appear on
+``scan_out`` inverted. Functional operation needs both ``test_mode`` and
+``scan_en`` low.

@@ -1,0 +1,331 @@
+PSC design plan
+===============
+
+The partial-sum collector (PSC) sits between the NPU's PE array and its
+requantizer. Eight drain ports each deliver one 16-lane INT32 partial-sum
+vector a cycle with a 14-bit output tag. Vectors bound for the same output row
+are added in a 4-2-1 tree, and each tree result is accumulated into one row of
+four SRAM banks. The block runs at 1.485 GHz in ASAP7 and is built in two
+levels: ``psc_tile``, one 32-bit lane of the whole datapath, hardened once and
+placed 16 times, and ``psc_top``, which holds the control spine, the 32 SRAMs,
+the register block and the port logic. What is seen at the pins is specified
+in the interface document (PSC interface); this page covers how it is built.
+
+The datapath lives in the tiles and every decision lives in the spine. A tile
+has no reset and no state that it decides itself: it follows a control word
+that the spine broadcasts to all 16 tiles each cycle. The spine works on
+destinations ``{bank, row}`` alone and runs two cycles ahead of the data.
+
+Pipeline
+--------
+
+Stages are counted in edges from the accepting edge a. A value "at a+n" is the
+content of a register loaded on edge a+n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - edge
+     - spine
+     - tile
+   * - a
+     - port registers: valid, tag
+     - drain lane registers ``d0`` (loaded every edge)
+   * - a+1
+     - destination lookup, leaf decisions; leaf selects registered
+     - ``d1 <= d0``
+   * - a+2
+     - middle decisions; middle controls registered
+     - ``d2 <= d1``; leaf selects registered at the tile
+   * - a+3
+     - middle results' destinations
+     - leaf add into four two-vector links; middle controls registered
+   * - a+4
+     - root decisions; root controls registered
+     - middle slot writes and operand registers
+   * - a+5
+     - bank issue registers (read address, kind)
+     - middle add: two outputs per middle node; root controls registered
+   * - a+6
+     - SRAM read address channel register; L8 bank controls registered
+     - root slot writes and operand registers
+   * - a+7
+     - SRAM read edge; L9 bank controls registered
+     - root add: two outputs; L8 controls registered
+   * - a+8
+     - L10 bank controls registered; SRAM write address channel register
+     - bank lane and operand registers; L9 controls registered
+   * - a+9
+     - SRAM write address and enable at the pins
+     - ``sum`` register; L10 controls registered
+   * - a+10
+     - SRAM write edge
+     - history register ``hist <= sum``
+
+A vector is written to its bank on edge a+10, 11 cycles counting the accepting
+one, against the 14 that the sequencer allows. The three spare cycles are kept
+for a second broadcast stage should the broadcast not meet timing. Each middle
+and root stage is split into a select stage and an add stage, because a head
+multiplexer, a 4:2 compressor and a 32-bit adder in one cycle need about 13
+logic levels, which miss 673.4 ps at SS even in LVT.
+
+Tile
+----
+
+Every control input of the tile is registered on arrival, with no logic in
+front of the register, and the registered control acts on the next edge. A
+control present at the tile's pins in the cycle before edge c therefore
+steers the registers loaded on edge c+1. The spine drives each control from a
+register, so the broadcast path is one register to one register across the
+channel.
+
+Leaves
+~~~~~~
+
+The lane registers ``d0`` to ``d2`` are a plain three-edge delay, loaded every
+edge. Leaf i forms a link of two vectors from ports 2i and 2i+1::
+
+  link[i].v0 = leaf_merge[i] ? d2[2i] + d2[2i+1] : d2[2i]
+  link[i].v1 = d2[2i+1]
+
+The link registers are loaded every edge. A leaf never holds.
+
+Middle nodes and root
+~~~~~~~~~~~~~~~~~~~~~
+
+Middle node m has four input positions: p = 0 and 1 are ``v0`` and ``v1`` of
+link 2m, p = 2 and 3 are ``v0`` and ``v1`` of link 2m+1. The root's positions
+0 and 1 are outputs 0 and 1 of middle node 0, and 2 and 3 those of middle
+node 1. Each position has a slot of ``BUFFER_DEPTH`` entries of 32 bits, and
+each entry is loaded through its own clock gate. One node's control word
+holds, for each position p:
+
+* ``slot_write[p]`` and ``write_ptr[p]``: the incoming vector of position p is
+  written into entry ``write_ptr[p]`` of slot p;
+* ``read_ptr[p]``: the entry that is the slot's head;
+* ``bypass[p]``: operand p takes the incoming vector instead of the head;
+
+and for each output k (0 and 1) the mask ``sum_mask[4k+p]``, set when operand
+p adds into output k.
+
+On the edge after the controls are registered, the slot entries are written
+and the four operand registers are loaded (``bypass ? incoming : head``). The
+masks are registered once more beside the operands, and on the following edge
+each output register takes the sum of its masked operands, a 4-input adder per
+output. The spine guarantees that no two outputs share an operand, that a slot
+is never written while full, and that the head it names holds a vector.
+
+Incoming vectors are those in the link registers for the middle nodes, and in
+the middle output registers for the root. Field layouts of the control ports
+are given in ``psc_pkg``; middle node m takes the m-th field of each ``mid_*``
+port.
+
+Bank pipelines
+~~~~~~~~~~~~~~
+
+Each tile has one pipeline per bank b, clocked through its own gates. Its
+registers and controls are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - register
+     - loads when
+     - next value
+   * - ``lane[b]``
+     - ``bank_load[b]``
+     - root output ``bank_steer[b] ? 1 : 0``
+   * - ``operand[b]``
+     - ``bank_load[b]``
+     - ``bank_forward_sum[b] ? sum[b] : bank_forward_hist[b] ? hist[b] :
+       sram_rdata[b]``
+   * - ``sum[b]``
+     - ``bank_add[b]``
+     - ``bank_zero[b] ? 0 : lane[b] + (bank_chain[b] ? sum[b] : operand[b])``
+   * - ``hist[b]``
+     - ``bank_retire[b]``
+     - ``sum[b]``
+
+``sram_wdata[b]`` is ``sum[b]``. The SRAM returns its read data in the cycle
+after the read edge, and the operand register takes it on the next edge.
+
+Hazard forwarding
+~~~~~~~~~~~~~~~~~
+
+An update reads its row on edge a+7 and writes it on edge a+10. It misses the
+writes of the updates of the same bank one, two and three cycles ahead: those
+write on edges a+7 to a+9, and a read on the edge of a write returns the old
+data. The spine compares rows and forwards:
+
+* the update one cycle ahead is in ``sum`` when this one adds, so the adder
+  takes ``sum`` (``bank_chain``);
+* the update two cycles ahead is in ``sum`` when this one loads its operand
+  (``bank_forward_sum``);
+* the update three cycles ahead has been retired to ``hist`` by then
+  (``bank_forward_hist``), unless no update came after it, in which case it
+  is still in ``sum`` and ``bank_forward_sum`` is used.
+
+The newest match wins. The loop ``sum -> multiplexer -> adder -> sum`` stays
+one cycle inside the tile. Result reads and the clear pass through the same
+pipeline as updates with ``bank_zero`` set, so they write zero and are
+forwarded like any other update.
+
+Spine
+-----
+
+Middle and root decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Past the leaves the tree works on destinations. In each cycle a node looks at
+one candidate per position: the head of the slot, or the incoming vector when
+the slot is empty. It picks at most two distinct destinations by rotating
+priority: the first valid candidate counting from a pointer that advances by
+one position every cycle gives the first destination, and the next candidate
+with another destination gives the second. The root also requires the second
+to be in another bank. Every candidate with a picked destination is added into
+that output. Heads that are taken leave their slot. An incoming vector that is
+not taken, or whose slot is not empty, is written at the slot's tail.
+
+Merging on the destination is exact by construction, because two vectors for
+one row end in that row whether or not they are merged.
+
+Credits
+~~~~~~~
+
+Middle node m output k feeds root position 2m+k. The spine keeps a credit
+count for each root slot, starting at ``BUFFER_DEPTH``. A middle node uses an
+output only while its credit is above zero; sending takes one credit, and the
+credit returns when the vector leaves the root, from its slot or by bypass.
+With the credit returned on the edge of the root decision, three credits are
+in flight in steady traffic, so a depth of 3 still sustains a vector per
+output every cycle. The root always retires at least one head a cycle into the
+banks, which never stall, so the tree cannot deadlock.
+
+Drain ready
+~~~~~~~~~~~
+
+``drain<p>_ready`` is a register, loaded each edge. For the middle slot that
+port p feeds (position ``p mod 4`` of middle node ``p / 4``), the spine counts
+the entries stored after the decision made in the current cycle, plus the
+vector in the port register, plus one if the ready register is high, since a
+transfer may take place on the coming edge. Ready is set while that count is
+at most ``BUFFER_DEPTH - 1``. In steady traffic without collisions the count
+is 2, so a depth of 3 still gives eight vectors a cycle. The count also covers
+a port 2i+1 that merges into position 2i, since a merged pair takes a single
+entry.
+
+Destination lookup
+~~~~~~~~~~~~~~~~~~
+
+The lookup at a+1 reads copies of ``BANK_MAP`` and the bases that are delayed
+by two core cycles. A vector accepted on edge W+1 after a register edge W
+therefore uses the values from before W, the same vectors that the
+ready register let through, and no vector changes row when software writes
+the table or resets the registers.
+
+Bank control
+~~~~~~~~~~~~
+
+The root's two results of each cycle are in different banks, so each bank
+takes at most one update a cycle and the banks never stall. For each bank the
+spine holds the rows of its updates three cycles back and computes the
+forwarding selects. Result reads and the clear enter the same issue stage,
+which no root result uses at that time (reads are taken only while the tree is
+empty, and the clear waits for it), with ``bank_zero`` set.
+
+Result path
+~~~~~~~~~~~
+
+A read accepted on edge e at the east port register reaches a spine register
+at e+1 and the bank issue stage at e+2, two edges ahead of any drain accepted
+on edge e-1. It reads the SRAM on edge e+4. Each slice's four read data buses
+go through a 4:1 multiplexer to one 64-bit slice of the result bus, which is
+registered near the spine at e+5 and at the east port register at e+6. A read
+of a row that one of the three reads before it in the same bank is clearing
+returns zero, applied at the spine register.
+
+Registers and clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The register block runs on ``clk_reg`` and feeds core logic directly, because
+``clk_reg`` is synchronous to ``clk`` and rises on core edges. Event counters
+are kept in the core domain and read across, because a one-cycle core event is
+seen by only every second register edge. The clear request is a level held in
+the register block until the core reports that the clear is done, by a level
+handshake, so neither domain's reset alone loses track of it.
+
+Module boundaries
+~~~~~~~~~~~~~~~~~
+
+All of these are inside ``psc_top``, in the spine and the east interface. Times
+are edges after the drain's accepting edge a, or after a result read's
+accepting edge e at the east port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - signal
+     - from, to
+     - timing and meaning
+   * - ``core_rst_n``
+     - top, all core logic
+     - ``rst_n`` registered once; the east port registers it once more
+   * - ``leaf_merge``, ``mid_*``, ``root_*``
+     - spine, tiles
+     - registered at a+1, a+2 and a+4
+   * - ``root_valid``, ``root_bank``, ``root_row``
+     - spine, bank control
+     - destinations of root outputs 0 and 1, registered at a+4 with the root
+       controls; the two banks differ
+   * - ``tree_busy``
+     - spine, bank control
+     - combinational: a vector is held in the spine's port, lookup, slot,
+       middle result or root slot registers (root results excluded)
+   * - ``hold``
+     - top, spine
+     - ``clear_request | clear_active``: every drain ready low
+   * - ``read_valid``, ``read_addr``
+     - result port, bank control
+     - the east port register, at e
+   * - ``read_allow``
+     - bank control, result port
+     - registered at x: in the cycle before x the tree was not busy, no clear
+       was pending or running, and the core was out of reset. The result port
+       registers it at x+1 as its ready register
+   * - ``bank_steer``, ``bank_load``, ``bank_forward_*``
+     - bank control, tiles
+     - registered at a+6 (e+3 for a result read)
+   * - ``bank_add``, ``bank_chain``, ``bank_zero``
+     - bank control, tiles
+     - registered at a+7 (e+4)
+   * - ``bank_retire``
+     - bank control, tiles
+     - registered at a+8 (e+5)
+   * - ``sram_read``, ``sram_read_row``
+     - bank control, SRAMs
+     - registered at a+6 (e+3); the SRAM reads on a+7 (e+4)
+   * - ``sram_write``, ``sram_write_row``
+     - bank control, SRAMs
+     - registered at a+9 (e+6); the SRAM writes on a+10 (e+7)
+   * - ``result_bank``, ``result_load``, ``result_zero``
+     - bank control, result path
+     - registered at e+4: slice multiplexer select, and load and zero of the
+       result register at e+5
+   * - ``result_valid``, ``result_data``
+     - result path, result port
+     - the spine result register, at e+5; the port registers it at e+6
+   * - ``accept_events``, ``stall_event``, ``read_event``
+     - spine and result port, counters
+     - registered event counts of one edge
+   * - ``clear_request``, ``clear_done``, ``clear_active``
+     - register block, bank control
+     - level handshake: the request stays set until ``clear_done`` is seen;
+       ``clear_done`` stays set until the request falls; ``clear_active`` is
+       high from the start of the wait for an empty tree until the last row is
+       written
+
+The SRAM wrapper ``psc_sram_2p`` ties both clock pins to ``clk`` and the write
+mask to ones. Its read data holds until the next read.

@@ -1,0 +1,23 @@
+# PSC tile: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.6734
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.020]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
