@@ -164,8 +164,12 @@ data. The spine compares rows and forwards:
 * the update two cycles ahead is in ``sum`` when this one loads its operand
   (``bank_forward_sum``);
 * the update three cycles ahead has been retired to ``hist`` by then
-  (``bank_forward_hist``), unless no update came after it, in which case it
-  is still in ``sum`` and ``bank_forward_sum`` is used.
+  (``bank_forward_hist``).
+
+In terms of issue edges, for an update issued on edge i: ``bank_chain``
+compares with the update issued on i-1, ``bank_forward_sum`` with i-2 and
+``bank_forward_hist`` with i-3, each only when that update was valid and in
+the same bank.
 
 The newest match wins. The loop ``sum -> multiplexer -> adder -> sum`` stays
 one cycle inside the tile. Result reads and the clear pass through the same
