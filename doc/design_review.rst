@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. Every
+finding below came with a failing case, and the plan was changed for each. The
+last column names the bench run, assertion or layout run that covers it. Runs
+are the bench's plusargs (``test=NAME``); layout runs are recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 33 28 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - All tags distinct at depth 8. Each middle node takes four vectors and
+       sends two a cycle regardless of room at the root. Drain ready falls
+       near cycle 14 while each middle node still holds about 24 vectors, and
+       the root slots overflow about five cycles later, losing a partial sum.
+     - Credits from each root slot to its middle node. A middle node uses an
+       output only while the root slot behind it has room, counting sends in
+       flight.
+     - ``test=distinct`` with exact bank contents; slot-overflow assertion in
+       the spine
+   * - R2
+     - serious
+     - Bank 0 row 5 gets +1 at cycle 0, row 9 +100 at cycle 1, row 5 +2 at
+       cycle 2. The third update reads 0, ``sum`` holds row 9, and 2 is written
+       where 3 is right. Gaps of two and three cycles fail the same way.
+     - Forwarding from the updates one, two and three cycles ahead: the adder
+       takes ``sum`` for the previous update, and the operand register takes
+       ``sum`` or ``hist`` for the two before it.
+     - ``test=hazard``: one row at gaps of 1 to 4 with other rows between, in
+       every bank
+   * - R3
+     - serious
+     - Depth 3, all ports on one tag. Counting undecided vectors on top of
+       three free entries let ready stay high one cycle in three, so depth set
+       the peak rate.
+     - Per slot: entries stored after this cycle's decision plus vectors
+       accepted and not yet decided; ready while that is at most depth - 1.
+     - ``test=workload`` merge phase (``FIGURE merge_vectors_per_kcycle``);
+       a depth-3 run in the sizing study
+   * - R4
+     - serious
+     - Tags 0 to 7 with equal ``tag[10:4]`` reached only four rows, so a map
+       with ``table[0] = table[4]`` added two outputs into one row. A table
+       write or register reset while a tag waited in a slot let a new vector of
+       that tag merge with it under another bank.
+     - Bank from a 4-entry map on ``tag[1:0]``, row ``tag[8:2]`` plus the
+       bank's base; the destination is bound at acceptance and nodes merge on
+       it. Aliasing of ``tag[13:9]`` is specified.
+     - ``test=window`` (512-tag window read back; table write and register
+       reset with one tag in flight)
+   * - R5
+     - serious
+     - The register clock was divided inside and reset by ``rst_n``, with no
+       clock or phase at the boundary. In antiphase the AXI master's data came
+       3.4 ps before capture, and releasing both resets on one edge left the
+       registers unknown.
+     - Input ``clk_reg_phase``; the divider takes its next state from it every
+       cycle, has no reset and runs through both resets. AXI budgets are
+       against ``clk_reg``.
+     - Four-state reset check with both resets released on one edge;
+       ``test=resets``
+   * - R6
+     - serious
+     - ``drain0_valid`` and ``drain0_ready`` high on the edge at which
+       ``rst_n`` is first low: the sender counts the transfer and the reset
+       loses it without the specification saying so. The same holds for an AXI
+       write and its response.
+     - Resets are registered before use, and each ready output is the AND of
+       its register and the registered reset. The transfer on the first edge
+       is taken and discarded, as specified; none is taken later in the reset.
+     - ``test=core_reset``, ``test=cfg_reset``: each reset alone in
+       mid-traffic with valid held across the edge, and an access in the first
+       cycle after the reset ends
+   * - R7
+     - serious
+     - A 28 um channel had to carry about 1,000 wires at its east end against
+       about 765 usable M4 and M6 tracks.
+     - Result bus and SRAM-to-tile wires on M6 over the SRAM row; channel
+       40 um.
+     - Top-level global route with no overflow; congestion map in runs/
+   * - R8
+     - serious
+     - At depth 8 a tile has about 5,256 flops; as scan flops they fill 67% of
+       the cell area that 40 x 105 um allows at 68%, and the tile lands near
+       77%.
+     - Tile sized from scan-flop area; die about 835 x 200 um.
+     - Utilization script after placement and after routing
+   * - R9
+     - serious
+     - A node stage with head multiplexer, 4:2 compressor and 32-bit adder in
+       one cycle is 13 logic levels, 666 ps in LVT at SS against about 605 ps.
+     - Each middle and root stage split into select and add; 11 cycles to the
+       bank write, within 14.
+     - Placed timing at SS; ``test=latency``
+   * - R10
+     - minor
+     - Two distinct rows of one bank at the root in the last drain cycles
+       delay the last write to cycle 15.
+     - Counted as a collision for the 14-cycle bound, as the interface
+       specifies.
+     - ``test=latency``: bound without collisions and a reported same-bank
+       case
+   * - R11
+     - minor
+     - A result read and a drain on one edge meet on one row; a clear meets
+       traffic on the write ports.
+     - The read enters the bank pipeline first; readies are low while a clear
+       is pending or running.
+     - ``test=meet``
+   * - R12
+     - minor
+     - A one-cycle core event is seen by only every second register edge.
+     - Event counters kept in the core domain and read across.
+     - ``test=registers``: counters against events sent
+   * - R13
+     - minor
+     - 500 um of trunk to tile 0 with 380 ps inside the tile needs
+       0.52 ps/um, and RVT repeaters give 0.51 to 0.66, about 711 ps against
+       640.
+     - Tile insertion at most 300 ps; trunk on M7 and M6 with a non-default
+       rule.
+     - Insertion and skew script at both levels
+   * - R14
+     - minor
+     - A 44 um pitch is 814.8 sites and a 105 um height 388.9 rows, so pins
+       and rows fall off grid.
+     - Tile width a multiple of 1.728 um, height a multiple of 0.27 um.
+     - Floorplan check in CI
+   * - R15
+     - minor
+     - The result bus from slice 0 to the east edge is about 726 ps in one
+       cycle.
+     - Pipeline registers near the spine and at the east interface.
+     - Placed timing at SS
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases.
+Each is now a rule of the interface specification and a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 33 28 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - A register reset clears a base at edge R. A vector accepted at R is
+       looked up after R with base 0, and the ready register only sees the
+       cleared enable at R+1, so the vector accepted at R+1 also goes to the
+       wrong row. A table write in mid-traffic has the same fault.
+     - The lookup reads copies of the map and bases delayed by two core
+       cycles, so every vector that the old ready let through uses the old
+       values.
+     - ``test=window``
+   * - S2
+     - serious
+     - ``clk_reg_phase`` was described only as the SoC's register-clock
+       phase. Driven from the SoC divider's own level, the block's register
+       clock rises one core cycle late, and the AXI inputs have 3.4 ps. Block
+       timing and a bench of either polarity still pass.
+     - The pin is defined as the next state of the SoC register clock. The
+       bench makes its own register clock and checks that the block's AXI
+       outputs change only after its rising edges.
+     - ``test=resets``
+   * - S3
+     - serious
+     - A clear starting one edge after a drain meets that vector on the write
+       port; either the row keeps its old sum or the update is lost.
+     - On a clear, readies fall and the engine waits until the tree, the bank
+       pipelines and result reads are empty before it writes.
+     - ``test=meet``
+   * - S4
+     - serious
+     - Software writes the clear while the core is still in reset at
+       power-up, or a core reset stops a clear at row 60. Busy either clears
+       with rows unknown or never clears.
+     - The request is a level held in the register block until the core
+       reports completion; after a core reset a pending clear restarts at row
+       0, and a running clear finishes through a register reset.
+     - ``test=meet``
+   * - S5
+     - serious
+     - Two reads of one row on consecutive edges: the second reads the SRAM
+       before the first one's zero is written and returns the old sum again.
+     - A read that follows a read of the same row in the same bank within
+       three edges returns zero.
+     - ``test=meet``
+   * - S6
+     - minor
+     - ``res_ready`` leaves at the east edge, about 420 um from the reset
+       register and the drain logic, and cannot follow either within the
+       318 ps that its output budget leaves.
+     - ``res_ready`` and its reset are registered at the east edge, so the
+       port closes one edge after the drain ports. A read is ordered against
+       drains by the rule of the interface specification.
+     - ``test=core_reset``, ``test=meet``
