@@ -83,7 +83,7 @@ Ports
    * - ``scan_en``
      - in
      - scan shift enable; low in functional use
-   * - ``scan_in[83:0]``, ``scan_out[83:0]``
+   * - ``scan_in[99:0]``, ``scan_out[99:0]``
      - in/out
      - one pair for each scan chain
 
@@ -133,7 +133,7 @@ that is a collision: the surplus waits in the node's buffers.
   eight ports are ready every cycle (8,000 vectors per 1,000 cycles).
 * When every vector has its own destination and consecutive root results fall
   in different banks, the block accepts two vectors a cycle on average.
-* The buffer depth (8 entries for each of the twelve buffer positions) sets
+* The buffer depth (10 entries for each of the twelve buffer positions) sets
   how long a burst of distinct destinations is absorbed before ready falls,
   not either rate.
 
@@ -333,7 +333,7 @@ Test mode
 With ``test_mode`` high the register clock is ``clk``. With ``scan_en`` high
 every scan chain shifts by one bit on each edge, from ``scan_in[c]`` to
 ``scan_out[c]``. A chain holds at most 1,200 flops and lies inside one
-partition: chains 0 to 79 are five for each tile, tile t holding chains 5t to
-5t+4, and chains 80 to 83 are the top's own. A flop of a chain can appear on
+partition: chains 0 to 95 are six for each tile, tile t holding chains 6t to
+6t+5, and chains 96 to 99 are the top's own. A flop of a chain can appear on
 ``scan_out`` inverted. Functional operation needs both ``test_mode`` and
 ``scan_en`` low.

@@ -2,7 +2,7 @@
 package psc_pkg;
 
   // Sizing
-  localparam int BUFFER_DEPTH = 8;
+  localparam int BUFFER_DEPTH = 10;
   localparam int PTR_W = (BUFFER_DEPTH > 1) ? $clog2(BUFFER_DEPTH) : 1;
   localparam int COUNT_W = $clog2(BUFFER_DEPTH + 1);
 
@@ -38,7 +38,7 @@ package psc_pkg;
   localparam int BANK_CTL_W = 8 * BANKS;
 
   // Scan chains
-  localparam int TILE_CHAINS = 5;
+  localparam int TILE_CHAINS = 6;
   localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = LANES * TILE_CHAINS + TOP_CHAINS;
 
