@@ -299,9 +299,10 @@ reset ends.
      - ready low from the edge after the pin is first seen low
      - ready low from the second edge, since the enables reset
    * - result port
-     - ``res_ready`` low from the second edge after the pin is first seen low;
-       a read accepted on the edge at which the pin is first seen low, or on
-       the next edge, is discarded and returns no data
+     - ``res_ready`` low from the second edge after the pin is first seen low.
+       With the pin first seen low on edge r, reads accepted on edge r-5 or
+       earlier are returned; reads accepted on edges r-4 to r+1 are discarded
+       and return no data
      - runs on
    * - registers
      - kept

@@ -293,7 +293,8 @@ accepting edge e at the east port register.
      - ``clear_request | clear_active``: every drain ready low
    * - ``read_valid``, ``read_addr``
      - result port, bank control
-     - the east port register, at e
+     - the east port register, at e, masked by the port's own reset copy so
+       that a read taken just before a short reset is not executed after it
    * - ``read_allow``
      - bank control, result port
      - registered at x: in the cycle before x the tree was not busy, no clear

@@ -16,4 +16,29 @@ module psc_result_path
   output logic [VECTOR_W-1:0]           result_data
 );
 
+  // Slice multiplexers
+  logic [BANKS-1:0][SLICES-1:0][2*LANE_W-1:0] bank_data;
+  logic [SLICES-1:0][2*LANE_W-1:0]            selected;
+
+  assign bank_data = sram_rdata;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    assign selected[s] = bank_data[result_bank][s];
+  end
+
+  // Spine result register, edge e+5
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= result_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      result_data <= result_zero ? '0 : selected;
+    end
+  end
+
 endmodule

@@ -20,4 +20,67 @@ module psc_result_port
   output logic                          read_event
 );
 
+  // Reset copy
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_n <= core_rst_n;
+  end
+
+  // Ready
+  logic ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= read_allow;
+    end
+  end
+
+  assign res_ready = ready_q & port_rst_n;
+
+  // Read request, edge e
+  logic                    read_valid_q;
+  logic [BANK_W+ROW_W-1:0] read_addr_q;
+  logic                    accept;
+
+  assign accept = res_req & res_ready;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      read_valid_q <= 1'b0;
+      read_addr_q <= '0;
+    end else begin
+      read_valid_q <= accept;
+      if (accept) begin
+        read_addr_q <= res_addr;
+      end
+    end
+  end
+
+  // A read taken on the edge after the core reset is first seen low reaches
+  // the bank control when a one-cycle reset has already ended there, so we
+  // drop it here with our own reset copy.
+  assign read_valid = read_valid_q & port_rst_n;
+  assign read_addr = read_addr_q;
+  assign read_event = read_valid;
+
+  // Result, edge e+6
+  logic result_take;
+
+  assign result_take = result_valid & port_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_data <= {VECTOR_W{result_take}} & result_data;
+  end
+
 endmodule
