@@ -1,0 +1,61 @@
+# Loading and saving a stage's design
+
+source $::env(LEVEL_SETTINGS)
+set clock_tree_built 0
+
+proc read_libraries {} {
+  define_corners slow fast
+  foreach file $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $file
+  }
+  foreach file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $file
+  }
+}
+
+# Constraints, wire values and barred cells
+proc read_constraints {} {
+  # Behind the clock tree the port budgets count from its mean arrival
+  read_sdc $::env(SDC_FILE)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # The flow leaves scan_en free, so that it gets a buffer tree and the shift
+  # paths get hold repair. Only the functional mode holds it by case analysis.
+  unset_case_analysis [get_ports scan_en]
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
+proc load_checkpoint {name {tree_built 0}} {
+  set ::clock_tree_built $tree_built
+  read_libraries
+  read_db $::env(RESULTS_DIR)/$name.odb
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_checkpoint {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+}
+
+proc report_stage {name} {
+  set file $::env(REPORTS_DIR)/$name.rpt
+  file delete $file
+  foreach command {
+    report_design_area
+    {report_worst_slack -max}
+    {report_tns -max}
+    {report_worst_slack -min}
+    {report_tns -min}
+    {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
+    {report_checks -path_delay min -group_path_count 3 -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  } {
+    tee -file $file -append $command
+  }
+}
