@@ -15,6 +15,13 @@ foreach vt {RVT LVT SLVT} {
   read_liberty [file join $lib_dir asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz]
 }
 
+# Macro views last, since the first library sets the time unit
+if {[info exists ::env(MACRO_LIBS)]} {
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
+
 # Cells kept out
 # Flops are mapped to DFFHQN, whose scan twin SDFH the layout swaps in after
 # the floorplan, so the Q-output DFFHQx4 and the scan flops themselves stay
