@@ -22,8 +22,11 @@ proc read_constraints {} {
   }
 
   # The flow leaves scan_en free, so that it gets a buffer tree and the shift
-  # paths get hold repair. Only the functional mode holds it by case analysis.
+  # paths get hold repair. Its setup is the shift mode's, at 4 ns, so the
+  # functional budget is not applied to it here; sign-off's functional mode
+  # holds it low by case analysis.
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer

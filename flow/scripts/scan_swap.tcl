@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set region [$inst getRegion]
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -28,6 +29,9 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [dict get $swaps $master] $name]
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
   dict for {pin net} $pins {
     [$flop findITerm $pin] connect $net
   }
@@ -39,7 +43,7 @@ global_connect
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
     incr plain
   }
 }

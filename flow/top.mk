@@ -1,0 +1,89 @@
+# psc_top, one stage a target
+
+TOP := psc_top
+TOP_DIR := $(BUILD_DIR)/$(TOP)
+TOP_RESULTS := $(TOP_DIR)/results
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_SCRIPTS := $(CURDIR)/flow/top
+
+# The tiles come in as hardened blocks, so their RTL stays out of synthesis
+TOP_RTL := rtl/psc_pkg.sv $(filter-out rtl/psc_pkg.sv $(wildcard rtl/psc_tile*.sv),$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+TOP_SETTINGS := flow/top/settings.tcl
+
+# Macro views: the SRAM from the kit (typical only), the tile from its flow
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+TILE_VIEW_LEF ?= $(TILE_RESULTS)/$(TILE).lef
+TILE_VIEW_SLOW_LIB ?= $(TILE_RESULTS)/$(TILE).slow.lib
+TILE_VIEW_FAST_LIB ?= $(TILE_RESULTS)/$(TILE).fast.lib
+TOP_MACRO_LEFS := $(SRAM_LEF) $(TILE_VIEW_LEF)
+TOP_MACRO_LIBS := $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)
+
+TOP_COMMON := $(SCRIPTS_DIR)/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(KIT_STAMP) tools/tools.mk \
+  $(TOP_MACRO_LEFS) $(TILE_VIEW_SLOW_LIB) $(TILE_VIEW_FAST_LIB)
+
+top_env := DESIGN_NAME=$(TOP) LEVEL_SETTINGS=$(CURDIR)/$(TOP_SETTINGS) \
+  SDC_FILE=$(CURDIR)/$(TOP_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) \
+  RESULTS_DIR=$(CURDIR)/$(TOP_RESULTS) REPORTS_DIR=$(CURDIR)/$(TOP_REPORTS) \
+  LOG_DIR=$(CURDIR)/$(TOP_LOGS) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)" \
+  FAST_LIB_FILES="$(FAST_LIB_FILES) $(TILE_VIEW_FAST_LIB) $(SRAM_LIB)"
+
+# $(call top_stage,STAGE,SCRIPT,INPUT,OUTPUT)
+define top_stage
+$(eval $(call content_stamp,$(TOP_STAMPS)/$(1),$(3) $(2) $(TOP_COMMON),$(TOOL_VERSIONS)))
+$(4): $(TOP_STAMPS)/$(1)
+	@mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
+	@echo "$(TOP): $(1)"
+	@$(top_env) /usr/bin/time -f '%e s, %M KB' -o $(TOP_LOGS)/$(1).time \
+	  $(PNR) $(2) > $(TOP_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
+endef
+
+# Synthesis, with the tile and the SRAM as library cells
+$(eval $(call content_stamp,$(TOP_STAMPS)/1_synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(KIT_STAMP) $(TOP_MACRO_LIBS),$(TOOL_VERSIONS)))
+$(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/1_synth
+	@mkdir -p $(TOP_RESULTS) $(TOP_REPORTS)/synth $(TOP_LOGS)
+	@echo "$(TOP): 1_synth"
+	@MACRO_LIBS="$(TOP_MACRO_LIBS)" /usr/bin/time -f '%e s, %M KB' -o $(TOP_LOGS)/1_synth.time \
+	  $(SYNTH) $(TOP) $(TOP_REPORTS)/synth $(TOP_SDC) $(NUM_CORES) $(TOP_RTL) > $(TOP_LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/1_synth.log; exit 1; }
+	@cp $(TOP_REPORTS)/synth/$(TOP).v $@
+
+# Layout up to placement
+$(eval $(call top_stage,2_1_floorplan,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_RESULTS)/1_synth.v $(TOP_SCRIPTS)/pins.tcl,$(TOP_RESULTS)/2_1_floorplan.odb))
+$(eval $(call top_stage,2_2_pdn,$(TOP_SCRIPTS)/pdn.tcl,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/2_2_pdn.odb))
+$(eval $(call top_stage,2_3_scan_swap,$(SCRIPTS_DIR)/scan_swap.tcl,$(TOP_RESULTS)/2_2_pdn.odb,$(TOP_RESULTS)/2_3_scan_swap.odb))
+$(eval $(call top_stage,3_1_global_place,$(SCRIPTS_DIR)/global_place.tcl,$(TOP_RESULTS)/2_3_scan_swap.odb,$(TOP_RESULTS)/3_1_global_place.odb))
+$(eval $(call top_stage,3_2_scan_stitch,$(TOP_SCRIPTS)/scan_stitch.tcl,$(TOP_RESULTS)/3_1_global_place.odb,$(TOP_RESULTS)/3_2_scan_stitch.odb))
+$(eval $(call top_stage,3_3_place,$(SCRIPTS_DIR)/detail_place.tcl,$(TOP_RESULTS)/3_2_scan_stitch.odb,$(TOP_RESULTS)/3_3_place.odb))
+$(eval $(call top_stage,3_4_congestion,$(TOP_SCRIPTS)/congestion.tcl,$(TOP_RESULTS)/3_3_place.odb,$(TOP_RESULTS)/3_4_congestion.odb))
+
+# Pictures of the placed layout, drawn by OpenROAD's viewer
+$(TOP_REPORTS)/3_3_place.png: $(TOP_RESULTS)/3_3_place.odb $(TOP_SCRIPTS)/picture.tcl
+	@echo "$(TOP): pictures"
+	@$(top_env) DEF_FILE=$(CURDIR)/$(TOP_RESULTS)/3_3_place.def IMAGE_DIR=$(CURDIR)/$(TOP_REPORTS) \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -no_init -no_splash -gui -exit \
+	  $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-congestion $(TOP)-picture
+$(TOP)-synth: $(TOP_RESULTS)/1_synth.v
+$(TOP)-floorplan: $(TOP_RESULTS)/2_1_floorplan.odb
+$(TOP)-pdn: $(TOP_RESULTS)/2_2_pdn.odb
+$(TOP)-place: $(TOP_RESULTS)/3_3_place.odb
+$(TOP)-congestion: $(TOP_RESULTS)/3_4_congestion.odb
+$(TOP)-picture: $(TOP_REPORTS)/3_3_place.png
+
+# Floorplan and scan targets of the placed top
+$(TOP_REPORTS)/floorplan_check.txt: $(TOP_RESULTS)/3_3_place.odb scripts/top_floorplan.tcl $(TOP_SETTINGS)
+	@echo "$(TOP): floorplan check"
+	@DEF=$(TOP_RESULTS)/3_3_place.def MACRO_LEFS="$(TOP_MACRO_LEFS)" LEVEL_SETTINGS=$(TOP_SETTINGS) \
+	  $(CHECK_TOOL) scripts/top_floorplan.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@grep -E '^(PASS|FAIL) ' $@.log > $@
+
+.PHONY: $(TOP)-checks
+$(TOP)-checks: $(TOP_REPORTS)/floorplan_check.txt
