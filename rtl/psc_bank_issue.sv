@@ -148,7 +148,6 @@ module psc_bank_issue
     end
   end
 
-`ifndef SYNTHESIS
   // One source per issue edge
   assert property (@(posedge clk) disable iff (!core_rst_n)
     $onehot0({root_hit, read_hit, clear_hit}))
@@ -159,6 +158,5 @@ module psc_bank_issue
   assert property (@(posedge clk) disable iff (!core_rst_n)
     result_read |-> !(load || $past(load) || $past(load, 2)))
     else $error("result read issued within three edges of a bank update");
-`endif
 
 endmodule
