@@ -11,6 +11,10 @@ set dont_use_cells {
 set tap_cell TAPCELL_ASAP7_75t_R
 set buffer_cell BUFx2_ASAP7_75t_R
 
+# Each SRAM's 64 write-mask pins are tied high, so the tie cells are spread
+# one to a pin next to the macros instead of buffered from a few.
+set tie_pins {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
+
 # Taps
 set tap_distance 25
 
