@@ -153,10 +153,12 @@ the first group, and the vectors of the second group accumulate from zero.
 
 ``res_ready`` is high only while the core has been out of reset for two
 cycles, no clear is pending or running, and every vector accepted on or before
-edge e-3 has passed the tree's root. When no collision occurs, a read held from
-the edge after the last drain is accepted no later than edge a+7, where a is
-the edge of that drain, and returns that drain's vector. The sequencer needs
-this within 14 edges.
+edge e-3 has passed the tree's root. It reacts to drains two edges late, so a
+read accepted on edge a+1 or a+2 after a drain on edge a is still ordered
+before that drain. When no collision occurs, ``res_ready`` is high again on
+edge a+7 at the latest, where a is the edge of the last drain. The sequencer
+reads at a fixed offset of 14 edges after its last drain, so its read is
+accepted at once and holds every drain.
 
 Two reads of one row accepted within three edges of each other both complete:
 the first returns the row and the second returns zero, since the first one has
