@@ -1,4 +1,10 @@
 // AXI4-Lite register block on the register clock
+//
+// A write is taken when address and data are both valid and no response is
+// waiting. awready and wready then rise together for one register cycle, and
+// the register is written and the response raised on the handshake edge.
+// Reads work alike, so a read and a write on one edge see the old value. The
+// clear request is a level held here until the core reports clear_done.
 module psc_regs
   import psc_pkg::*;
 (
@@ -37,5 +43,188 @@ module psc_regs
   input  logic [31:0]                   read_count,
   input  logic [31:0]                   stall_count
 );
+
+  // Word addresses
+  localparam logic [9:0] ID_WORD = 10'h000;
+  localparam logic [9:0] CTRL_WORD = 10'h001;
+  localparam logic [9:0] PORT_ENABLE_WORD = 10'h002;
+  localparam logic [9:0] BANK_MAP_WORD = 10'h003;
+  localparam logic [9:0] BANK_BASE0_WORD = 10'h004;
+  localparam logic [9:0] BANK_BASE1_WORD = 10'h005;
+  localparam logic [9:0] BANK_BASE2_WORD = 10'h006;
+  localparam logic [9:0] BANK_BASE3_WORD = 10'h007;
+  localparam logic [9:0] CLEAR_WORD = 10'h008;
+  localparam logic [9:0] ACCEPT_COUNT_WORD = 10'h00C;
+  localparam logic [9:0] READ_COUNT_WORD = 10'h00D;
+  localparam logic [9:0] STALL_COUNT_WORD = 10'h00E;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [2*BANKS-1:0] BANK_MAP_RESET = 8'hE4;
+
+  // Registered reset
+  logic cfg_rst_n_q;
+
+  always_ff @(posedge clk_reg) begin
+    cfg_rst_n_q <= cfg_rst_n;
+  end
+
+  // Handshakes
+  logic write_ready;
+  logic read_ready;
+
+  assign s_axi_awready = write_ready & cfg_rst_n_q;
+  assign s_axi_wready = write_ready & cfg_rst_n_q;
+  assign s_axi_arready = read_ready & cfg_rst_n_q;
+
+  // The master holds its valids until the ready, so a ready register that is
+  // high marks a transfer on the coming edge.
+  always_ff @(posedge clk_reg) begin
+    if (!cfg_rst_n_q) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      write_ready <= s_axi_awvalid & s_axi_wvalid & !s_axi_bvalid & !write_ready;
+      read_ready <= s_axi_arvalid & !s_axi_rvalid & !read_ready;
+    end
+  end
+
+  // Write decode
+  logic [9:0] write_word;
+  logic       write_error;
+  logic       write_byte0;
+
+  assign write_word = s_axi_awaddr[11:2];
+  assign write_byte0 = write_ready & s_axi_wstrb[0];
+
+  always_comb begin
+    case (write_word)
+      CTRL_WORD,
+      PORT_ENABLE_WORD,
+      BANK_MAP_WORD,
+      BANK_BASE0_WORD,
+      BANK_BASE1_WORD,
+      BANK_BASE2_WORD,
+      BANK_BASE3_WORD,
+      CLEAR_WORD:
+        write_error = 1'b0;
+      default:
+        write_error = 1'b1;
+    endcase
+  end
+
+  // Configuration registers
+  always_ff @(posedge clk_reg) begin
+    if (!cfg_rst_n_q) begin
+      block_enable <= 1'b0;
+      port_enable <= '0;
+      bank_map <= BANK_MAP_RESET;
+      bank_base <= '0;
+    end else if (write_byte0) begin
+      case (write_word)
+        CTRL_WORD:
+          block_enable <= s_axi_wdata[0];
+        PORT_ENABLE_WORD:
+          port_enable <= s_axi_wdata[PORTS-1:0];
+        BANK_MAP_WORD:
+          bank_map <= s_axi_wdata[2*BANKS-1:0];
+        BANK_BASE0_WORD:
+          bank_base[0*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+        BANK_BASE1_WORD:
+          bank_base[1*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+        BANK_BASE2_WORD:
+          bank_base[2*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+        BANK_BASE3_WORD:
+          bank_base[3*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Clear request
+  logic clear_busy;
+  logic clear_start;
+
+  assign clear_busy = clear_request | clear_active;
+  assign clear_start = write_byte0 & (write_word == CLEAR_WORD) & s_axi_wdata[0];
+
+  always_ff @(posedge clk_reg) begin
+    if (!cfg_rst_n_q) begin
+      clear_request <= 1'b0;
+    end else if (clear_request) begin
+      clear_request <= !clear_done;
+    end else begin
+      clear_request <= clear_start & !clear_active;
+    end
+  end
+
+  // Write response
+  always_ff @(posedge clk_reg) begin
+    if (!cfg_rst_n_q) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
+    end else if (write_ready) begin
+      s_axi_bvalid <= 1'b1;
+      s_axi_bresp <= write_error ? SLVERR : OKAY;
+    end else if (s_axi_bready) begin
+      s_axi_bvalid <= 1'b0;
+    end
+  end
+
+  // Read decode
+  logic [9:0]  read_word;
+  logic [31:0] read_value;
+  logic        read_error;
+
+  assign read_word = s_axi_araddr[11:2];
+
+  always_comb begin
+    read_value = '0;
+    read_error = 1'b0;
+    case (read_word)
+      ID_WORD:
+        read_value = ID_VALUE;
+      CTRL_WORD:
+        read_value[0] = block_enable;
+      PORT_ENABLE_WORD:
+        read_value[PORTS-1:0] = port_enable;
+      BANK_MAP_WORD:
+        read_value[2*BANKS-1:0] = bank_map;
+      BANK_BASE0_WORD:
+        read_value[ROW_W-1:0] = bank_base[0*ROW_W +: ROW_W];
+      BANK_BASE1_WORD:
+        read_value[ROW_W-1:0] = bank_base[1*ROW_W +: ROW_W];
+      BANK_BASE2_WORD:
+        read_value[ROW_W-1:0] = bank_base[2*ROW_W +: ROW_W];
+      BANK_BASE3_WORD:
+        read_value[ROW_W-1:0] = bank_base[3*ROW_W +: ROW_W];
+      CLEAR_WORD:
+        read_value[0] = clear_busy;
+      ACCEPT_COUNT_WORD:
+        read_value = accept_count;
+      READ_COUNT_WORD:
+        read_value = read_count;
+      STALL_COUNT_WORD:
+        read_value = stall_count;
+      default:
+        read_error = 1'b1;
+    endcase
+  end
+
+  // Read data
+  always_ff @(posedge clk_reg) begin
+    if (!cfg_rst_n_q) begin
+      s_axi_rvalid <= 1'b0;
+      s_axi_rdata <= '0;
+      s_axi_rresp <= OKAY;
+    end else if (read_ready) begin
+      s_axi_rvalid <= 1'b1;
+      s_axi_rdata <= read_value;
+      s_axi_rresp <= read_error ? SLVERR : OKAY;
+    end else if (s_axi_rready) begin
+      s_axi_rvalid <= 1'b0;
+    end
+  end
 
 endmodule
