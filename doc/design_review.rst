@@ -70,7 +70,7 @@ First review
        cycle, has no reset and runs through both resets. AXI budgets are
        against ``clk_reg``.
      - Four-state reset check with both resets released on one edge;
-       ``test=resets``
+       ``test=resets`` (phase check against the bench's own register clock)
    * - R6
      - serious
      - ``drain0_valid`` and ``drain0_ready`` high on the edge at which
@@ -80,9 +80,8 @@ First review
      - Resets are registered before use, and each ready output is the AND of
        its register and the registered reset. The transfer on the first edge
        is taken and discarded, as specified; none is taken later in the reset.
-     - ``test=core_reset``, ``test=cfg_reset``: each reset alone in
-       mid-traffic with valid held across the edge, and an access in the first
-       cycle after the reset ends
+     - ``test=resets``: each reset alone in mid-traffic with valid held
+       across the edge, and an access in the first cycle after the reset ends
    * - R7
      - serious
      - A 28 um channel had to carry about 1,000 wires at its east end against
@@ -118,12 +117,12 @@ First review
        traffic on the write ports.
      - The read enters the bank pipeline first; readies are low while a clear
        is pending or running.
-     - ``test=meet``
+     - ``test=ordering``
    * - R12
      - minor
      - A one-cycle core event is seen by only every second register edge.
      - Event counters kept in the core domain and read across.
-     - ``test=registers``: counters against events sent
+     - ``test=counters``: counters against the events sent
    * - R13
      - minor
      - 500 um of trunk to tile 0 with 380 ps inside the tile needs
@@ -186,7 +185,7 @@ Each is now a rule of the interface specification and a bench case.
        port; either the row keeps its old sum or the update is lost.
      - On a clear, readies fall and the engine waits until the tree, the bank
        pipelines and result reads are empty before it writes.
-     - ``test=meet``
+     - ``test=ordering``
    * - S4
      - serious
      - Software writes the clear while the core is still in reset at
@@ -195,14 +194,14 @@ Each is now a rule of the interface specification and a bench case.
      - The request is a level held in the register block until the core
        reports completion; after a core reset a pending clear restarts at row
        0, and a running clear finishes through a register reset.
-     - ``test=meet``
+     - ``test=ordering``
    * - S5
      - serious
      - Two reads of one row on consecutive edges: the second reads the SRAM
        before the first one's zero is written and returns the old sum again.
      - A read that follows a read of the same row in the same bank within
        three edges returns zero.
-     - ``test=meet``
+     - ``test=ordering``
    * - S6
      - minor
      - ``res_ready`` leaves at the east edge, about 420 um from the reset
@@ -211,4 +210,4 @@ Each is now a rule of the interface specification and a bench case.
      - ``res_ready`` and its reset are registered at the east edge, so the
        port closes one edge after the drain ports. A read is ordered against
        drains by the rule of the interface specification.
-     - ``test=core_reset``, ``test=meet``
+     - ``test=ordering`` (reads on the edges around a core reset)
