@@ -72,7 +72,8 @@
   "spec": "doc/interface.rst",
   "model": "model/psc_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "psc_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -176,7 +176,8 @@ SRAM contents are unknown after power-up, so software writes
 3. writes zero to all 128 rows of every bank (128 cycles, banks in parallel),
 4. clears ``CLEAR.BUSY``, after which the readies rise again.
 
-``CLEAR.BUSY`` reads 1 from the write until the last row is written. A write of
+``CLEAR.BUSY`` reads 1 from the write until the last row is written and the
+core has reported completion, at most one register cycle later. A write of
 ``CLEAR.START`` while busy has no further effect. Vectors accepted before the
 readies fell are added before the rows are cleared, so every row reads zero
 after the clear.
