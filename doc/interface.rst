@@ -176,6 +176,9 @@ SRAM contents are unknown after power-up, so software writes
 3. writes zero to all 128 rows of every bank (128 cycles, banks in parallel),
 4. clears ``CLEAR.BUSY``, after which the readies rise again.
 
+On a block that is idle when the write arrives, ``CLEAR.BUSY`` falls and the
+readies rise no later than 140 edges after the register edge of the write.
+
 ``CLEAR.BUSY`` reads 1 from the write until the last row is written and the
 core has reported completion, at most one register cycle later. A write of
 ``CLEAR.START`` while busy has no further effect. Vectors accepted before the
