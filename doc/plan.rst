@@ -334,3 +334,158 @@ accepting edge e at the east port register.
 
 The SRAM wrapper ``psc_sram_2p`` ties both clock pins to ``clk`` and the write
 mask to ones. Its read data holds until the next read.
+
+Size
+----
+
+The collision-buffer depth ``BUFFER_DEPTH`` is the one sizing parameter,
+accepted from 3 to 10. The plan put a tile at about 19,000 cells and the top's
+own logic at about 25,000, as placed. At the planned depth of 8 the tile's
+first synthesis gave 12,869 cells, because the slot heads map to AND-OR
+selects and the adders to few large cells, so we set the depth to 10, the top
+of the range (run 01). The corrected planned sizes are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - as placed
+     - as routed
+     - flops
+   * - ``psc_tile`` (each of 16)
+     - 14,312
+     - 16,496
+     - 17,821
+     - 6,156
+   * - ``psc_top``, own logic
+     - 11,830
+     - 25,825
+     -
+     - 3,313
+
+The top's placed count includes 4,797 port buffers and 2,048 tie cells for
+the SRAM write masks. Figures are from run 01.
+
+Floorplan
+---------
+
+The block is a row of 16 tall tiles under a row of 32 SRAMs, with the control
+spine in the middle and the register and result ports at the east end.
+
+::
+
+   north  [scan pins]  [SRAM row: banks 0 to 3 of slice s above tiles 2s, 2s+1]
+          +-------------------------------------------------------------+
+          | channel: broadcast repeaters, bank addresses, result bus    |
+          +--+--+--+--+--+--+--+--+-----+--+--+--+--+--+--+--+--+------+ east:
+          |T0|T1|T2|T3|T4|T5|T6|T7|spine|T8|T9|  ...           |T15| res_*,
+          +--+--+--+--+--+--+--+--+-----+--+--+--+--+--+--+--+--+------+ s_axi_*
+   south  [drain lanes 0 to 7, lane-major] [tags, clk, resets] [lanes 8 to 15]
+
+Tile
+~~~~
+
+The tile is 44.928 x 112.59 um. Its width is the 48.384 um lane pitch, 28 times
+1.728 um, less a 3.456 um plain channel, so that its pins and its 832 sites
+stay on the grid of every routing layer. The height came from the routed
+design: synthesis gave 2,659 um2, the scan flops raise it to 3,108 um2, and
+port buffers, the clock tree and about 1,000 hold buffers bring the routed
+tile to 3,430 um2. At 68% with the taps that takes 417 rows of 0.27 um. The
+drain lanes enter on the south edge, port 0 bit 0 at the west end. The north
+edge carries, west to east, banks 0 and 1, the leaf and middle controls, the
+clock and scan pins with the root controls, and banks 2 and 3. Data flows
+north: leaves at the south, middle nodes in the middle, the root and the bank
+pipelines at the north edge beside the SRAM data pins.
+
+Top
+~~~
+
+The die is 822.528 x 193.05 um (4.26 to 1):
+
+* width: half a channel (1.728 um) at each end, 16 tiles at a 48.384 um
+  pitch, a 32.832 um spine, and a 20.736 um east strip;
+* height: a 5.94 um south strip for the drain port buffers, the 112.59 um
+  tiles, a 40.23 um channel, and the 33.6 um SRAM row, whose bottom edge sits
+  on the M4 track pitch.
+
+The SRAMs stand at R0 with their pins facing west, four per slice, centred
+over the channel between tiles 2s and 2s+1, each with a 4.032 um escape gap.
+The tiles use M1 to M6, so the top crosses them on M7 alone; horizontal top
+wiring runs in the channel, the south strip and on M6 over the SRAM row.
+The east strip holds the result and register port registers in a region of
+their own.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge. The budget from the pin to any
+flop or SRAM is 640 ps for ``clk`` and 760 ps for ``clk_reg``, with at most 380
+ps of it inside a tile, and skew is held to 120 ps across the block and 60 ps
+within a tile. The farthest tile clock pin is about 500 um of trunk from the
+clock pin, so we hold a tile's own tree to 300 ps and leave about 340 ps for
+the trunk. The trunk runs up the spine and along the channel from strong
+buffers on M7 and M6, and taps each tile's clock pin. The top's own registers
+are balanced to the tile leaves, and the SRAM clock pins are tapped about
+50 ps ahead of the register leaves, so that the SRAMs' 50 ps input hold needs
+few buffers and their read data gains the same time. ``clk_reg`` is a
+divide-by-2 clock defined on the output of the register clock select.
+
+Tile port budgets
+-----------------
+
+The tile's budgets follow from where its pins meet the top. They count from
+the mean clock arrival at the tile's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - max (ps)
+     - min (ps)
+     - reason
+   * - ``drain_lane``
+     - 330
+     - 10
+     - the block's 270 ps plus the top's port buffer and a short wire
+   * - controls (``leaf_merge``, ``mid_*``, ``root_*``, ``bank_*``)
+     - 450
+     - 30
+     - a spine register across up to 420 um of repeated channel wire
+   * - ``sram_rdata``
+     - 300
+     - 140
+     - the SRAM's clock-to-output (218 ps in its typical-only view), clocked
+       about 50 ps early
+   * - ``sram_wdata`` (output)
+     - 150
+     - 0
+     - the SRAM's setup and the wire to it
+   * - scan
+     - 1000
+     - 0
+     - the block's shift budget
+
+Power
+-----
+
+The tile's grid is M1 and M2 rails with M5 and M6 straps and pins on M6. The
+top adds M5 straps over the SRAMs, whose supply pins are M4 stripes, M7 straps
+over everything, and M8 and M9 for the chip grid, with the block's pins on M9.
+The static IR-drop limit of 3% per rail is split 1.0% to the tile and 2.0% to
+the top, because the drops of the two levels add. Each SRAM is counted at
+1.5 mW.
+
+Scan and Vt
+-----------
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement, in chains of at most 1,200 flops inside one
+partition: six in each tile and four in the top, 100 in all. The kit's scan
+flop has only an inverted output, so chains invert. Clock gates take
+``scan_en`` as their test enable.
+
+Synthesis maps with RVT first, so that flops and clock buffers are RVT, and
+uses LVT and SLVT only where timing asks for them. Each partition must stay
+at or below 32% SLVT cells and at or above 35% RVT cells with every timing and
+clock target met; the routed tile has 6.8% SLVT and 86.7% RVT.

@@ -44,6 +44,36 @@ At depth 10 the tile has 6,156 flops, more than five chains of 1,200 can
 hold, so the tile gets six scan chains (``TILE_CHAINS`` = 6) and the block 100
 scan port pairs.
 
-The tile at depth 10 therefore stays below the planned 19,000 cells. The
-corrected planned size is given in the plan once the first placement has
-counted it.
+The make flow then took both levels at depth 10 through placement, and the
+tile through routing. Counts exclude taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed
+     - routed
+     - flops
+     - planned
+   * - ``psc_tile``
+     - 14,312
+     - 16,496
+     - 17,821
+     - 6,156
+     - about 19,000
+   * - ``psc_top``, own logic
+     - 11,830
+     - 25,825
+     -
+     - 3,313
+     - about 25,000
+
+The top's placed count holds 4,797 port buffers and 2,048 tie cells for the
+SRAM write masks. The tile stays about 6% below its planned size with the
+parameter at the end of its range, and the plan now gives the figures above
+as the planned sizes.
+
+The rates do not depend on the depth: a scratch simulation of the spine with a
+one-lane datapath gave 8.000 vectors a cycle with two destinations per middle
+node, and 2.0 with every destination distinct, at depths 3, 8 and 10.
