@@ -133,6 +133,10 @@ that is a collision: the surplus waits in the node's buffers.
   eight ports are ready every cycle (8,000 vectors per 1,000 cycles).
 * When every vector has its own destination and consecutive root results fall
   in different banks, the block accepts two vectors a cycle on average.
+* Service is fair. When many ports wait, a port that holds ``valid`` gets
+  its turn within a bounded time whatever the other ports send; with every
+  port sending distinct rows of one bank, each port is accepted at about the
+  same rate, one vector a cycle in all.
 * The buffer depth (10 entries for each of the twelve buffer positions) sets
   how long a burst of distinct destinations is absorbed before ready falls,
   not either rate.

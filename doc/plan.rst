@@ -185,9 +185,12 @@ Middle and root decisions
 Past the leaves the tree works on destinations. In each cycle a node looks at
 one candidate per position: the head of the slot, or the incoming vector when
 the slot is empty. It picks at most two distinct destinations by rotating
-priority: the first valid candidate counting from a pointer that advances by
-one position every cycle gives the first destination, and the next candidate
-with another destination gives the second. The root also requires the second
+priority: the first valid candidate counting from the node's pointer gives
+the first destination, and the next candidate with another destination gives
+the second. After each send the pointer moves to the position after the first
+one served, so a waiting head is served within four sends. (A pointer that
+stepped every cycle, as first built, fell into step with the ready logic and
+starved half the ports of a busy bank.) The root also requires the second
 to be in another bank. Every candidate with a picked destination is added into
 that output. Heads that are taken leave their slot. An incoming vector that is
 not taken, or whose slot is not empty, is written at the slot's tail.

@@ -131,17 +131,6 @@ module psc_spine
     lookup_dest <= port_dest;
   end
 
-  // Rotating priority pointer
-  logic [1:0] rotate;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      rotate <= '0;
-    end else begin
-      rotate <= rotate + 2'd1;
-    end
-  end
-
   // Middle nodes
   logic [MIDDLES-1:0][POSITIONS-1:0]              mid_taken;
   logic [MIDDLES-1:0][1:0]                        mid_send;
@@ -158,7 +147,6 @@ module psc_spine
       .clk            (clk),
       .core_rst_n     (core_rst_n),
       .scan_en        (scan_en),
-      .rotate         (rotate),
       .output_enable  (credit_available[2*m +: 2]),
       .incoming_valid (lookup_valid[POSITIONS*m +: POSITIONS]),
       .incoming_dest  (lookup_dest[POSITIONS*m +: POSITIONS]),
@@ -203,7 +191,6 @@ module psc_spine
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
-    .rotate         (rotate),
     .output_enable  (2'b11),
     .incoming_valid (sum_valid),
     .incoming_dest  (sum_dest),

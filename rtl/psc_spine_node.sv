@@ -15,7 +15,6 @@ module psc_spine_node
   input  logic                              core_rst_n,
   input  logic                              scan_en,
 
-  input  logic [1:0]                        rotate,
   input  logic [1:0]                        output_enable,
   input  logic [POSITIONS-1:0]              incoming_valid,
   input  logic [POSITIONS-1:0][DEST_W-1:0]  incoming_dest,
@@ -74,6 +73,10 @@ module psc_spine_node
   end
 
   // Rotating priority and destination compares
+  // The pointer moves past the first position served, so a waiting head is
+  // served within four sends. A pointer that stepped every cycle locked into
+  // step with the ready logic and starved some ports of a busy bank.
+  logic [1:0]                          pointer;
   logic [POSITIONS-1:0][POSITIONS-1:0] ahead;
   logic [POSITIONS-1:0][POSITIONS-1:0] same_dest;
   logic [POSITIONS-1:0][POSITIONS-1:0] same_bank;
@@ -81,7 +84,7 @@ module psc_spine_node
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
       for (int q = 0; q < POSITIONS; q++) begin
-        ahead[p][q] = 2'(q - rotate) < 2'(p - rotate);
+        ahead[p][q] = 2'(q - pointer) < 2'(p - pointer);
         same_dest[p][q] = candidate_dest[p] == candidate_dest[q];
         same_bank[p][q] = candidate_dest[p][DEST_W-1 -: BANK_W] == candidate_dest[q][DEST_W-1 -: BANK_W];
       end
@@ -156,6 +159,26 @@ module psc_spine_node
   end
 
   assign taken = mask[0] | mask[1];
+
+  // Priority pointer
+  logic [1:0] first_index;
+
+  always_comb begin
+    first_index = '0;
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (first[p]) begin
+        first_index = 2'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pointer <= '0;
+    end else if (|send) begin
+      pointer <= first_index + 2'd1;
+    end
+  end
 
   // Control word and result registers
   always_ff @(posedge clk) begin
