@@ -46,6 +46,12 @@ package psc_model_pkg;
   // Shortest clear: 128 rows at one a cycle after the readies fall
   localparam int CLEAR_EDGES = 130;
 
+  // Longest clear on an idle block, from the register edge of the write
+  localparam int CLEAR_IDLE_EDGES = 140;
+
+  // Edges we allow a register reset to reach a clear that waits
+  localparam int CLEAR_DROP_EDGES = 6;
+
   typedef struct packed {
     logic            enable;
     logic [7:0]      port_enable;
@@ -113,6 +119,11 @@ package psc_model_pkg;
     int clear_write_edge;
     int clear_hold_until;
     int clear_first_ready;
+    int clears_dropped;
+
+    // Rows as they stood before the clear zeroed them, for a clear that is dropped
+    vector_t before_clear_value [DESTINATIONS];
+    bit      before_clear_known [DESTINATIONS];
 
     // Resets, by the edge at which the pin is first seen low and high
     bit core_in_reset;
@@ -146,6 +157,7 @@ package psc_model_pkg;
       clear_write_edge = -100;
       clear_hold_until = -100;
       clear_first_ready = -1;
+      clears_dropped = 0;
       core_in_reset = 1'b0;
       core_low_edge = -100;
       core_high_edge = -100;
@@ -459,6 +471,57 @@ package psc_model_pkg;
       end
     endfunction
 
+    // Lower bound on the edge at which the vectors accepted before a clear
+    // have all passed the root. The root passes at most one destination of
+    // a bank a cycle, so the distinct destinations of one bank accepted since
+    // the first of them need as many edges.
+    function int clear_waits_until();
+      int first [BANKS];
+      bit seen [DESTINATIONS];
+      int distinct [BANKS];
+      int bound;
+      for (int b = 0; b < BANKS; b++) begin
+        first[b] = -1;
+        distinct[b] = 0;
+      end
+      for (int i = 0; i < DESTINATIONS; i++) begin
+        seen[i] = 1'b0;
+      end
+      foreach (recent_drains[i]) begin
+        int target;
+        int bank;
+        target = recent_drains[i].destination;
+        bank = target / ROWS;
+        if (recent_drains[i].at_edge <= clear_write_edge + 2 && !seen[target]) begin
+          seen[target] = 1'b1;
+          distinct[bank]++;
+          if (first[bank] < 0 || recent_drains[i].at_edge < first[bank]) begin
+            first[bank] = recent_drains[i].at_edge;
+          end
+        end
+      end
+      bound = -1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (first[b] >= 0 && first[b] + distinct[b] - 1 > bound) begin
+          bound = first[b] + distinct[b] - 1;
+        end
+      end
+      return bound;
+    endfunction
+
+    // A clear not yet started is dropped, and the rows keep their sums
+    function void drop_clear();
+      if (!clear_zero_due) begin
+        for (int i = 0; i < DESTINATIONS; i++) begin
+          row_value[i] = before_clear_value[i];
+          row_known[i] = before_clear_known[i];
+        end
+      end
+      clear_zero_due = 1'b0;
+      clear_busy = 1'b0;
+      clears_dropped++;
+    endfunction
+
     // The register block takes its reset values on the register edge after
     // the one at which the pin is first seen low
     function void register_reset_low(int at_edge);
@@ -468,8 +531,12 @@ package psc_model_pkg;
       registers = reset_settings();
       history.push_back('{at_edge: at_edge + 2, value: registers});
 
-      // Whether a clear had started is not seen at the pins
-      if (clear_busy && clear_first_ready < 0) begin
+      // Whether a clear had started is not seen at the pins, unless the
+      // vectors ahead of it still need the root for longer
+      if (clear_busy && clear_first_ready < 0 && !clear_uncertain && !core_in_reset && core_low_edge < clear_write_edge
+          && clear_waits_until() >= at_edge + 2 + CLEAR_DROP_EDGES) begin
+        drop_clear();
+      end else if (clear_busy && clear_first_ready < 0) begin
         clear_uncertain = 1'b1;
         clear_busy = 1'b0;
         for (int i = 0; i < DESTINATIONS; i++) begin
@@ -534,6 +601,8 @@ package psc_model_pkg;
       if (clear_zero_due && at_edge >= clear_write_edge + 3) begin
         apply_until(clear_write_edge + 2);
         pending.delete();
+        before_clear_value = row_value;
+        before_clear_known = row_known;
         zero_all_rows();
         clear_zero_due = 1'b0;
       end

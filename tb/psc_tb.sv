@@ -865,13 +865,15 @@ module psc_tb;
 
   // Power-up: both resets from time zero, released on one edge, then a clear
   task automatic start_up();
+    int duration;
+
     rst_n_next = 1'b0;
     cfg_rst_n_next = 1'b0;
     steps(8);
     judging = 1'b1;
     release_resets_together();
     steps(4);
-    clear_rows();
+    clear_idle_block(duration);
   endtask
 
   task automatic wait_clear(int limit = 60);
@@ -890,6 +892,76 @@ module psc_tb;
   task automatic clear_rows();
     register_write(REG_CLEAR, 32'h1);
     wait_clear();
+  endtask
+
+  // Clear on an idle block: BUSY falls and every ready that the enables
+  // allow rises within CLEAR_IDLE_EDGES of the write, and none of them
+  // changes again while we watch. A second START may be written meanwhile.
+  task automatic clear_idle_block(output int duration, input int second_start = 0, input int watch = 200);
+    logic [PORTS:0] expected;
+    logic [PORTS:0] now;
+    logic [PORTS:0] risen;
+    int id;
+    int busy_id;
+    int write_edge;
+    int drops;
+    int first_drop;
+
+    wait_idle();
+    expected = {1'b1, model.registers.enable ? model.registers.port_enable : 8'h00};
+    id = post_write(REG_CLEAR, 32'h1);
+    wait_axi(id);
+    write_edge = axi_results[id].handshake_edge;
+
+    // Readies and BUSY polls
+    risen = '0;
+    drops = 0;
+    first_drop = -1;
+    duration = -1;
+    busy_id = -1;
+    while (cycle < write_edge + CLEAR_IDLE_EDGES + watch) begin
+      step();
+      if (second_start > 0 && cycle == write_edge + second_start) begin
+        void'(post_write(REG_CLEAR, 32'h1));
+      end
+      // The slave takes a read one register cycle after it is offered
+      if (cycle == write_edge + CLEAR_IDLE_EDGES - 2) begin
+        busy_id = post_read(REG_CLEAR);
+      end else if (cycle > write_edge + CLEAR_IDLE_EDGES && cycle % 24 == 0) begin
+        void'(post_read(REG_CLEAR));
+      end
+      if (cycle >= write_edge + 4) begin
+        now = {res_ready_now, ready_now} & expected;
+        if ((risen & ~now) != '0) begin
+          drops++;
+          if (first_drop < 0) begin
+            first_drop = cycle - 1;
+          end
+        end
+        risen = risen | now;
+        if (duration < 0 && risen == expected) begin
+          duration = cycle - 1 - write_edge;
+        end
+      end
+    end
+
+    if (duration < 0 || duration > CLEAR_IDLE_EDGES) begin
+      fail("clear duration", $sformatf("clear written at register edge %0d on an idle block: readies %b of %b up %0d edges later, not within %0d",
+                                       write_edge, risen, expected, cycle - write_edge, CLEAR_IDLE_EDGES));
+    end
+    if (drops > 0) begin
+      fail("clear duration", $sformatf("readies fell again at edge %0d, %0d times in all, after the clear written at edge %0d",
+                                       first_drop, drops, write_edge));
+    end
+    wait_axi(busy_id);
+    if (axi_results[busy_id].handshake_edge <= write_edge + CLEAR_IDLE_EDGES
+        || axi_results[busy_id].handshake_edge > write_edge + CLEAR_IDLE_EDGES + 6) begin
+      fail("case not reached", $sformatf("BUSY read planned for edge %0d was accepted at %0d", write_edge + CLEAR_IDLE_EDGES + 2,
+                                         axi_results[busy_id].handshake_edge));
+    end else if (axi_results[busy_id].data[0] !== 1'b0) begin
+      fail("clear duration", $sformatf("BUSY read 1 at edge %0d, after the clear written at edge %0d", axi_results[busy_id].handshake_edge,
+                                       write_edge));
+    end
   endtask
 
   task automatic configure(logic [7:0] bank_map, logic [3:0][6:0] bank_base, logic [7:0] port_enable = 8'hFF,

@@ -116,6 +116,69 @@
   //--------------------------------------------------------------------------
   // Sustained all-distinct traffic at the planned depth, exact contents
 
+  // The ports of one middle node send distinct rows of one bank into an idle
+  // tree. The root passes one vector of a bank a cycle, so every slot of the
+  // node fills to its depth while its port offers the next vector.
+  task automatic fill_middle_slots(int middle, int bank, int per_port);
+    int port;
+    int start;
+    int absorbed [POSITIONS];
+    int stalled [POSITIONS];
+    bit fell [POSITIONS];
+    string text;
+
+    wait_idle();
+    start = cycle + 3;
+    for (int j = 0; j < per_port; j++) begin
+      for (int q = 0; q < POSITIONS; q++) begin
+        send(POSITIONS * middle + q, tag_for(bank, (POSITIONS * j + q) % ROWS, $urandom), random_vector(), start);
+      end
+    end
+
+    // Alone, the node serves each slot every fourth cycle, just as its refill
+    // arrives, so a slot is full for one edge at a time. The other node's
+    // ports then join on the same bank and the root serves each node every
+    // other cycle, which leaves two slots of each node full for many edges
+    // while their links carry the waiting vectors.
+    for (int j = 0; j < per_port / 2; j++) begin
+      for (int q = 0; q < POSITIONS; q++) begin
+        send(POSITIONS * (1 - middle) + q, tag_for(bank, (POSITIONS * j + q + ROWS / 2) % ROWS, $urandom), random_vector(),
+             start + 40);
+      end
+    end
+
+    absorbed = '{default: 0};
+    stalled = '{default: 0};
+    fell = '{default: 1'b0};
+    while (!drains_empty()) begin
+      step();
+      for (int q = 0; q < POSITIONS; q++) begin
+        port = POSITIONS * middle + q;
+        if (drain_valid[port] && !ready_now[port]) begin
+          stalled[q]++;
+          fell[q] = 1'b1;
+        end else if (!fell[q] && last_accept_edge[port] == cycle) begin
+          absorbed[q]++;
+        end
+      end
+    end
+
+    // A port's ready falls only once its slot is full or one cycle short of it
+    text = "";
+    for (int q = 0; q < POSITIONS; q++) begin
+      port = POSITIONS * middle + q;
+      text = {text, $sformatf(" port %0d %0d/%0d", port, absorbed[q], stalled[q])};
+      if (absorbed[q] < BUFFER_DEPTH) begin
+        fail("burst absorption", $sformatf("drain%0d_ready fell after %0d vectors into an empty tree, with a slot of %0d entries",
+                                           port, absorbed[q], BUFFER_DEPTH));
+      end
+      if (stalled[q] < per_port) begin
+        fail("case not reached", $sformatf("drain%0d waited only %0d edges, so its slot was seldom full", port, stalled[q]));
+      end
+    end
+    report($sformatf("middle node %0d on bank %0d, vectors before ready fell and edges waited:%s", middle, bank, text));
+  endtask
+
   task automatic run_distinct();
     int order [DESTINATIONS];
     int next_index [PORTS];
@@ -139,8 +202,13 @@
         send(i % PORTS, distinct_tag(order[i], $urandom), random_vector());
       end
     end
-
     wait_drains();
+
+    // Slots of each middle node full, the links carrying the waiting vectors
+    for (int m = 0; m < MIDDLES; m++) begin
+      fill_middle_slots(m, $urandom % BANKS, 64);
+    end
+
     finish_run();
   endtask
 
@@ -646,6 +714,8 @@
     int met_same;
     int id;
     int low_edge;
+    int bank;
+    int dropped;
     logic [31:0] value;
     logic [3:0][6:0] bases;
 
@@ -728,6 +798,40 @@
     drop_drains();
     report($sformatf("clear written at register edge %0d with the tree busy", axi_results[id].handshake_edge));
     wait_clear();
+    read_back();
+
+    // Register reset while a clear waits behind collisions. Every row of one
+    // bank is in the backlog, which the root passes one a cycle, so the clear
+    // cannot have started; it is dropped and the rows keep their sums.
+    bank = $urandom % BANKS;
+    for (int j = 0; j < 24; j++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(p, tag_for(bank, (PORTS * j + p) % ROWS, $urandom), random_vector());
+      end
+    end
+    steps(30);
+    dropped = model.clears_dropped;
+    id = post_write(REG_CLEAR, 32'h1);
+    wait_axi(id);
+    to_register_edge();
+    set_register_reset(1'b1);
+    to_register_edge();
+    low_edge = cycle;
+    steps(6);
+    set_register_reset(1'b0);
+    to_register_edge();
+    drop_drains();
+    register_read(REG_CLEAR, value);
+    if (value[0] !== 1'b0) begin
+      fail("clear dropped", $sformatf("CLEAR.BUSY reads 1 after a register reset seen at edge %0d, before the clear started", low_edge));
+    end
+    if (model.clears_dropped == dropped) begin
+      fail("case not reached", $sformatf("clear written at edge %0d may have started before the register reset at %0d",
+                                         axi_results[id].handshake_edge, low_edge));
+    end
+    report($sformatf("clear written at register edge %0d, register reset seen at %0d, %0d vectors accepted in all",
+                     axi_results[id].handshake_edge, low_edge, accepted_total));
+    configure(8'hE4, bases);
     read_back();
 
     // Clear written while the core is in reset, the register reset released first
@@ -1020,27 +1124,12 @@
     axi_ready_random = 1'b0;
     check_all_registers();
 
-    // A second START while busy has no further effect on the clear
+    // Clears on the idle enabled block; a second START while busy has no
+    // further effect on the clear
     configure(8'hE4, '0);
-    for (int n = 0; n < 2; n++) begin
-      wait_idle();
-      write_id = post_write(REG_CLEAR, 32'h1);
-      wait_axi(write_id);
-      write_edge = axi_results[write_id].handshake_edge;
-      if (n == 1) begin
-        steps(30);
-        register_write(REG_CLEAR, 32'h1);
-      end
-      while (cycle < write_edge + 3) begin
-        step();
-      end
-      while (res_ready_now !== 1'b1 && cycle < write_edge + 1000) begin
-        step();
-      end
-      durations[n] = cycle - write_edge;
-      wait_clear();
-    end
-    report($sformatf("readies back %0d edges after a clear, %0d with a second START", durations[0], durations[1]));
+    clear_idle_block(durations[0]);
+    clear_idle_block(durations[1], 30);
+    report($sformatf("readies up %0d edges after a clear, %0d with a second START", durations[0], durations[1]));
     if (durations[1] > durations[0] + 2 || durations[1] < durations[0] - 2) begin
       fail("CLEAR.START while busy", $sformatf("clear took %0d edges alone and %0d with a second START", durations[0],
                                                durations[1]));
