@@ -1,0 +1,28 @@
+# Tool command lines of the CI's own checks
+
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
+
+# Four-state reset check of psc_top on the RTL
+# It takes the testbench's file list without the bench and its model. poppy
+# exits 1 on the check's $error, and the pass line must be there as well.
+RESET_CHECK_DIR := $(BUILD_DIR)/reset_check
+RESET_CHECK_SOURCES := $(filter-out +% model/% tb/psc_tb%,$(shell cat tb/bench.f)) tb/psc_reset_check.sv
+
+$(RESET_CHECK_DIR)/reset.pass: $(RESET_CHECK_SOURCES) tb/bench.f tools/ci.mk
+	@echo "psc_top: reset check"
+	@rm -f $@
+	@mkdir -p $(@D)
+	@{ grep '^+' tb/bench.f; echo $(RESET_CHECK_SOURCES) | tr ' ' '\n'; } > $(@D)/files.f
+	@$(SIM) sim -f $(@D)/files.f --top psc_reset_check > $(@D)/reset.log 2>&1 \
+	  || { tail -15 $(@D)/reset.log; exit 1; }
+	@grep -q '^RESET CHECK PASS' $(@D)/reset.log || { tail -15 $(@D)/reset.log; exit 1; }
+	@grep -i '^reset check' $(@D)/reset.log
+	@touch $@
+
+.PHONY: psc_top-reset-check
+psc_top-reset-check: $(RESET_CHECK_DIR)/reset.pass
