@@ -2,8 +2,12 @@
 
 include flow/common.mk
 include tools/tools.mk
+include tools/equiv.mk
+include tools/sim.mk
+include tools/ci.mk
 include flow/tile.mk
 include $(wildcard flow/top.mk)
+include flow/ci.mk
 
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := tile

@@ -115,3 +115,47 @@ $(TILE_RESULTS)/$(TILE).lef: $(TILE_RESULTS)/6_final.odb
 
 $(TILE)-clean:
 	rm -rf $(TILE_DIR)
+
+# Equivalence of the routed netlist, scan stitched, with the RTL
+TILE_EQUIV := $(TILE_DIR)/equiv
+$(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.odb
+	@test -f $@
+$(eval $(call equiv_level,$(TILE),$(TILE_EQUIV),$(TILE_RTL),$(TILE_SDC),$(TILE_RESULTS)/1_synth.v,$(TILE_RESULTS)/6_final.v,clk))
+
+.PHONY: $(TILE)-equiv
+$(TILE)-equiv: $(TILE_EQUIV)/equiv.pass
+
+# Scan shift through every chain of the routed tile
+TILE_SCAN := $(TILE_DIR)/scan
+$(TILE_REPORTS)/scan_chains.txt: $(TILE_RESULTS)/3_2_scan_stitch.odb
+	@test -f $@
+
+$(TILE_SCAN)/chains.f: $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/scan_chains.txt scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	@DEF=$< CHAIN_REPORT=$(TILE_REPORTS)/scan_chains.txt OUT=$@ LEF_FILES="$(SC_LEF)" LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(CHECK_TOOL) scripts/scan_chains.tcl > $(TILE_SCAN)/chains.log 2>&1 \
+	  || { rm -f $@; tail -5 $(TILE_SCAN)/chains.log; exit 1; }
+$(eval $(call scan_shift_sim,$(TILE_SCAN),$(TILE_RESULTS)/6_final.v,$(TILE_SCAN)/chains.f))
+
+.PHONY: $(TILE)-scan-shift
+$(TILE)-scan-shift: $(TILE_SCAN)/shift.pass
+
+# Clock insertion and skew of the routed tile at SS and FF
+TILE_INSERTION_MAX := 300
+TILE_SKEW_MAX := 60
+$(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.odb
+	@test -f $@
+
+tile_clock_env = DEF=$(TILE_RESULTS)/6_final.def SPEF=$(TILE_RESULTS)/6_final.spef SDC_FILE=$(TILE_SDC) \
+  LEF_FILES="$(SC_LEF)" INSERTION_LIMITS="clk $(TILE_INSERTION_MAX)" SKEW_LIMIT=$(TILE_SKEW_MAX)
+
+$(TILE_REPORTS)/clock_tree.txt: $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.spef $(TILE_SDC) scripts/clock_tree.tcl
+	@rm -f $@
+	@$(tile_clock_env) CORNER=SS LIB_FILES="$(SLOW_LIB_FILES)" $(CHECK_TOOL) scripts/clock_tree.tcl > $@.SS.log 2>&1 \
+	  || { grep -v '^\[' $@.SS.log | tail -6; exit 1; }
+	@$(tile_clock_env) CORNER=FF LIB_FILES="$(FAST_LIB_FILES)" $(CHECK_TOOL) scripts/clock_tree.tcl > $@.FF.log 2>&1 \
+	  || { grep -v '^\[' $@.FF.log | tail -6; exit 1; }
+	@grep -h -v '^\[' $@.SS.log $@.FF.log | tee $@
+
+.PHONY: $(TILE)-clock-tree
+$(TILE)-clock-tree: $(TILE_REPORTS)/clock_tree.txt

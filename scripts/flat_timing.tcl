@@ -1,0 +1,62 @@
+# Flat timing of the top with every tile's netlist and parasitics
+#
+# Env: TOP_NETLIST, TOP_SPEF, TILE_NETLIST, TILE_SPEF, LIB_FILES (kit cells of
+# one corner and the SRAM), SDC_FILE, CORNER, MODE, REPORT. The tiles are read
+# as netlists, never as their timing views, so paths through a tile's
+# registers and its clock tree are timed as they are built.
+
+foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF SDC_FILE} {
+  if {![file exists $::env($name)]} {
+    puts "FAIL flat $::env(MODE) $::env(CORNER): $name $::env($name) is missing"
+    exit 1
+  }
+}
+
+# Design
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design psc_top
+
+# Parasitics, each tile instance from the tile's own extraction
+read_spef $::env(TOP_SPEF)
+set tiles [get_cells u_tile_*]
+if {[llength $tiles] != 16} {
+  puts "FAIL flat $::env(MODE) $::env(CORNER): [llength $tiles] tile instances, 16 expected"
+  exit 1
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+# Constraints behind the tree
+set clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Figures
+# The timer answers in seconds
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+
+set report [open $::env(REPORT) w]
+puts $report "flat $::env(MODE) $::env(CORNER)"
+puts $report [format "setup WNS %.1f ps, TNS %.1f ps" $setup $setup_tns]
+puts $report [format "hold WNS %.1f ps, TNS %.1f ps" $hold $hold_tns]
+close $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT)
+
+set verdict PASS
+if {$setup < 0 || $hold < 0} {
+  set verdict FAIL
+}
+puts [format "%s flat %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" \
+  $verdict $::env(MODE) $::env(CORNER) $setup $setup_tns $hold $hold_tns]
+if {$verdict ne "PASS"} {
+  exit 1
+}
