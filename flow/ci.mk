@@ -1,0 +1,140 @@
+# Continuous integration: every step runs, one line each, then the count
+
+CI_DIR := $(BUILD_DIR)/ci
+CI_SIGNOFF := $(BUILD_DIR)/signoff
+PENDING_FILE := signoff/pending
+SIGNOFF_RUN := signoff run -j $(NUM_CORES)
+
+# Steps in order, each as NAME or NAME:NEEDS
+# A step whose needed step failed is failed at once, so that a broken flow
+# is not run a second time by the steps behind it.
+CI_STEPS := tools lock tile-bench reset-check \
+  tile-flow tile-checks:tile-flow tile-early:tile-flow tile-gate:tile-flow tile-equiv:tile-flow \
+  top-flow:tile-flow top-checks:tile-flow top-early:tile-flow top-gate:top-flow top-equiv:top-flow \
+  top-bench
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.log $(CI_DIR)/*.probe $(CI_DIR)/$(TOP).stage
+	@passed=0; failed=0; skipped=0; failures=""; \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%%:*}; need=$${entry#$$step}; need=$${need#:}; \
+	  log=$(CI_DIR)/$$step.log; start=$$(date +%s); \
+	  if [ -n "$$need" ] && echo " $$failures " | grep -q " $$need "; then \
+	    echo "not run: $$need failed" > $$log; status=1; \
+	  else \
+	    $(MAKE) --no-print-directory ci-$$step > $$log 2>&1; status=$$?; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -ne 0 ]; then \
+	    result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  elif tail -1 $$log | grep -q '^skipped: '; then \
+	    result=SKIP; skipped=$$((skipped + 1)); \
+	  else \
+	    result=PASS; passed=$$((passed + 1)); \
+	  fi; \
+	  printf '%-4s %-12s %5d s  %s\n' $$result $$step $$seconds "$$(tail -1 $$log | cut -c1-100)"; \
+	done; \
+	for step in $$failures; do \
+	  echo; echo "$$step: end of $(CI_DIR)/$$step.log"; tail -15 $(CI_DIR)/$$step.log | cut -c1-240 | sed 's/^/  /'; \
+	done; \
+	echo; echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	test $$failed -eq 0
+
+# Tools
+.PHONY: ci-tools
+ci-tools: tools-check
+	@for tool in signoff openroad sta; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "all tools found"
+
+# Sign-off's lock, design, bench and mutant checks
+.PHONY: ci-lock ci-tile-bench ci-top-bench
+ci-lock:
+	signoff lock
+
+ci-tile-bench:
+	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench --out $(CI_SIGNOFF)/ci-$(TILE)
+
+ci-top-bench:
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci-$(TOP)
+
+.PHONY: ci-reset-check
+ci-reset-check: $(TOP)-reset-check
+
+# Tile: flow through routing and views, the project's checks, sign-off's
+# early check of the placed tile, the gate and equivalence
+.PHONY: ci-tile-flow ci-tile-checks ci-tile-early ci-tile-gate ci-tile-equiv
+ci-tile-flow: $(TILE)-final $(TILE)-views
+
+ci-tile-checks: $(TILE)-checks
+
+ci-tile-early:
+	@test -f $(TILE_RESULTS)/3_3_place.def
+	$(SIGNOFF_RUN) signoff/$(TILE).toml --early $(TILE_RESULTS)/3_3_place.def --out $(CI_SIGNOFF)/ci-early-$(TILE)
+
+ci-tile-gate:
+	@mkdir -p $(CI_DIR)
+	@LEVEL=$(TILE) DEF=$(TILE_RESULTS)/6_final.def SPEF=$(TILE_RESULTS)/6_final.spef SDC_FILE=$(TILE_SDC) \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF)" DRC_REPORT=$(TILE_REPORTS)/5_2_route_drc.rpt PENDING=$(PENDING_FILE) \
+	  $(CHECK_TOOL) scripts/flow_gate.tcl > $(CI_DIR)/$(TILE).gate.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) |items failed' $(CI_DIR)/$(TILE).gate.log || tail -5 $(CI_DIR)/$(TILE).gate.log; \
+	  exit $$status
+
+ci-tile-equiv: $(TILE)-equiv
+
+# Top
+# Its routing stages are still being added, so we build the first of these
+# targets that make has a rule for, and the gate reads that stage's DEF.
+CI_TOP_STAGES := final:6_final route:5_2_route global-route:5_1_global_route place:3_3_place
+
+.PHONY: ci-top-flow ci-top-checks ci-top-early ci-top-gate ci-top-equiv
+ci-top-flow:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/$(TOP).stage
+	@for pair in $(CI_TOP_STAGES); do \
+	  target=$(TOP)-$${pair%%:*}; \
+	  if $(MAKE) --no-print-directory -n $$target > $(CI_DIR)/$(TOP).probe 2>&1; then \
+	    echo "$(TOP): CI builds $$target"; \
+	    $(MAKE) --no-print-directory $$target || exit 1; \
+	    echo $${pair#*:} > $(CI_DIR)/$(TOP).stage; \
+	    echo "$(TOP): reached $${pair#*:}"; \
+	    exit 0; \
+	  fi; \
+	  grep -q "No rule to make target '$$target'" $(CI_DIR)/$(TOP).probe || { tail -5 $(CI_DIR)/$(TOP).probe; exit 1; }; \
+	done; \
+	echo "$(TOP): no stage target"; exit 1
+
+ci-top-checks: $(TOP)-checks
+
+ci-top-early:
+	@test -f $(TOP_RESULTS)/3_3_place.def
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(TOP_RESULTS)/3_3_place.def --out $(CI_SIGNOFF)/ci-early-$(TOP)
+
+# The router's DRC report is judged only on a routed stage, so that an old
+# report can't stand in for a route that was not run.
+ci-top-gate:
+	@mkdir -p $(CI_DIR)
+	@stage=$$(cat $(CI_DIR)/$(TOP).stage) || exit 1; \
+	  case $$stage in 5_2_route|6_final) drc=$(TOP_REPORTS)/5_2_route_drc.rpt ;; *) drc=none ;; esac; \
+	  LEVEL=$(TOP) DEF=$(TOP_RESULTS)/$$stage.def SPEF=$(TOP_RESULTS)/$$stage.spef SDC_FILE=$(TOP_SDC) \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS)" DRC_REPORT=$$drc PENDING=$(PENDING_FILE) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)" \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(TILE_VIEW_FAST_LIB) $(SRAM_LIB)" \
+	  $(CHECK_TOOL) scripts/flow_gate.tcl > $(CI_DIR)/$(TOP).gate.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) |items failed' $(CI_DIR)/$(TOP).gate.log || tail -5 $(CI_DIR)/$(TOP).gate.log; \
+	  exit $$status
+
+# The top has no equivalence target yet; the step says so and is counted as
+# skipped until it has one.
+ci-top-equiv:
+	@mkdir -p $(CI_DIR)
+	@if $(MAKE) --no-print-directory -n $(TOP)-equiv > $(CI_DIR)/$(TOP).equiv.probe 2>&1; then \
+	  $(MAKE) --no-print-directory $(TOP)-equiv; \
+	elif grep -q "No rule to make target '$(TOP)-equiv'" $(CI_DIR)/$(TOP).equiv.probe; then \
+	  echo "skipped: make has no $(TOP)-equiv target"; \
+	else \
+	  tail -5 $(CI_DIR)/$(TOP).equiv.probe; exit 1; \
+	fi
