@@ -20,6 +20,7 @@ SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 TILE_VIEW_LEF ?= $(TILE_RESULTS)/$(TILE).lef
 TILE_VIEW_SLOW_LIB ?= $(TILE_RESULTS)/$(TILE).slow.lib
 TILE_VIEW_FAST_LIB ?= $(TILE_RESULTS)/$(TILE).fast.lib
+TILE_VIEW_GDS ?= $(TILE_RESULTS)/6_final.gds
 TOP_MACRO_LEFS := $(SRAM_LEF) $(TILE_VIEW_LEF)
 TOP_MACRO_LIBS := $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)
 
@@ -29,7 +30,7 @@ TOP_COMMON := $(SCRIPTS_DIR)/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(KIT_STAMP) 
 top_env := DESIGN_NAME=$(TOP) LEVEL_SETTINGS=$(CURDIR)/$(TOP_SETTINGS) \
   SDC_FILE=$(CURDIR)/$(TOP_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) \
   RESULTS_DIR=$(CURDIR)/$(TOP_RESULTS) REPORTS_DIR=$(CURDIR)/$(TOP_REPORTS) \
-  LOG_DIR=$(CURDIR)/$(TOP_LOGS) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+  LOG_DIR=$(CURDIR)/$(TOP_LOGS) MACRO_LEFS="$(TOP_MACRO_LEFS)" TILE_GDS=$(CURDIR)/$(TILE_VIEW_GDS) \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(TILE_VIEW_FAST_LIB) $(SRAM_LIB)"
 
@@ -63,6 +64,17 @@ $(eval $(call top_stage,3_2_scan_stitch,$(TOP_SCRIPTS)/scan_stitch.tcl,$(TOP_RES
 $(eval $(call top_stage,3_3_place,$(SCRIPTS_DIR)/detail_place.tcl,$(TOP_RESULTS)/3_2_scan_stitch.odb,$(TOP_RESULTS)/3_3_place.odb))
 $(eval $(call top_stage,3_4_congestion,$(TOP_SCRIPTS)/congestion.tcl,$(TOP_RESULTS)/3_3_place.odb,$(TOP_RESULTS)/3_4_congestion.odb))
 
+# Clock tree, repair and routing
+$(eval $(call top_stage,4_1_cts,$(TOP_SCRIPTS)/cts.tcl,$(TOP_RESULTS)/3_3_place.odb $(TOP_SCRIPTS)/latency.tcl,$(TOP_RESULTS)/4_1_cts.odb))
+$(eval $(call top_stage,4_2_repair,$(SCRIPTS_DIR)/repair.tcl,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/4_2_repair.odb))
+$(eval $(call top_stage,5_1_global_route,$(TOP_SCRIPTS)/global_route.tcl,$(TOP_RESULTS)/4_2_repair.odb $(TOP_SCRIPTS)/latency.tcl $(TOP_SCRIPTS)/sram_access.tcl,$(TOP_RESULTS)/5_1_global_route.odb))
+$(eval $(call top_stage,5_2_route,$(SCRIPTS_DIR)/detail_route.tcl,$(TOP_RESULTS)/5_1_global_route.odb,$(TOP_RESULTS)/5_2_route.odb))
+
+# Finish, with the tile's layout merged into the GDS
+$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_2_route.odb $(TILE_VIEW_GDS),$(TOP_RESULTS)/6_final.odb))
+$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb
+	@test -f $@
+
 # Pictures of the placed layout, drawn by OpenROAD's viewer
 $(TOP_REPORTS)/3_3_place.png: $(TOP_RESULTS)/3_3_place.odb $(TOP_SCRIPTS)/picture.tcl
 	@echo "$(TOP): pictures"
@@ -71,12 +83,19 @@ $(TOP_REPORTS)/3_3_place.png: $(TOP_RESULTS)/3_3_place.odb $(TOP_SCRIPTS)/pictur
 	  $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-congestion $(TOP)-picture
+.PHONY: $(TOP)-cts $(TOP)-repair $(TOP)-global-route $(TOP)-route $(TOP)-final $(TOP)-all
 $(TOP)-synth: $(TOP_RESULTS)/1_synth.v
 $(TOP)-floorplan: $(TOP_RESULTS)/2_1_floorplan.odb
 $(TOP)-pdn: $(TOP_RESULTS)/2_2_pdn.odb
 $(TOP)-place: $(TOP_RESULTS)/3_3_place.odb
 $(TOP)-congestion: $(TOP_RESULTS)/3_4_congestion.odb
 $(TOP)-picture: $(TOP_REPORTS)/3_3_place.png
+$(TOP)-cts: $(TOP_RESULTS)/4_1_cts.odb
+$(TOP)-repair: $(TOP_RESULTS)/4_2_repair.odb
+$(TOP)-global-route: $(TOP_RESULTS)/5_1_global_route.odb
+$(TOP)-route: $(TOP_RESULTS)/5_2_route.odb
+$(TOP)-final: $(TOP_RESULTS)/6_final.odb
+$(TOP)-all: $(TOP)-final
 
 # Floorplan and scan targets of the placed top
 $(TOP_REPORTS)/floorplan_check.txt: $(TOP_RESULTS)/3_3_place.odb scripts/top_floorplan.tcl $(TOP_SETTINGS)

@@ -93,6 +93,20 @@ dict for {lane inst} $tiles {
   $inst setPlacementStatus FIRM
 }
 
+# Routing over the tiles
+# The tile's abstract blocks only its own shapes, so the gaps between them
+# look like free tracks on M2 to M6. The tiles use those layers throughout, so
+# the top keeps them clear and crosses on M7 alone; a strip along the north
+# and south edges stays open for the ways into the tile pins.
+set tech [$block getTech]
+dict for {lane x} $tile_x {
+  foreach layer {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {round($x * $dbu)}] [expr {round(($tile_y + $tile_pin_strip) * $dbu)}] \
+      [expr {round(($x + $tile_width) * $dbu)}] [expr {round(($tile_y + $tile_height - $tile_pin_strip) * $dbu)}]
+  }
+}
+
 # SRAM row
 # The four banks of slice s sit over the channel between tiles 2s and 2s+1,
 # bank 0 westmost. Each SRAM has its pins on its west edge and an escape gap
@@ -110,9 +124,9 @@ dict for {bank row} $srams {
 }
 
 # East interface
-# The registers of the result port and of the register block are kept in the
-# east strip, next to their pins, so that the 335 ps and 670 ps port budgets
-# cover only a short wire. Other cells may share the strip.
+# The registers of the result port are kept in the east strip, next to their
+# pins, so that the 335 ps port budget covers only a short wire. Other cells
+# may share the strip.
 set east_west [expr {[dict get $tile_x 15] + $tile_width + $channel / 2}]
 set region [odb::dbRegion_create $block east_interface]
 $region setRegionType INCLUSIVE
@@ -120,11 +134,29 @@ odb::dbBox_create $region \
   [expr {round($east_west * $dbu)}] [expr {round($margin * $dbu)}] \
   [expr {round(($die_width - $margin) * $dbu)}] [expr {round($core_top * $dbu)}]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(result_port|regs)\.} [$inst getName]]} {
+  if {[regexp {^u_result_port\.} [$inst getName]]} {
     $region addInst $inst
   }
 }
-puts "floorplan: [llength [$region getRegionInsts]] registers in the east interface strip"
+puts "floorplan: [llength [$region getRegionInsts]] cells in the east interface strip"
+
+# Register block
+# The register block sits in the channel over the spine. Its AXI budgets
+# leave half of the 1346.8 ps register clock for the wire from the east edge,
+# and here its clock stays short from the divider by the clk_reg_phase pin,
+# and its outputs short to the core logic that they feed.
+set spine_middle [expr {[dict get $tile_x 7] + $tile_width + $spine / 2 - $channel / 2}]
+set register_region [odb::dbRegion_create $block register_block]
+$register_region setRegionType INCLUSIVE
+odb::dbBox_create $register_region \
+  [expr {round(($spine_middle - $register_block_width / 2) * $dbu)}] [expr {round(($tile_y + $tile_height) * $dbu)}] \
+  [expr {round(($spine_middle + $register_block_width / 2) * $dbu)}] [expr {round($sram_y * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regs\.} [$inst getName]]} {
+    $register_region addInst $inst
+  }
+}
+puts "floorplan: [llength [$register_region getRegionInsts]] cells in the register block region"
 
 # Pins
 source [file join [file dirname [info script]] pins.tcl]

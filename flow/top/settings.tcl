@@ -15,6 +15,12 @@ set buffer_cell BUFx2_ASAP7_75t_R
 # one to a pin next to the macros instead of buffered from a few.
 set tie_pins {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
 
+# Floorplan
+# Width of the register block's region in the channel over the spine
+set register_block_width 120
+# Strip along the tiles' pin edges left open to the top's wires, in microns
+set tile_pin_strip 1.0
+
 # Taps
 set tap_distance 25
 
@@ -43,10 +49,32 @@ set scan_flops {
 }
 
 # Clock tree
+# The trunk to the tiles is built by hand from strong buffers, at most
+# trunk_repeater_step microns apart. The top's own registers and the SRAMs get
+# trees of their own, which are then delayed with latency buffers, the
+# registers to the tiles' flops and the SRAM clock pins to sram_lead ahead of
+# them.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set max_skew 60
+set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_repeater_step 150
+# The trunk runs this far above the tiles, clear of the wires that leave
+# their north pins, and its last level just over them.
+set trunk_height 30
+set pair_height 4
+# On global routes the register tree came out 20 to 60 ps slower than the
+# trunk against the placement estimate, so the clock tree stage aims 40 ps
+# early and global routing makes up the rest.
+set register_wire_allowance 40
+set latency_buffer BUFx2_ASAP7_75t_R
+set latency_step 20
+set sram_lead 50
+set divided_clock_inverter INVx4_ASAP7_75t_R
+# The divider's clock may lead the core registers by the period less the
+# 270 ps phase budget, setup, uncertainty and 30 ps of wire.
+set divider_advance 313
+set max_skew 40
 
 # Repair
 set hold_margin 5

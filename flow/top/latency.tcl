@@ -1,0 +1,102 @@
+# psc_top clock latencies: measures and latency buffers, for the clock tree
+# and global routing stages
+
+# Tile flops
+# A tile flop's arrival is the tile clock pin plus the mean of the minimum and
+# maximum clock tree paths in the tile's slow timing view, at the pin's slew.
+set parasitics -placement
+set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *psc_tile.slow.lib]
+set source [open $view]
+set text [read $source]
+close $source
+set tile_paths {}
+foreach kind {min max} {
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
+  regexp $pattern $text -> template values
+  lappend tile_paths [split $values ,]
+}
+set pattern [string map [list NAME $template] {lu_table_template\(NAME\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}]
+regexp $pattern $text -> slews
+set slews [split $slews ,]
+
+proc tile_latency {slew} {
+  set latency 0.0
+  foreach values $::tile_paths {
+    set i 1
+    while {$i < [llength $::slews] - 1 && [lindex $::slews $i] < $slew} {
+      incr i
+    }
+    set x0 [lindex $::slews [expr {$i - 1}]]
+    set x1 [lindex $::slews $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    set latency [expr {$latency + ($y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)) / 2}]
+  }
+  return $latency
+}
+
+proc arrivals {pins} {
+  lmap pin $pins { get_property $pin arrival_max_rise }
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc measure_tiles {} {
+  lmap pin [get_pins u_tile_*/clk] {
+    expr {[get_property $pin arrival_max_rise] + [tile_latency [get_property $pin slew_max_rise]]}
+  }
+}
+
+proc register_pins {clock} {
+  set found {}
+  foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
+    if {$clock in [lmap each [get_property $pin clocks] { get_name $each }]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc measure_registers {} {
+  arrivals [register_pins clk]
+}
+
+proc measure_srams {} {
+  arrivals [get_pins -hierarchical */rclk]
+}
+
+proc measure_divider {} {
+  arrivals [get_pins -of_objects [get_cells u_clock_divider.*] -filter "is_register_clock == 1"]
+}
+
+proc measure_register_clock {} {
+  arrivals [register_pins clk_reg]
+}
+
+# Adds latency buffers in front of a root until its sinks reach the target
+proc pad_root {root name target} {
+  set box [[[ord::get_db_block] findInst $root] getBBox]
+  set x [expr {[$box xCenter] / double($::units)}]
+  set y [expr {[$box yCenter] / double($::units)}]
+  set added 0
+  while {1} {
+    estimate_parasitics $::parasitics
+    set gap [expr {$target - [mean [measure_$name]]}]
+    if {$gap < $::latency_step / 2 || $added >= 24} {
+      break
+    }
+    insert_buffer -buffer_cell $::latency_buffer -load_pins [list $root/A] \
+      -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delay_out
+    incr added
+  }
+  puts [format "latency %s: %d buffers, %.1f ps left to the target of %.1f ps" $name $added $gap $target]
+}
+
+proc report_latency {name} {
+  set values [measure_$name]
+  puts [format "latency %s: %d pins, %.1f to %.1f ps, mean %.1f ps" $name [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+}
+
