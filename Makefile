@@ -7,6 +7,7 @@ include tools/sim.mk
 include tools/ci.mk
 include flow/tile.mk
 include $(wildcard flow/top.mk)
+include flow/release.mk
 include flow/ci.mk
 
 .DELETE_ON_ERROR:

@@ -1,0 +1,64 @@
+# Full sign-off of both levels and the hand-off views
+
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+# Flat timing of the top with every tile netlist, per mode and corner
+FLAT_DIR := $(TOP_DIR)/flat
+flat_env = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef
+
+# $(call flat_check,MODE,CORNER,SDC,LIBS)
+define flat_check
+$(FLAT_DIR)/$(1)_$(2).txt: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(3) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	@$(flat_env) LIB_FILES="$(4) $(SRAM_LIB)" SDC_FILE=$(3) MODE=$(1) CORNER=$(2) REPORT=$$@.rpt \
+	  $(PNR) scripts/flat_timing.tcl > $$@.log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL) flat' $$@.log | tee $$@; test $$$$status -eq 0
+endef
+$(eval $(call flat_check,func,SS,$(TOP_SDC),$(SLOW_LIB_FILES)))
+$(eval $(call flat_check,func,FF,$(TOP_SDC),$(FAST_LIB_FILES)))
+$(eval $(call flat_check,shift,SS,$(TOP_SHIFT_SDC),$(SLOW_LIB_FILES)))
+$(eval $(call flat_check,shift,FF,$(TOP_SHIFT_SDC),$(FAST_LIB_FILES)))
+
+.PHONY: flat-timing
+flat-timing: $(foreach check,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(check).txt)
+
+# Vt mix of the top's own cells
+$(TOP_REPORTS)/vt_mix.txt: $(TOP_RESULTS)/6_final.def scripts/vt_mix.tcl
+	@DEF=$< SLVT_MAX=$(SLVT_MAX) RVT_MIN=$(RVT_MIN) $(CHECK_TOOL) scripts/vt_mix.tcl > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	@tail -1 $@.log | tee $@
+
+# Full sign-off, one level at a time, then the project's own checks; every
+# part runs and the target fails if any did
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for target in psc_tile-all psc_top-final; do \
+	  $(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	signoff run signoff/psc_tile.toml --out $(SIGNOFF_DIR)/psc_tile || failed=1; \
+	signoff run signoff/psc_top.toml --out $(SIGNOFF_DIR)/psc_top || failed=1; \
+	for target in psc_tile-checks psc_tile-scan-shift psc_tile-clock-tree psc_tile-equiv \
+	  psc_top-checks psc_top-reset-check $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Hand-off views of both levels
+.PHONY: handoff
+handoff: psc_tile-all psc_top-final $(TOP_REPORTS)/vt_mix.txt
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(TILE_RESULTS)/6_final.gds $(HANDOFF_DIR)/psc_tile.gds
+	@cp $(TILE_RESULTS)/$(TILE).lef $(HANDOFF_DIR)/psc_tile.lef
+	@for corner in slow typical fast; do cp $(TILE_RESULTS)/$(TILE).$$corner.lib $(HANDOFF_DIR)/psc_tile.$$corner.lib; done
+	@cp $(TILE_RESULTS)/6_final.v $(HANDOFF_DIR)/psc_tile.v
+	@cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/psc_tile.spef
+	@cp $(TILE_REPORTS)/vt_mix.txt $(HANDOFF_DIR)/psc_tile.vt_mix.txt
+	@cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/psc_top.gds
+	@cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/psc_top.v
+	@cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/psc_top.spef
+	@cp $(TOP_REPORTS)/vt_mix.txt $(HANDOFF_DIR)/psc_top.vt_mix.txt
+	@cp constraints/*.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
