@@ -150,13 +150,13 @@ module psc_bank_issue
 
   // One source per issue edge
   assert property (@(posedge clk) disable iff (!core_rst_n)
-    $onehot0({root_hit, read_hit, clear_hit}))
+    1'b1 |=> $onehot0({root_hit, read_hit, clear_hit}))
     else $error("bank issue stage taken by more than one source");
 
   // Zeroing a repeated read assumes that no root update of this bank is less
   // than four edges ahead of it, which the empty tree at read acceptance gives.
   assert property (@(posedge clk) disable iff (!core_rst_n)
-    result_read |-> !(load || $past(load) || $past(load, 2)))
+    1'b1 |=> (!result_read || !(load || $past(load) || $past(load, 2))))
     else $error("result read issued within three edges of a bank update");
 
 endmodule

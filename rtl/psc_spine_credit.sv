@@ -22,11 +22,11 @@ module psc_spine_credit
   assign available = credit != '0;
 
   a_send_with_credit : assert property (@(posedge clk) disable iff (!core_rst_n)
-    send |-> available)
+    1'b1 |=> (!send || available))
     else $error("middle output sent without credit");
 
   a_credit_bound : assert property (@(posedge clk) disable iff (!core_rst_n)
-    credit <= COUNT_W'(BUFFER_DEPTH))
+    1'b1 |=> (credit <= COUNT_W'(BUFFER_DEPTH)))
     else $error("credit above depth");
 
 endmodule

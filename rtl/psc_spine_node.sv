@@ -205,20 +205,20 @@ module psc_spine_node
 
   // Operand use
   a_one_output : assert property (@(posedge clk) disable iff (!core_rst_n)
-    (mask[0] & mask[1]) == '0)
+    1'b1 |=> ((mask[0] & mask[1]) == '0))
     else $error("operand added into both outputs");
 
   a_operand_held : assert property (@(posedge clk) disable iff (!core_rst_n)
-    (taken & empty & ~incoming_valid) == '0)
+    1'b1 |=> ((taken & empty & ~incoming_valid) == '0))
     else $error("operand taken from an empty head or an absent vector");
 
   a_outputs_apart : assert property (@(posedge clk) disable iff (!core_rst_n)
-    &send |-> dest[0] != dest[1])
+    1'b1 |=> (!(&send) || dest[0] != dest[1]))
     else $error("both outputs carry one destination");
 
   if (ROOT) begin : g_bank_rule
     a_banks_apart : assert property (@(posedge clk) disable iff (!core_rst_n)
-      &send |-> dest[0][DEST_W-1 -: BANK_W] != dest[1][DEST_W-1 -: BANK_W])
+      1'b1 |=> (!(&send) || dest[0][DEST_W-1 -: BANK_W] != dest[1][DEST_W-1 -: BANK_W]))
       else $error("root outputs in one bank");
   end
 

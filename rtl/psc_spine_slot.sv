@@ -102,19 +102,19 @@ module psc_spine_slot
 
   // Slot bounds
   a_write_not_full : assert property (@(posedge clk) disable iff (!core_rst_n)
-    incoming_valid |-> count < COUNT_W'(BUFFER_DEPTH))
+    1'b1 |=> (!incoming_valid || count < COUNT_W'(BUFFER_DEPTH)))
     else $error("slot written while full");
 
   a_head : assert property (@(posedge clk) disable iff (!core_rst_n)
-    occupied |-> head == entry[read_ptr])
+    1'b1 |=> (!occupied || head == entry[read_ptr]))
     else $error("head register differs from the head entry");
 
   a_occupied : assert property (@(posedge clk) disable iff (!core_rst_n)
-    occupied == (count != '0))
+    1'b1 |=> (occupied == (count != '0)))
     else $error("occupied flag differs from count");
 
   a_count_bound : assert property (@(posedge clk) disable iff (!core_rst_n)
-    count <= COUNT_W'(BUFFER_DEPTH))
+    1'b1 |=> (count <= COUNT_W'(BUFFER_DEPTH)))
     else $error("slot count above depth");
 
 endmodule
