@@ -2,6 +2,10 @@
 source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 5_2_route 1
 
+# The edge rows' blockages go before fill, so that every row is filled
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -15,5 +19,8 @@ report_stage 6_final
 save_checkpoint 6_final
 
 write_verilog $results/6_final.v
-write_abstract_lef -bloat_occupied_layers $results/$::env(DESIGN_NAME).lef
+# Obstructions follow the shapes, bloated by two pitches, so that the pins
+# on the tile edge keep their access from the channel. Whole-layer blockages
+# covered the pins and the top could not reach them.
+write_abstract_lef -bloat_factor 2 $results/$::env(DESIGN_NAME).lef
 write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $::env(GDS_FILES) $results/6_final.gds

@@ -92,5 +92,37 @@ if {$unplaced != 0} {
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# Edge rows
+# The first and last rows take no logic, only their taps and fill. Their
+# rails lie on the die edge, where no via to the straps fits, so each is fed
+# along M1 and M2 from a single via at one end: with logic in them the drop
+# was 5.2% on VDD and 3.7% on VSS. The blockages leave the taps free.
+set block [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != 0 && [$box yMax] != $die_top} {
+    continue
+  }
+  set taps {}
+  foreach inst [$block getInsts] {
+    set tap [$inst getBBox]
+    if {[$inst isFixed] && [$tap yMin] == [$box yMin]} {
+      lappend taps [list [$tap xMin] [$tap xMax]]
+    }
+  }
+  set x [$box xMin]
+  foreach tap [lsort -integer -index 0 $taps] {
+    lassign $tap left right
+    if {$left > $x} {
+      odb::dbBlockage_create $block $x [$box yMin] $left [$box yMax]
+    }
+    set x $right
+  }
+  if {[$box xMax] > $x} {
+    odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 report_design_area
 save_checkpoint 2_1_floorplan
