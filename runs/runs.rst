@@ -1,0 +1,42 @@
+Runs
+====
+
+WNS and TNS are setup at SS, hold is the worst hold slack over the corners,
+all in ps. Overflow is that of global routing, DRC the count of router and
+sign-off DRC markers, and area the cell area in um2 without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+   * - r02 psc_tile
+     - sign-off, all but the testbench checks
+     - 21.8
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3387.6
+   * - r03 psc_top
+     - global route with repair
+     - -455.2
+     - -388769
+     - 1.6
+     - 6 edges
+     - not routed
+     - 95803 (with the macros)
+   * - r04 psc_tile
+     - sign-off, OPEN on gate-level simulation
+     - 18.9
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3403.0

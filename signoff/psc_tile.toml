@@ -1,0 +1,60 @@
+# PSC tile, hardened once and placed 16 times in psc_top
+include = "signoff/psc_tile.limits.toml"
+design = "designs/psc_tile.json"
+
+[files]
+synth = "build/psc_tile/results/1_synth.v"
+def = "build/psc_tile/results/6_final.def"
+gds = "build/psc_tile/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psc_tile.shift.sdc"]
+
+# Port budgets of the tile's SDC, as the top's paths leave room for them
+[[timing.port]]
+name = "*"
+input_ns = [0.14, 0.30]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "drain_lane*"
+input_ns = [0.01, 0.33]
+
+[[timing.port]]
+name = "leaf_merge*"
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = "mid_*"
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = "root_*"
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = "bank_*"
+input_ns = [0.03, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, so synthesis leaves scan_out tied low"
+
+# The top's bench instantiates the banks' SRAMs around the tile
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
