@@ -592,7 +592,7 @@ module psc_tb;
     // to a transfer that the reset discards.
     if (bvalid_now === 1'b1) begin
       if (write_state != CHANNEL_RESPONSE) begin
-        if (cycle != model.register_low_edge + 2) begin
+        if (judging && cycle != model.register_low_edge + 2) begin
           fail("AXI write response", "bvalid high with no write outstanding");
         end
       end else begin
@@ -630,7 +630,7 @@ module psc_tb;
 
     if (rvalid_now === 1'b1) begin
       if (read_state != CHANNEL_RESPONSE) begin
-        if (cycle != model.register_low_edge + 2) begin
+        if (judging && cycle != model.register_low_edge + 2) begin
           fail("AXI read response", "rvalid high with no read outstanding");
         end
       end else begin

@@ -114,7 +114,7 @@
   endtask
 
   //--------------------------------------------------------------------------
-  // Sustained all-distinct traffic at the planned depth, exact contents
+  // Sustained all-distinct traffic, full slots and fair service, exact contents
 
   // The ports of one middle node send distinct rows of one bank into an idle
   // tree. The root passes one vector of a bank a cycle, so every slot of the
@@ -179,6 +179,120 @@
     report($sformatf("middle node %0d on bank %0d, vectors before ready fell and edges waited:%s", middle, bank, text));
   endtask
 
+  // Every port holds valid with distinct rows of one bank, or of two banks in
+  // turn, and we count each port's transfers and its longest wait. Port p
+  // takes rows p, p+8 and so on, so no two vectors in the tree share a row.
+  task automatic fair_service(int bank_count);
+    localparam int SETTLE = 200;
+    localparam int WINDOW = 1000;
+
+    // A node serves a waiting head within four of its sends. The root sends
+    // every cycle and so serves each of its slots within four edges, and each
+    // of those sends returns a credit to the middle output that feeds the
+    // slot. A middle node thus sends at least every fourth edge, and a port
+    // waits about 4 * 4 edges and a few more for the pipeline and the
+    // registered ready. We allow 64.
+    localparam int WAIT_LIMIT = 64;
+
+    // At one bank, round robin at each node gives each port an eighth, give
+    // or take what its slots hold at either end of the window (up to ten of
+    // some 125 vectors). At two banks the root's pointer moves past its first
+    // pick only, and the shares come out a few percent apart. We allow a fifth.
+    localparam int SHARE_PERCENT = 20;
+
+    // One vector a cycle at one bank, and at two banks no less than that and
+    // no more than the root's two. The window's count differs from the root's
+    // by the change in buffer occupancy, a few entries.
+    localparam int RATE_PERCENT = 5;
+
+    int banks [2];
+    int next_index [PORTS];
+    int accepted [PORTS];
+    int waiting [PORTS];
+    int longest [PORTS];
+    int held;
+    int total;
+    int lowest;
+    int highest;
+    int index;
+    string text;
+
+    wait_idle();
+    banks[0] = $urandom % BANKS;
+    banks[1] = (banks[0] + 1 + $urandom % (BANKS - 1)) % BANKS;
+    next_index = '{default: 0};
+    accepted = '{default: 0};
+    waiting = '{default: 0};
+    longest = '{default: 0};
+    held = 0;
+
+    for (int e = 0; e < SETTLE + WINDOW; e++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        while (drains.size(p) < 4) begin
+          index = next_index[p];
+          send(p, tag_for(banks[index % bank_count], (PORTS * (index / bank_count) + p) % ROWS, $urandom), random_vector());
+          next_index[p]++;
+        end
+      end
+      step();
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (last_accept_edge[p] == cycle) begin
+          longest[p] = (waiting[p] > longest[p]) ? waiting[p] : longest[p];
+          waiting[p] = 0;
+          if (e >= SETTLE) begin
+            accepted[p]++;
+          end
+        end else if (drain_valid[p]) begin
+          waiting[p]++;
+        end
+      end
+      if (e >= SETTLE && drain_valid == '1) begin
+        held++;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      longest[p] = (waiting[p] > longest[p]) ? waiting[p] : longest[p];
+    end
+
+    total = 0;
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      total += accepted[p];
+      text = {text, $sformatf(" %0d/%0d", accepted[p], longest[p])};
+    end
+    report($sformatf("fair service on bank %0d%s: %0d vectors in %0d edges, per port and longest wait:%s", banks[0],
+                     (bank_count > 1) ? $sformatf(" and %0d", banks[1]) : "", total, WINDOW, text));
+
+    if (held != WINDOW) begin
+      fail("case not reached", $sformatf("all eight ports held valid on only %0d of %0d edges", held, WINDOW));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (accepted[p] == 0) begin
+        fail("fair service", $sformatf("drain%0d took no vector in %0d edges while every port held valid", p, WINDOW));
+      end
+      if (longest[p] > WAIT_LIMIT) begin
+        fail("fair service", $sformatf("drain%0d held valid for %0d edges without a transfer, over the bound of %0d", p,
+                                       longest[p], WAIT_LIMIT));
+      end
+      if (100 * (PORTS * accepted[p] - total) > SHARE_PERCENT * total
+          || 100 * (total - PORTS * accepted[p]) > SHARE_PERCENT * total) begin
+        fail("fair service", $sformatf("drain%0d took %0d of %0d vectors, not an eighth within %0d%%", p, accepted[p], total,
+                                       SHARE_PERCENT));
+      end
+    end
+    lowest = WINDOW * (100 - RATE_PERCENT) / 100;
+    highest = bank_count * WINDOW * (100 + RATE_PERCENT) / 100;
+    if (total < lowest || total > highest) begin
+      fail("fair service", $sformatf("%0d vectors in %0d edges on %0d banks, outside %0d to %0d", total, WINDOW, bank_count,
+                                     lowest, highest));
+    end
+
+    // Vectors still queued go in, and every sum is read back
+    wait_drains();
+    read_back();
+  endtask
+
   task automatic run_distinct();
     int order [DESTINATIONS];
     int next_index [PORTS];
@@ -208,6 +322,10 @@
     for (int m = 0; m < MIDDLES; m++) begin
       fill_middle_slots(m, $urandom % BANKS, 64);
     end
+
+    // Every port waiting on one bank, then on two
+    fair_service(1);
+    fair_service(2);
 
     finish_run();
   endtask
