@@ -86,9 +86,11 @@ ci-tile-gate:
 ci-tile-equiv: $(TILE)-equiv
 
 # Top
-# Its routing stages are still being added, so we build the first of these
-# targets that make has a rule for, and the gate reads that stage's DEF.
-CI_TOP_STAGES := final:6_final route:5_2_route global-route:5_1_global_route place:3_3_place
+# We build the first of these targets that make has a rule for, and the gate
+# reads that stage's DEF. The top's global route still overflows, and the
+# flow starts detailed routing only without overflow, so until the top first
+# routes CI goes as far as global route.
+CI_TOP_STAGES := global-route:5_1_global_route place:3_3_place
 
 .PHONY: ci-top-flow ci-top-checks ci-top-early ci-top-gate ci-top-equiv
 ci-top-flow:

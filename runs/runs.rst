@@ -40,3 +40,11 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 0
      - 0
      - 3403.0
+   * - r05 psc_top
+     - global route with repair, 25% layer derating
+     - -89.9
+     - -28659
+     - -7.1
+     - 157 edges after repair (201 tracks first)
+     - not routed
+     - 95413 (with the macros)

@@ -81,7 +81,28 @@ while {1} {
 }
 $driver swapMaster [[ord::get_db] findMaster $divided_clock_inverter]
 set divider [$block findInst [lindex [split $divider_pin /] 0]]
-lassign [$divider getLocation] x y
+
+# Divider at its pin
+# The 270 ps budget of clk_reg_phase leaves little for wire: the port's own
+# 10 fF load takes 40 ps and its buffer 48. The buffer goes to the pin and the
+# divider beside it; placement had left the divider 65 um up the spine, at
+# -151 ps on the clock tree.
+foreach iterm [[[$divider findITerm D] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+set pin_box [[lindex [[$block findBTerm clk_reg_phase] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set inset [expr {round(2.0 * $units)}]
+set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - 2 * $inset)}]
+set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $inset)}]
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+set y [expr {$y + $inset}]
+$divider setLocation $x $y
+$divider setPlacementStatus PLACED
+$divider swapMaster [[ord::get_db] findMaster $divider_cell]
 
 # The divider's QN also starts a scan chain. That branch gets a buffer of its
 # own, so that hold repair, which leaves clock nets alone, can pad it.

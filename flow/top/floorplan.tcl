@@ -138,6 +138,70 @@ foreach inst [$block getInsts] {
     $region addInst $inst
   }
 }
+
+# Result port reset gates
+# The port's reset copy gates all 512 result data inputs. Synthesis gives
+# those gates no module name, and placement put them by the result bus's
+# source at the spine: the reset ran 400 um west and each gated bit 400 um
+# back (-194 ps at placement). The gates between the reset copy and the
+# port's registers join the strip.
+proc is_register {inst} {
+  expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}
+}
+
+# Cells that the pins reach through logic, forward or backward, up to the
+# next register
+proc cone {iterms forward} {
+  set found {}
+  set pins $iterms
+  for {set depth 0} {$depth < 8 && [llength $pins]} {incr depth} {
+    set next {}
+    foreach pin $pins {
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[is_register $inst] || [[$inst getMaster] isBlock] || [dict exists $found $inst]} {
+          continue
+        }
+        if {$forward ? [$other isInputSignal] : [$other isOutputSignal]} {
+          dict set found $inst 1
+          foreach side [$inst getITerms] {
+            if {$forward ? [$side isOutputSignal] : [$side isInputSignal]} {
+              lappend next $side
+            }
+          }
+        }
+      }
+    }
+    set pins $next
+  }
+  dict keys $found
+}
+
+set reset_outputs {}
+set port_inputs {}
+foreach inst [$region getRegionInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[string match {*port_rst_n*} [$inst getName]] && [$iterm isOutputSignal]} {
+      lappend reset_outputs $iterm
+    }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend port_inputs $iterm
+    }
+  }
+}
+set feeding [cone $port_inputs 0]
+set gates 0
+foreach inst [cone $reset_outputs 1] {
+  if {$inst in $feeding} {
+    $region addInst $inst
+    incr gates
+  }
+}
+puts "floorplan: $gates reset gates of the result port in the east interface strip"
 puts "floorplan: [llength [$region getRegionInsts]] cells in the east interface strip"
 
 # Register block

@@ -71,9 +71,15 @@ set latency_buffer BUFx2_ASAP7_75t_R
 set latency_step 20
 set sram_lead 50
 set divided_clock_inverter INVx4_ASAP7_75t_R
+# From the divider's clock pin to the register clock's leaves took 400 ps
+# with SDFHx1 and left them over their 760 ps limit; the x4 flop takes 30 ps
+# less.
+set divider_cell SDFHx4_ASAP7_75t_R
 # The divider's clock may lead the core registers by the period less the
-# 270 ps phase budget, setup, uncertainty and 30 ps of wire.
-set divider_advance 313
+# 270 ps phase budget, setup, uncertainty and the 90 ps of the port's load
+# and buffer. The register clock's leaves follow the divider by about
+# 330 ps, which then puts them near 740 ps, under their 760 ps limit.
+set divider_advance 250
 set max_skew 40
 
 # Repair
