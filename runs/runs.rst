@@ -48,3 +48,11 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 157 edges after repair (201 tracks first)
      - not routed
      - 95413 (with the macros)
+   * - r08 psc_tile
+     - sign-off, SIGNOFF PASS
+     - 18.9
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3403.0
