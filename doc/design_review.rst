@@ -88,21 +88,23 @@ First review
        about 765 usable M4 and M6 tracks.
      - Result bus and SRAM-to-tile wires on M6 over the SRAM row; channel
        40 um.
-     - Top-level global route with no overflow; congestion map in runs/
+     - Top-level global route with no overflow: still open, 157 congested
+       edges after repair in run 05
    * - R8
      - serious
      - At depth 8 a tile has about 5,256 flops; as scan flops they fill 67% of
        the cell area that 40 x 105 um allows at 68%, and the tile lands near
        77%.
      - Tile sized from scan-flop area; die about 835 x 200 um.
-     - Utilization script after placement and after routing
+     - Utilization script: tile 64.2% placed and 67.9% routed, run 04
    * - R9
      - serious
      - A node stage with head multiplexer, 4:2 compressor and 32-bit adder in
        one cycle is 13 logic levels, 666 ps in LVT at SS against about 605 ps.
      - Each middle and root stage split into select and add; 11 cycles to the
        bank write, within 14.
-     - Placed timing at SS; ``test=latency``
+     - ``test=latency``; placed timing at SS: tile met (runs 02, 04), top
+       -74.9 ps, open (run 05)
    * - R10
      - minor
      - Two distinct rows of one bank at the root in the last drain cycles
@@ -130,7 +132,8 @@ First review
        640.
      - Tile insertion at most 300 ps; trunk on M7 and M6 with a non-default
        rule.
-     - Insertion and skew script at both levels
+     - Insertion and skew script: tile 213 to 248 ps at SS (run 04); top
+       about 654 ps at global route, over its 640 ps and open (run 05)
    * - R14
      - minor
      - A 44 um pitch is 814.8 sites and a 105 um height 388.9 rows, so pins
@@ -142,7 +145,8 @@ First review
      - The result bus from slice 0 to the east edge is about 726 ps in one
        cycle.
      - Pipeline registers near the spine and at the east interface.
-     - Placed timing at SS
+     - Placed timing at SS: the result bus to the east port misses by 93 ps
+       at global route, open (run 05)
 
 Second review
 -------------
