@@ -263,6 +263,13 @@ seen by only every second register edge. The clear request is a level held in
 the register block until the core reports that the clear is done, by a level
 handshake, so neither domain's reset alone loses track of it.
 
+Note that ``clk_reg`` comes out of a register on ``clk``, so in a zero-delay
+simulation the register domain sees the core values of the shared edge,
+one register cycle earlier than the hardware, whose clock tree makes it take
+the old ones. Only the clear handshake's levels and the counters cross in
+that direction, and both work either way; the interface allows counter reads
+that much latitude.
+
 Module boundaries
 ~~~~~~~~~~~~~~~~~
 
