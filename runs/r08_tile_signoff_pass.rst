@@ -54,6 +54,12 @@ We removed the tile's pending row and ran the whole sign-off::
      - 10.37
      - 10.37
 
+``r08_psc_tile_layout.png`` shows the routed tile from its final DEF (OpenROAD
+``read_def`` and ``save_image``), the drain lanes at the south edge and the
+bank pipelines at the north.
+
+.. image:: r08_psc_tile_layout.png
+
 Not checked by this run: the DRC deck covered 36 of the tile's 60 windows,
 as the command draws them. The tile's figures at the top (flat timing with
 the top's parasitics) wait for a routed top.
