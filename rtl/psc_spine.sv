@@ -91,26 +91,36 @@ module psc_spine
 
   // Destination lookup
   logic [PORTS-1:0][DEST_W-1:0] port_dest;
+  logic [PORTS-1:0][BANK_W-1:0] port_bank;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_lookup
-    logic [BANK_W-1:0] bank;
-    logic [ROW_W-1:0]  row;
+    logic [ROW_W-1:0] row;
 
-    assign bank = bank_map_d2[BANK_W*port_tag[p][BANK_W-1:0] +: BANK_W];
-    assign row = port_tag[p][TAG_USED_W-1:BANK_W] + bank_base_d2[ROW_W*bank +: ROW_W];
-    assign port_dest[p] = {bank, row};
+    assign port_bank[p] = bank_map_d2[BANK_W*port_tag[p][BANK_W-1:0] +: BANK_W];
+    assign row = port_tag[p][TAG_USED_W-1:BANK_W] + bank_base_d2[ROW_W*port_bank[p] +: ROW_W];
+    assign port_dest[p] = {port_bank[p], row};
   end
 
   // Leaf decisions
   // A merged pair travels in the even position of its link, so we clear the
   // odd one here and the middle nodes see it empty.
+  // Two vectors have one destination exactly when they have one bank and one
+  // tag[8:2], because the row adds that bank's base to tag[8:2] modulo 128,
+  // which maps distinct values to distinct rows. Comparing those keeps the
+  // row adder off the merge decision, which placed timing found 516 ps deep.
   logic [LEAVES-1:0] merge;
   logic [PORTS-1:0]  position_valid;
 
   for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
-    assign merge[i] = port_valid[2*i] & port_valid[2*i+1] & (port_dest[2*i] == port_dest[2*i+1]);
+    assign merge[i] = port_valid[2*i] & port_valid[2*i+1]
+                    & (port_bank[2*i] == port_bank[2*i+1])
+                    & (port_tag[2*i][TAG_USED_W-1:BANK_W] == port_tag[2*i+1][TAG_USED_W-1:BANK_W]);
     assign position_valid[2*i] = port_valid[2*i];
     assign position_valid[2*i+1] = port_valid[2*i+1] & ~merge[i];
+
+    a_merge_dest : assert property (@(posedge clk) disable iff (!core_rst_n)
+      1'b1 |=> (merge[i] == (port_valid[2*i] & port_valid[2*i+1] & (port_dest[2*i] == port_dest[2*i+1]))))
+      else $error("leaf merge differs from the destination compare");
   end
 
   // Lookup registers

@@ -81,22 +81,42 @@ module psc_spine_node
   logic [POSITIONS-1:0][POSITIONS-1:0] same_dest;
   logic [POSITIONS-1:0][POSITIONS-1:0] same_bank;
 
+  // Each compare is made on the registered heads and incoming destinations,
+  // all four ways, and the empty flags then pick one, so that the candidate
+  // select is not in front of the compares.
+  function automatic logic pick(input logic empty_p, input logic empty_q, input logic [3:0] same);
+    // same: {head-head, head-incoming, incoming-head, incoming-incoming}
+    return empty_p ? (empty_q ? same[0] : same[1]) : (empty_q ? same[2] : same[3]);
+  endfunction
+
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
       for (int q = 0; q < POSITIONS; q++) begin
         ahead[p][q] = 2'(q - pointer) < 2'(p - pointer);
-        same_dest[p][q] = candidate_dest[p] == candidate_dest[q];
-        same_bank[p][q] = candidate_dest[p][DEST_W-1 -: BANK_W] == candidate_dest[q][DEST_W-1 -: BANK_W];
+        same_dest[p][q] = pick(empty[p], empty[q], {
+          head[p] == head[q], head[p] == incoming_dest[q],
+          incoming_dest[p] == head[q], incoming_dest[p] == incoming_dest[q]});
+        same_bank[p][q] = pick(empty[p], empty[q], {
+          head[p][DEST_W-1 -: BANK_W] == head[q][DEST_W-1 -: BANK_W],
+          head[p][DEST_W-1 -: BANK_W] == incoming_dest[q][DEST_W-1 -: BANK_W],
+          incoming_dest[p][DEST_W-1 -: BANK_W] == head[q][DEST_W-1 -: BANK_W],
+          incoming_dest[p][DEST_W-1 -: BANK_W] == incoming_dest[q][DEST_W-1 -: BANK_W]});
       end
     end
   end
 
   // First and second destination
-  logic [POSITIONS-1:0] first;
-  logic [POSITIONS-1:0] with_first;
-  logic [POSITIONS-1:0] second_valid;
-  logic [POSITIONS-1:0] second;
-  logic [POSITIONS-1:0] with_second;
+  // The first destination needs only the valid flags. The second is picked
+  // for each position that could be first, side by side, and the first then
+  // selects one of the four picks, so that the first's compares and the
+  // second's priority chain are not in series on the loop through the slots.
+  logic [POSITIONS-1:0]                first;
+  logic [POSITIONS-1:0]                with_first;
+  logic [POSITIONS-1:0][POSITIONS-1:0] eligible_if;
+  logic [POSITIONS-1:0][POSITIONS-1:0] second_if;
+  logic [POSITIONS-1:0][POSITIONS-1:0] with_second_if;
+  logic [POSITIONS-1:0]                second;
+  logic [POSITIONS-1:0]                with_second;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
@@ -104,17 +124,29 @@ module psc_spine_node
     end
     for (int p = 0; p < POSITIONS; p++) begin
       with_first[p] = candidate_valid[p] & |(first & same_dest[p]);
-      if (ROOT) begin
-        second_valid[p] = candidate_valid[p] & ~|(first & same_bank[p]);
-      end else begin
-        second_valid[p] = candidate_valid[p] & ~with_first[p];
+    end
+    // eligible_if[f][p]: candidate p may give the second destination when
+    // candidate f gives the first
+    for (int f = 0; f < POSITIONS; f++) begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (ROOT) begin
+          eligible_if[f][p] = candidate_valid[p] & ~same_bank[p][f];
+        end else begin
+          eligible_if[f][p] = candidate_valid[p] & ~same_dest[p][f];
+        end
+      end
+      for (int p = 0; p < POSITIONS; p++) begin
+        second_if[f][p] = eligible_if[f][p] & ~|(eligible_if[f] & ahead[p]);
+      end
+      for (int p = 0; p < POSITIONS; p++) begin
+        with_second_if[f][p] = candidate_valid[p] & |(second_if[f] & same_dest[p]);
       end
     end
-    for (int p = 0; p < POSITIONS; p++) begin
-      second[p] = second_valid[p] & ~|(second_valid & ahead[p]);
-    end
-    for (int p = 0; p < POSITIONS; p++) begin
-      with_second[p] = candidate_valid[p] & |(second & same_dest[p]);
+    second = '0;
+    with_second = '0;
+    for (int f = 0; f < POSITIONS; f++) begin
+      second = second | ({POSITIONS{first[f]}} & second_if[f]);
+      with_second = with_second | ({POSITIONS{first[f]}} & with_second_if[f]);
     end
   end
 

@@ -82,6 +82,12 @@ module psc_spine_slot
   end
 
   // Pointers and count
+  logic [COUNT_W-1:0] count_up;
+  logic [COUNT_W-1:0] count_down;
+
+  assign count_up = count + COUNT_W'(1);
+  assign count_down = count - COUNT_W'(1);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       write_ptr <= '0;
@@ -95,7 +101,12 @@ module psc_spine_slot
       if (leave) begin
         read_ptr <= next_read_ptr;
       end
-      count <= count + COUNT_W'(write) - COUNT_W'(leave);
+      // The late write and leave select among sums made ahead of them
+      unique case ({write, leave})
+        2'b10:   count <= count_up;
+        2'b01:   count <= count_down;
+        default: count <= count;
+      endcase
       occupied <= write | (occupied & ~(leave & count == COUNT_W'(1)));
     end
   end
