@@ -5,6 +5,12 @@
 // the register is written and the response raised on the handshake edge.
 // Reads work alike, so a read and a write on one edge see the old value. The
 // clear request is a level held here until the core reports clear_done.
+//
+// Address, write data and strobe are registered at the port on every edge.
+// A ready rises only one edge after its valids were seen, and the master
+// holds a valid transfer's address and data until the handshake, so on the
+// handshake edge the registered copies equal the port: decode and write then
+// start from a register, not from a port budget of 670 ps.
 module psc_regs
   import psc_pkg::*;
 (
@@ -90,13 +96,33 @@ module psc_regs
     end
   end
 
-  // Write decode
+  // Port registers
   logic [9:0] write_word;
-  logic       write_error;
-  logic       write_byte0;
+  logic [9:0] read_word;
+  logic [7:0] write_data;
+  logic       write_strobe;
 
-  assign write_word = s_axi_awaddr[11:2];
-  assign write_byte0 = write_ready & s_axi_wstrb[0];
+  always_ff @(posedge clk_reg) begin
+    write_word <= s_axi_awaddr[11:2];
+    read_word <= s_axi_araddr[11:2];
+    write_data <= s_axi_wdata[7:0];
+    write_strobe <= s_axi_wstrb[0];
+  end
+
+  a_write_held : assert property (@(posedge clk_reg) disable iff (!cfg_rst_n_q)
+    1'b1 |=> (!write_ready || (write_word == s_axi_awaddr[11:2] && write_data == s_axi_wdata[7:0]
+                               && write_strobe == s_axi_wstrb[0])))
+    else $error("write address or data changed between valid and handshake");
+
+  a_read_held : assert property (@(posedge clk_reg) disable iff (!cfg_rst_n_q)
+    1'b1 |=> (!read_ready || read_word == s_axi_araddr[11:2]))
+    else $error("read address changed between valid and handshake");
+
+  // Write decode
+  logic write_error;
+  logic write_byte0;
+
+  assign write_byte0 = write_ready & write_strobe;
 
   always_comb begin
     case (write_word)
@@ -124,19 +150,19 @@ module psc_regs
     end else if (write_byte0) begin
       case (write_word)
         CTRL_WORD:
-          block_enable <= s_axi_wdata[0];
+          block_enable <= write_data[0];
         PORT_ENABLE_WORD:
-          port_enable <= s_axi_wdata[PORTS-1:0];
+          port_enable <= write_data[PORTS-1:0];
         BANK_MAP_WORD:
-          bank_map <= s_axi_wdata[2*BANKS-1:0];
+          bank_map <= write_data[2*BANKS-1:0];
         BANK_BASE0_WORD:
-          bank_base[0*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+          bank_base[0*ROW_W +: ROW_W] <= write_data[ROW_W-1:0];
         BANK_BASE1_WORD:
-          bank_base[1*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+          bank_base[1*ROW_W +: ROW_W] <= write_data[ROW_W-1:0];
         BANK_BASE2_WORD:
-          bank_base[2*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+          bank_base[2*ROW_W +: ROW_W] <= write_data[ROW_W-1:0];
         BANK_BASE3_WORD:
-          bank_base[3*ROW_W +: ROW_W] <= s_axi_wdata[ROW_W-1:0];
+          bank_base[3*ROW_W +: ROW_W] <= write_data[ROW_W-1:0];
         default: ;
       endcase
     end
@@ -147,7 +173,7 @@ module psc_regs
   logic clear_start;
 
   assign clear_busy = clear_request | clear_active;
-  assign clear_start = write_byte0 & (write_word == CLEAR_WORD) & s_axi_wdata[0];
+  assign clear_start = write_byte0 & (write_word == CLEAR_WORD) & write_data[0];
 
   always_ff @(posedge clk_reg) begin
     if (!cfg_rst_n_q) begin
@@ -173,11 +199,8 @@ module psc_regs
   end
 
   // Read decode
-  logic [9:0]  read_word;
   logic [31:0] read_value;
   logic        read_error;
-
-  assign read_word = s_axi_araddr[11:2];
 
   always_comb begin
     read_value = '0;

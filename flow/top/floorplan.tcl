@@ -125,8 +125,9 @@ dict for {bank row} $srams {
 
 # East interface
 # The registers of the result port are kept in the east strip, next to their
-# pins, so that the 335 ps port budget covers only a short wire. Other cells
-# may share the strip.
+# pins, so that the 335 ps port budget covers only a short wire. So are the
+# register block's address and write data registers, whose inputs have 670 ps
+# of the register clock's period. Other cells may share the strip.
 set east_west [expr {[dict get $tile_x 15] + $tile_width + $channel / 2}]
 set region [odb::dbRegion_create $block east_interface]
 $region setRegionType INCLUSIVE
@@ -134,7 +135,7 @@ odb::dbBox_create $region \
   [expr {round($east_west * $dbu)}] [expr {round($margin * $dbu)}] \
   [expr {round(($die_width - $margin) * $dbu)}] [expr {round($core_top * $dbu)}]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_result_port\.} [$inst getName]]} {
+  if {[regexp {^u_result_port\.|^u_regs\.(write_word|read_word|write_data|write_strobe)} [$inst getName]]} {
     $region addInst $inst
   }
 }
