@@ -39,6 +39,8 @@ export TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
 # A stage depends on the stamp of its inputs, which is rewritten only when the
 # hash of their contents changes. A fresh checkout gives every source a new
 # date, and the build folder that comes back with it is then still current.
+# Paths are written relative to the checkout, so that a checkout in another
+# folder finds the same stamps.
 .PHONY: FORCE
 FORCE:
 
@@ -46,7 +48,7 @@ FORCE:
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2) | sed 's| $(CURDIR)/| |'; echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
