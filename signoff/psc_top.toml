@@ -35,11 +35,6 @@ stage = "layout"
 reason = "the top's own chains are stitched after global placement, so synthesis leaves their scan_out tied low"
 
 [[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "AXI4-Lite responses are OKAY or SLVERR only, so the low response bit is always 0"
-
-[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
@@ -50,3 +45,25 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "address bits 1 and 0 are ignored, and every register field lies in byte 0"
+
+[[allow]]
+what = "unread_input"
+names = ["drain0_tag[9]", "drain0_tag[10]", "drain0_tag[11]", "drain0_tag[12]", "drain0_tag[13]",
+         "drain1_tag[9]", "drain1_tag[10]", "drain1_tag[11]", "drain1_tag[12]", "drain1_tag[13]",
+         "drain2_tag[9]", "drain2_tag[10]", "drain2_tag[11]", "drain2_tag[12]", "drain2_tag[13]",
+         "drain3_tag[9]", "drain3_tag[10]", "drain3_tag[11]", "drain3_tag[12]", "drain3_tag[13]",
+         "drain4_tag[9]", "drain4_tag[10]", "drain4_tag[11]", "drain4_tag[12]", "drain4_tag[13]",
+         "drain5_tag[9]", "drain5_tag[10]", "drain5_tag[11]", "drain5_tag[12]", "drain5_tag[13]",
+         "drain6_tag[9]", "drain6_tag[10]", "drain6_tag[11]", "drain6_tag[12]", "drain6_tag[13]",
+         "drain7_tag[9]", "drain7_tag[10]", "drain7_tag[11]", "drain7_tag[12]", "drain7_tag[13]"]
+reason = "tag bits 13 to 9 take no part in the destination: tags that differ only there share a row"
+
+# The tiles' scan inputs come straight from the top's scan ports. With
+# scan_en held low in the functional mode they select no flop inside the
+# tile, which the check cannot see into.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan data into the tiles' chains, which shift only in the shift mode; in the functional mode scan_en deselects every scan-data pin"
