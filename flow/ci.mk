@@ -86,28 +86,13 @@ ci-tile-gate:
 ci-tile-equiv: $(TILE)-equiv
 
 # Top
-# We build the first of these targets that make has a rule for, and the gate
-# reads that stage's DEF. The top's global route still overflows, and the
-# flow starts detailed routing only without overflow, so until the top first
-# routes CI goes as far as global route.
-CI_TOP_STAGES := global-route:5_1_global_route place:3_3_place
-
+# The top is built through the routed repair and fill, and the gate reads the
+# final layout.
 .PHONY: ci-top-flow ci-top-checks ci-top-early ci-top-gate ci-top-equiv
-ci-top-flow:
+ci-top-flow: $(TOP)-final
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/$(TOP).stage
-	@for pair in $(CI_TOP_STAGES); do \
-	  target=$(TOP)-$${pair%%:*}; \
-	  if $(MAKE) --no-print-directory -n $$target > $(CI_DIR)/$(TOP).probe 2>&1; then \
-	    echo "$(TOP): CI builds $$target"; \
-	    $(MAKE) --no-print-directory $$target || exit 1; \
-	    echo $${pair#*:} > $(CI_DIR)/$(TOP).stage; \
-	    echo "$(TOP): reached $${pair#*:}"; \
-	    exit 0; \
-	  fi; \
-	  grep -q "No rule to make target '$$target'" $(CI_DIR)/$(TOP).probe || { tail -5 $(CI_DIR)/$(TOP).probe; exit 1; }; \
-	done; \
-	echo "$(TOP): no stage target"; exit 1
+	@echo 6_final > $(CI_DIR)/$(TOP).stage
+	@echo "$(TOP): reached 6_final"
 
 ci-top-checks: $(TOP)-checks
 
@@ -120,7 +105,7 @@ ci-top-early:
 ci-top-gate:
 	@mkdir -p $(CI_DIR)
 	@stage=$$(cat $(CI_DIR)/$(TOP).stage) || exit 1; \
-	  case $$stage in 5_2_route|6_final) drc=$(TOP_REPORTS)/5_2_route_drc.rpt ;; *) drc=none ;; esac; \
+	  case $$stage in 5_2_route) drc=$(TOP_REPORTS)/5_2_route_drc.rpt ;; 6_final) drc=$(TOP_REPORTS)/5_3_eco_drc.rpt ;; *) drc=none ;; esac; \
 	  LEVEL=$(TOP) DEF=$(TOP_RESULTS)/$$stage.def SPEF=$(TOP_RESULTS)/$$stage.spef SDC_FILE=$(TOP_SDC) \
 	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS)" DRC_REPORT=$$drc PENDING=$(PENDING_FILE) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)" \

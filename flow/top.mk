@@ -69,9 +69,10 @@ $(eval $(call top_stage,4_1_cts,$(TOP_SCRIPTS)/cts.tcl,$(TOP_RESULTS)/3_3_place.
 $(eval $(call top_stage,4_2_repair,$(SCRIPTS_DIR)/repair.tcl,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/4_2_repair.odb))
 $(eval $(call top_stage,5_1_global_route,$(TOP_SCRIPTS)/global_route.tcl,$(TOP_RESULTS)/4_2_repair.odb $(TOP_SCRIPTS)/latency.tcl $(TOP_SCRIPTS)/sram_access.tcl,$(TOP_RESULTS)/5_1_global_route.odb))
 $(eval $(call top_stage,5_2_route,$(SCRIPTS_DIR)/detail_route.tcl,$(TOP_RESULTS)/5_1_global_route.odb,$(TOP_RESULTS)/5_2_route.odb))
+$(eval $(call top_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_3_eco.odb))
 
 # Finish, with the tile's layout merged into the GDS
-$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_2_route.odb $(TILE_VIEW_GDS),$(TOP_RESULTS)/6_final.odb))
+$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_3_eco.odb $(TILE_VIEW_GDS),$(TOP_RESULTS)/6_final.odb))
 $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb
 	@test -f $@
 
@@ -83,7 +84,7 @@ $(TOP_REPORTS)/3_3_place.png: $(TOP_RESULTS)/3_3_place.odb $(TOP_SCRIPTS)/pictur
 	  $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-congestion $(TOP)-picture
-.PHONY: $(TOP)-cts $(TOP)-repair $(TOP)-global-route $(TOP)-route $(TOP)-final $(TOP)-all
+.PHONY: $(TOP)-cts $(TOP)-repair $(TOP)-global-route $(TOP)-route $(TOP)-eco $(TOP)-final $(TOP)-all
 $(TOP)-synth: $(TOP_RESULTS)/1_synth.v
 $(TOP)-floorplan: $(TOP_RESULTS)/2_1_floorplan.odb
 $(TOP)-pdn: $(TOP_RESULTS)/2_2_pdn.odb
@@ -94,6 +95,7 @@ $(TOP)-cts: $(TOP_RESULTS)/4_1_cts.odb
 $(TOP)-repair: $(TOP_RESULTS)/4_2_repair.odb
 $(TOP)-global-route: $(TOP_RESULTS)/5_1_global_route.odb
 $(TOP)-route: $(TOP_RESULTS)/5_2_route.odb
+$(TOP)-eco: $(TOP_RESULTS)/5_3_eco.odb
 $(TOP)-final: $(TOP_RESULTS)/6_final.odb
 $(TOP)-all: $(TOP)-final
 

@@ -1,6 +1,6 @@
 # psc_top fill, extraction, final reports and the merged GDS
 source $::env(SCRIPTS_DIR)/common.tcl
-load_checkpoint 5_2_route 1
+load_checkpoint 5_3_eco 1
 
 filler_placement $fill_cells
 global_connect

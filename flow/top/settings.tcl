@@ -81,9 +81,17 @@ set divider_cell SDFHx4_ASAP7_75t_R
 # 330 ps, which then puts them near 740 ps, under their 760 ps limit.
 set divider_advance 250
 set max_skew 40
+set register_tree_options {}
 
 # Repair
 set hold_margin 5
+
+# Routed repair
+# Sign-off's extraction read hold up to 6 ps worse than the flow's at FF, so
+# the routed repair aims that much above zero.
+set eco_rounds 6
+set eco_setup_margin 5
+set eco_hold_margin 8
 
 # Fill
 set fill_cells {}
