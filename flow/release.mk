@@ -26,7 +26,7 @@ flat-timing: $(foreach check,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(che
 
 # Vt mix of the top's own cells
 $(TOP_REPORTS)/vt_mix.txt: $(TOP_RESULTS)/6_final.def scripts/vt_mix.tcl
-	@DEF=$< SLVT_MAX=$(SLVT_MAX) RVT_MIN=$(RVT_MIN) $(CHECK_TOOL) scripts/vt_mix.tcl > $@.log 2>&1 \
+	@DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SLVT_MAX=$(SLVT_MAX) RVT_MIN=$(RVT_MIN) $(CHECK_TOOL) scripts/vt_mix.tcl > $@.log 2>&1 \
 	  || { cat $@.log; exit 1; }
 	@tail -1 $@.log | tee $@
 

@@ -1,15 +1,20 @@
 # Vt mix of a layout against the leakage budget's limits
-# Reads DEF, SLVT_MAX and RVT_MIN (percent of cells) from the environment.
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF)] {
+# Reads DEF, SLVT_MAX and RVT_MIN (percent of cells), and MACRO_LEFS where
+# the layout holds macros, from the environment.
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF)]
+if {[info exists ::env(MACRO_LEFS)]} {
+  lappend lefs {*}$::env(MACRO_LEFS)
+}
+foreach lef $lefs {
   read_lef $lef
 }
 read_def $::env(DEF)
 
-# Taps, fill and decap are no logic and are left out
+# Taps, fill and decap are no logic, and macros count at their own level
 set count {R 0 L 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} {
     continue
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
