@@ -13,13 +13,17 @@ Clocks
 ``clk`` is the core clock, 1.485 GHz (673.4 ps). Every port except the
 register port is sampled and driven on its rising edge.
 
-``clk_reg`` is the register clock, 742.5 MHz, made inside the block by a
-register that takes ``clk_reg_phase`` on every rising edge of ``clk``. The SoC
-drives ``clk_reg_phase`` high during the core cycle before each rising edge of
-its own register clock, and low in the other cycle. The block's ``clk_reg``
-then rises on the same core edge as the SoC's register clock, which is the
-clock that the AXI master uses. The divider has no reset and runs through both
-resets. With ``test_mode`` high the register domain is clocked by ``clk``.
+``clk_reg`` is the register clock, 742.5 MHz, made inside the block from
+``clk_reg_phase``. The SoC drives ``clk_reg_phase`` high during the core cycle
+before each rising edge of its own register clock, and low in the other
+cycle. The block registers ``clk_reg_phase`` on every rising edge of ``clk``,
+and the divider register takes the complement of that copy on the next edge.
+While the phase alternates every core cycle this is the phase of the same
+edge, so the block's ``clk_reg`` rises on the same core edge as the SoC's
+register clock, which is the clock that the AXI master uses. If the phase
+stops alternating, ``clk_reg`` stops one edge after it. The divider has no
+reset and runs through both resets. With ``test_mode`` high the register domain is
+clocked by ``clk``.
 
 In this document an edge is a rising edge of ``clk``, and a register edge is
 an edge on which ``clk_reg`` rises.

@@ -263,6 +263,14 @@ seen by only every second register edge. The clear request is a level held in
 the register block until the core reports that the clear is done, by a level
 handshake, so neither domain's reset alone loses track of it.
 
+The AXI inputs leave only 677 ps of the register cycle inside the block, and
+the register block sits 350 um from the east pins, so the read address, the
+write address, the write data's low byte and its strobe are registered on
+every register edge and decoded from those copies. A ready rises one edge
+after its valids, and the master holds a transfer's address and data until
+the handshake, so the copies equal the pins on the handshake edge, which the
+RTL asserts. The responses come on the same edges as before.
+
 Note that ``clk_reg`` comes out of a register on ``clk``, so in a zero-delay
 simulation the register domain sees the core values of the shared edge,
 one register cycle earlier than the hardware, whose clock tree makes it take
@@ -440,6 +448,17 @@ are balanced to the tile leaves, and the SRAM clock pins are tapped about
 50 ps ahead of the register leaves, so that the SRAMs' 50 ps input hold needs
 few buffers and their read data gains the same time. ``clk_reg`` is a
 divide-by-2 clock defined on the output of the register clock select.
+
+The divider does not take ``clk_reg_phase`` straight from the pin. A port
+register takes the phase at the core registers' mean arrival, like every other
+input, and the divider takes that register's complement one edge later, which
+is the same value while the SoC alternates the phase. The divider is then no
+port register, and we clock it about 420 ps ahead of the core registers. Its
+clock to output, the register clock select and the register clock's own tree
+take 330 to 400 ps, so the register clock's leaves can be brought to the core
+registers' mean, inside their 760 ps budget. With the divider sampling the pin
+itself, as first built, it could lead by only 250 ps (the 270 ps phase budget
+left no more), and the leaves came to 766 to 808 ps after routing.
 
 Tile port budgets
 -----------------

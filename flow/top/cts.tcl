@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   }
   lappend sram_pins [list [$inst getName]/rclk [$inst getName]/wclk]
 }
-set divider_pin [get_full_name [get_pins -of_objects [get_cells u_clock_divider.*] -filter "is_register_clock == 1"]]
+set divider_pin [get_full_name [get_pins -of_objects [get_cells u_clock_divider.divided_clk*] -filter "is_register_clock == 1"]]
 set mux_pin u_clock_mux.u_mux/A1
 foreach pin [concat {*}$sram_pins $divider_pin $mux_pin] {
   disconnect_pin clk $pin
@@ -82,12 +82,12 @@ while {1} {
 $driver swapMaster [[ord::get_db] findMaster $divided_clock_inverter]
 set divider [$block findInst [lindex [split $divider_pin /] 0]]
 
-# Divider at its pin
+# Phase register and divider at their pin
 # The 270 ps budget of clk_reg_phase leaves little for wire: the port's own
-# 10 fF load takes 40 ps and its buffer 48. The buffer goes to the pin and the
-# divider beside it; placement had left the divider 65 um up the spine, at
-# -151 ps on the clock tree.
-foreach iterm [[[$divider findITerm D] getNet] getITerms] {
+# 10 fF load takes 40 ps and its buffer 48. The buffer goes to the pin, the
+# phase register beside it and the divider next to that.
+set phase_register [$block findInst [get_name [get_cells u_clock_divider.phase_q*]]]
+foreach iterm [[[$phase_register findITerm D] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
     set port_buffer [$iterm getInst]
   }
@@ -100,6 +100,8 @@ set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $inset)}]
 $port_buffer setLocation $x $y
 $port_buffer setPlacementStatus PLACED
 set y [expr {$y + $inset}]
+$phase_register setLocation [expr {$x - 2 * $inset}] $y
+$phase_register setPlacementStatus PLACED
 $divider setLocation $x $y
 $divider setPlacementStatus PLACED
 $divider swapMaster [[ord::get_db] findMaster $divider_cell]
@@ -188,10 +190,9 @@ foreach pin [concat {*}$sram_pins] {
 set sram_root [clock_buffer clock_srams $clock_trunk_buffer [concat {*}$sram_pins] [expr {$spine_x + 2.0}] 3.0]
 
 # Register clock root
-# The divider's clock sets both the budget of clk_reg_phase and, through its
-# clock to output and the register clock's trunk, the register clock, so the
-# divider and the multiplexer's test input get a root of their own at the
-# clock pin.
+# The divider's clock sets the register clock, through its clock to output
+# and the register clock's trunk, so the divider and the multiplexer's test
+# input get a root of their own at the clock pin.
 foreach pin [list $divider_pin $mux_pin] {
   connect_pin clk $pin
 }
@@ -270,9 +271,8 @@ foreach name {tiles registers} {
 pad_root $register_root registers [expr {[mean [measure_tiles]] - $register_wire_allowance}]
 
 # SRAMs and the register clock
-# The divider is clocked as early as the 270 ps budget of clk_reg_phase
-# allows, and the register clock's trunk then brings its leaves to the core
-# registers' mean.
+# The divider is clocked well ahead of the core registers, and the register
+# clock's trunk then brings its leaves to the core registers' mean.
 estimate_parasitics -placement
 set register_mean [mean [measure_registers]]
 pad_root $sram_root srams [expr {$register_mean - $sram_lead}]

@@ -68,7 +68,7 @@ proc measure_srams {} {
 }
 
 proc measure_divider {} {
-  arrivals [get_pins -of_objects [get_cells u_clock_divider.*] -filter "is_register_clock == 1"]
+  arrivals [get_pins -of_objects [get_cells u_clock_divider.divided_clk*] -filter "is_register_clock == 1"]
 }
 
 proc measure_register_clock {} {
