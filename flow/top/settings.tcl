@@ -75,11 +75,12 @@ set divided_clock_inverter INVx4_ASAP7_75t_R
 # with SDFHx1 and left them over their 760 ps limit; the x4 flop takes 30 ps
 # less.
 set divider_cell SDFHx4_ASAP7_75t_R
-# The divider's clock may lead the core registers by the period less the
-# 270 ps phase budget, setup, uncertainty and the 90 ps of the port's load
-# and buffer. The register clock's leaves follow the divider by about
-# 330 ps, which then puts them near 740 ps, under their 760 ps limit.
-set divider_advance 250
+# The divider takes the phase register's output, so it may lead the core
+# registers by a period less that register's clock to output, setup,
+# uncertainty and derates, about 530 ps. The register clock's leaves follow
+# the divider by 330 to 400 ps and must be able to reach the core registers'
+# mean, which asks at least 400 ps of lead.
+set divider_advance 420
 set max_skew 40
 set register_tree_options {}
 
@@ -88,10 +89,12 @@ set hold_margin 5
 
 # Routed repair
 # Sign-off's extraction read hold up to 6 ps worse than the flow's at FF, so
-# the routed repair aims that much above zero.
+# the routed repair aims that much above zero. Without -all_gains the repair
+# stopped at once on a route that missed by 100 ps, with it it reached -17 ps.
 set eco_rounds 6
-set eco_setup_margin 5
+set eco_setup_margin 0
 set eco_hold_margin 8
+set eco_options {-all_gains -more_rounds}
 
 # Fill
 set fill_cells {}
