@@ -4,13 +4,15 @@ KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 KIT_LOGIC_MODELS := $(filter-out %_SEQ_RVT_TT_220101.v,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODELS)/empty.v
 KIT_SEQ_MODELS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# $(call scan_shift_sim,DIR,NETLIST,PLUSARGS)
+# $(call scan_shift_sim,DIR,NETLISTS,PLUSARGS[,TOP_LEVEL])
 # The kit models RVT alone, so the LVT and SLVT logic cells get run-time copies
 # under their own names. Sequential cells are RVT only in this flow. poppy
 # exits 1 on the bench's $error, and the pass line must be there as well.
+# NETLISTS are the level's netlist first, then those of its macros and their
+# models; TOP_LEVEL 1 has the bench drive psc_top rather than psc_tile.
 define scan_shift_sim
 $(1)/shift.pass: $(2) $(3) scripts/scan_shift_tb.sv rtl/psc_pkg.sv tools/sim.mk
-	@echo "$(2): scan shift"
+	@echo "$(firstword $(2)): scan shift"
 	@rm -rf $(1)/cells $(1)/shift.pass
 	@mkdir -p $(1)/cells
 
@@ -21,8 +23,10 @@ $(1)/shift.pass: $(2) $(3) scripts/scan_shift_tb.sv rtl/psc_pkg.sv tools/sim.mk
 	done
 	@cp $(KIT_SEQ_MODELS) $(1)/cells/
 
-	@{ echo rtl/psc_pkg.sv; echo $(2); ls $(1)/cells/*.v; echo scripts/scan_shift_tb.sv; cat $(3); } > $(1)/files.f
-	@$(SIM) sim -f $(1)/files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps > $(1)/shift.log 2>&1 \
+	@{ echo rtl/psc_pkg.sv; printf '%s\n' $(2); ls $(1)/cells/*.v; echo scripts/scan_shift_tb.sv; cat $(3); } > $(1)/files.f
+	@/usr/bin/time -f '%e s, %M KB' -o $(1)/shift.time \
+	  $(SIM) sim -f $(1)/files.f --top scan_shift_tb $(if $(4),-G TOP_LEVEL=$(4)) -nospecify --timescale 1ns/1ps \
+	  > $(1)/shift.log 2>&1 \
 	  || { tail -15 $(1)/shift.log; exit 1; }
 	@grep -q '^SCAN SHIFT PASS' $(1)/shift.log || { tail -15 $(1)/shift.log; exit 1; }
 	@grep '^chain\|^SCAN SHIFT' $(1)/shift.log
