@@ -114,14 +114,6 @@ ci-top-gate:
 	  grep -E '^(PASS|FAIL|OPEN) |items failed' $(CI_DIR)/$(TOP).gate.log || tail -5 $(CI_DIR)/$(TOP).gate.log; \
 	  exit $$status
 
-# The top has no equivalence target yet; the step says so and is counted as
-# skipped until it has one.
-ci-top-equiv:
-	@mkdir -p $(CI_DIR)
-	@if $(MAKE) --no-print-directory -n $(TOP)-equiv > $(CI_DIR)/$(TOP).equiv.probe 2>&1; then \
-	  $(MAKE) --no-print-directory $(TOP)-equiv; \
-	elif grep -q "No rule to make target '$(TOP)-equiv'" $(CI_DIR)/$(TOP).equiv.probe; then \
-	  echo "skipped: make has no $(TOP)-equiv target"; \
-	else \
-	  tail -5 $(CI_DIR)/$(TOP).equiv.probe; exit 1; \
-	fi
+# The routed top against its RTL
+ci-top-equiv: $(TOP)-equiv
+

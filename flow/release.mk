@@ -41,8 +41,9 @@ signoff:
 	signoff run signoff/psc_tile.toml --out $(SIGNOFF_DIR)/psc_tile || failed=1; \
 	signoff run signoff/psc_top.toml --out $(SIGNOFF_DIR)/psc_top || failed=1; \
 	for target in psc_tile-checks psc_tile-scan-shift psc_tile-clock-tree psc_tile-equiv \
-	  psc_top-checks psc_top-reset-check $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
-	  $(MAKE) --no-print-directory $$target || failed=1; \
+	  psc_top-checks psc_top-reset-check psc_top-scan-shift psc_top-clock-tree psc_top-equiv \
+	  $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
+	  $(MAKE) -k --no-print-directory $$target || failed=1; \
 	done; \
 	test $$failed -eq 0
 

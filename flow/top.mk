@@ -108,3 +108,73 @@ $(TOP_REPORTS)/floorplan_check.txt: $(TOP_RESULTS)/3_3_place.odb scripts/top_flo
 
 .PHONY: $(TOP)-checks
 $(TOP)-checks: $(TOP_REPORTS)/floorplan_check.txt
+
+# Equivalence of the routed top with its RTL
+# The tiles and SRAMs are compared at their pins; the tile is proved at its own
+# level. The register clock is derived from clk, which is the only input that
+# the proof takes as a clock.
+TOP_EQUIV := $(TOP_DIR)/equiv
+$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb
+	@test -f $@
+$(eval $(call equiv_level,$(TOP),$(TOP_EQUIV),$(TOP_RTL),$(TOP_SDC),$(TOP_RESULTS)/1_synth.v,$(TOP_RESULTS)/6_final.v,clk,$(TOP_MACRO_LIBS),tools/equiv_top.yaml.in))
+
+.PHONY: $(TOP)-equiv
+$(TOP)-equiv: $(TOP_EQUIV)/equiv.pass
+
+# Scan shift through the top's own chains and those of its tiles
+# Tile t holds chains 6t to 6t+5 as the tile's trace gives them, and the top
+# adds no inversion between them and its pins. The top's chains are as the
+# stitcher reported them, each flop inverting once, and between them they must
+# hold every scan flop of the top.
+TOP_SCAN := $(TOP_DIR)/scan
+$(TOP_REPORTS)/scan_chains.txt: $(TOP_RESULTS)/3_2_scan_stitch.odb
+	@test -f $@
+
+$(TOP_SCAN)/chains.f: $(TOP_RESULTS)/6_final.v $(TOP_REPORTS)/scan_chains.txt $(TILE_SCAN)/chains.f
+	@mkdir -p $(@D)
+	@rm -f $@
+	@tiles=$$(grep -c '^ $(TILE) ' $<); per_tile=$$(grep -c '^+length' $(TILE_SCAN)/chains.f); \
+	  for tile in $$(seq 0 $$((tiles - 1))); do \
+	    awk -F '[^0-9]+' -v first=$$((tile * per_tile)) \
+	      '{ print "+length" first + $$2 "=" $$3 " +invert" first + $$2 "=" $$5 }' $(TILE_SCAN)/chains.f; \
+	  done > $@.new
+	@awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { print "+length" $$2 "=" $$5 " +invert" $$2 "=" $$5 % 2 }' \
+	  $(TOP_REPORTS)/scan_chains.txt >> $@.new
+	@flops=$$(grep -c '^ SDF' $<); \
+	  chained=$$(awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { sum += $$5 } END { print sum + 0 }' $(TOP_REPORTS)/scan_chains.txt); \
+	  test $$flops -eq $$chained || { echo "$(TOP): $$chained of $$flops scan flops are on the reported chains"; exit 1; }
+	@mv $@.new $@
+$(eval $(call scan_shift_sim,$(TOP_SCAN),$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v tb/fakeregfile_128x64.sv,$(TOP_SCAN)/chains.f,1))
+
+.PHONY: $(TOP)-scan-shift
+$(TOP)-scan-shift: $(TOP_SCAN)/shift.pass
+
+# Clock insertion and skew of the routed top at SS and FF
+# Each tile is read as its netlist and parasitics, so the tree is measured to
+# the tiles' own flops. Both corners run before the verdict. The divider that
+# makes the register clock is clocked early on purpose, so it counts for
+# insertion but not for the core registers' skew.
+TOP_INSERTION_MAX := clk 640 clk_reg 760
+TOP_TILE_INSERTION_MAX := 380
+TOP_SKEW_MAX := 120
+
+top_clock_env = DESIGN=$(TOP) NETLIST=$(TOP_RESULTS)/6_final.v SPEF=$(TOP_RESULTS)/6_final.spef \
+  PARTITION=$(TILE) PARTITION_NETLIST=$(TILE_RESULTS)/6_final.v PARTITION_SPEF=$(TILE_RESULTS)/6_final.spef \
+  SDC_FILE=$(TOP_SDC) INSERTION_LIMITS="$(TOP_INSERTION_MAX)" SKEW_LIMIT=$(TOP_SKEW_MAX) CLOCK_SOURCES=u_clock_divider.divided_clk* \
+  PARTITION_LIMIT=$(TOP_TILE_INSERTION_MAX)
+
+$(TOP_REPORTS)/clock_tree.txt: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v \
+  $(TILE_RESULTS)/6_final.spef $(TOP_SDC) scripts/clock_tree.tcl
+	@echo "$(TOP): clock tree"
+	@rm -f $@ $@.new
+	@failed=0; \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(SLOW_LIB_FILES) $(SRAM_LIB)"; else libs="$(FAST_LIB_FILES) $(SRAM_LIB)"; fi; \
+	  $(top_clock_env) CORNER=$$corner LIB_FILES="$$libs" $(PNR) scripts/clock_tree.tcl > $@.$$corner.log 2>&1 || failed=1; \
+	  grep -E "^($$corner |  )" $@.$$corner.log | tee -a $@.new; \
+	done; \
+	test $$failed -eq 0 || { grep -h -i 'error' $@.SS.log $@.FF.log | tail -4; exit 1; }
+	@mv $@.new $@
+
+.PHONY: $(TOP)-clock-tree
+$(TOP)-clock-tree: $(TOP_REPORTS)/clock_tree.txt
