@@ -1259,6 +1259,58 @@
   //--------------------------------------------------------------------------
   // Random traffic, reads, settings and backpressure
 
+  // Ports 0 and 1 of one middle node send a row of one bank, and its ports 2
+  // and 3 other rows of that bank. The root passes one of them a cycle, so
+  // its slots for that node fill. The other node's ports stream the same row
+  // in the bank that differs in the high bank bit, which the root takes at
+  // once from an empty slot beside the waiting heads. The two destinations
+  // differ in that bit alone and must never merge.
+  task automatic paired_bank_backlog(int busy_middle, int per_port);
+    int bank;
+    int row;
+    int first_other;
+    int port;
+    int waited;
+
+    wait_idle();
+    bank = $urandom % BANKS;
+    row = $urandom % ROWS;
+    first_other = row + 1 + $urandom % (ROWS - per_port);
+    for (int j = 0; j < per_port; j++) begin
+      for (int q = 0; q < POSITIONS; q++) begin
+        port = POSITIONS * busy_middle + q;
+        send(port, tag_for(bank, (q < 2) ? row : (first_other + j) % ROWS, $urandom), random_vector());
+      end
+    end
+
+    // The streaming ports are never held, so they get twice as many vectors
+    // to last while the backlog drains
+    for (int j = 0; j < 2 * per_port; j++) begin
+      for (int q = 0; q < POSITIONS; q++) begin
+        port = POSITIONS * (1 - busy_middle) + q;
+        send(port, tag_for(bank ^ 2, row, $urandom), random_vector());
+      end
+    end
+
+    // The node's readies fall only once the root's slots are full
+    waited = 0;
+    while (!drains_empty()) begin
+      step();
+      for (int q = 0; q < POSITIONS; q++) begin
+        port = POSITIONS * busy_middle + q;
+        if (drains.size(port) > 0 && !ready_now[port]) begin
+          waited++;
+        end
+      end
+    end
+    report($sformatf("middle node %0d on row %0d and others of bank %0d beside row %0d of bank %0d: readies low on %0d port edges",
+                     busy_middle, row, bank, row, bank ^ 2, waited));
+    if (waited < per_port / 4) begin
+      fail("case not reached", $sformatf("readies of middle node %0d low on only %0d port edges, so the root's slots never filled",
+                                         busy_middle, waited));
+    end
+  endtask
+
   task automatic run_random();
     logic [TAG_W-1:0] pool [$];
     logic [7:0] bank_map;
@@ -1313,6 +1365,15 @@
         steps(20);
       end
     end
+
+    // Paired banks at the root, every port offered each cycle, under a map
+    // that reaches every bank
+    register_write(REG_BANK_MAP, {24'h0, random_permutation()});
+    steps(2);
+    drain_gap_percent = 0;
+    paired_bank_backlog(0, 64);
+    paired_bank_backlog(1, 64);
+
     wait_reads();
     axi_ready_random = 1'b0;
 
