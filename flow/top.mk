@@ -83,6 +83,16 @@ $(TOP_REPORTS)/3_3_place.png: $(TOP_RESULTS)/3_3_place.odb $(TOP_SCRIPTS)/pictur
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -no_init -no_splash -gui -exit \
 	  $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
+# Picture of the routed layout
+$(TOP_REPORTS)/6_final.png: $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/picture_routed.tcl
+	@echo "$(TOP): routed picture"
+	@$(top_env) DEF_FILE=$(CURDIR)/$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -no_init -no_splash -gui -exit \
+	  $(TOP_SCRIPTS)/picture_routed.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 || { tail -20 $(TOP_LOGS)/picture_routed.log; exit 1; }
+
+.PHONY: $(TOP)-picture-routed
+$(TOP)-picture-routed: $(TOP_REPORTS)/6_final.png
+
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-pdn $(TOP)-place $(TOP)-congestion $(TOP)-picture
 .PHONY: $(TOP)-cts $(TOP)-repair $(TOP)-global-route $(TOP)-route $(TOP)-eco $(TOP)-final $(TOP)-all
 $(TOP)-synth: $(TOP_RESULTS)/1_synth.v

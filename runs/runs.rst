@@ -56,3 +56,27 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 0
      - 0
      - 3403.0
+   * - r09 psc_top
+     - sign-off in full, SIGNOFF FAIL
+     - -85.1
+     - not recorded
+     - -20.8
+     - 0
+     - 0 router, sign-off DRC passed
+     - not recorded
+   * - r10 psc_top
+     - routed repair, sign-off in full (see the record)
+     - -44.1
+     - -1674
+     - met
+     - 0
+     - 0 router
+     - 95275 (with the macros)
+   * - r10 psc_tile
+     - sign-off, SIGNOFF PASS
+     - 18.9
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3403.0

@@ -1,5 +1,5 @@
 name,figure,value
-psc_tile,bench_cycles,3368
+psc_tile,bench_cycles,3370
 psc_tile,bench_distinct_vectors_per_kcycle,2000
 psc_tile,bench_drain_to_read_edges,7
 psc_tile,bench_merge_vectors_per_kcycle,8000

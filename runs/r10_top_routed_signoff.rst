@@ -1,0 +1,126 @@
+Runs 09 and 10: the top routed and signed off in full
+=====================================================
+
+Run 09 took the top through detailed routing for the first time and ran the
+whole sign-off on it. Run 10 is the same flow after the RTL and flow changes
+that run 09's reports called for, with a scripted repair on the routed
+database (``flow/top/eco.tcl``).
+
+Changes between the two runs
+----------------------------
+
+* Spine: the leaf merge compares the bank and tag bits 8 to 2 only
+  (assertion ``a_merge_dest``); the middle and root nodes compute the second
+  pick for each possible first pick in parallel from registered four-way
+  compares, and count slots up and down instead of adding. Reason: the
+  decision paths were the worst placed paths of run 05.
+* Register block: the AXI address, write byte 0 and strobe are registered
+  at every register-clock edge (assertions ``a_write_held``,
+  ``a_read_held``). Reason: setup paths from the AXI ports in run 09.
+* Clock divider: the phase input is registered at the port and the divided
+  clock is the inverse of that register, placed beside the pin by the tree
+  stage. Reason: sign-off's port-skew item of the ``clocks`` check failed in
+  run 09.
+* Routed repair stage: six rounds of setup and hold repair on the routed
+  database, with the router's DRC checked after it
+  (``reports/5_3_eco_drc.rpt``).
+
+Figures
+-------
+
+Run 09 is the layout before the routed repair (sign-off output folder
+``top-r09``); run 10 is the layout of commit a81dbfa, with the bench of
+commit 0b7485b (sign-off output folder ``top-r10``, started with
+``signoff run signoff/psc_top.toml -j 8 --record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 09
+     - run 10
+   * - placed setup WNS at SS, flow (ps)
+     - -74.9
+     - +12
+   * - routed setup WNS at SS, flow (ps)
+     - -91.2
+     - -17.5 (TNS -18.4 ns)
+   * - routed hold WNS, flow (ps)
+     - not recorded
+     - +8.3
+   * - router DRC markers
+     - 0
+     - 0
+   * - sign-off setup at SS, func (ps)
+     - -85.1
+     - -44.1 (159 of 18,394 endpoints, TNS -1.674 ns)
+   * - sign-off hold at FF (ps)
+     - -20.8
+     - met (the ``slack`` check's hold items pass)
+   * - sign-off static IR drop, VDD / VSS (%)
+     - 3.95 / 3.91
+     - 3.95 / 3.92
+   * - sign-off ``clocks``
+     - FAIL (port skew of the divider)
+     - PASS, 13 of 13
+   * - sign-off ``structure``, ``crossings``
+     - FAIL
+     - PASS
+   * - cell area with the macros (um2)
+     - not recorded
+     - 95,275 (60% of the core)
+
+In run 10 every check that had finished when this record was written
+passed except ``slack`` and ``ir``: lock, size, structure, design,
+placement, parasitics, electrical, corners, equiv, grid, coverage, rtl,
+crossings, power, bench, macros, lvs, gatesim, exceptions, clocks,
+constrained, sdc and mutants. The ``routing``, ``drc``, ``levels``,
+``goals`` and ``record`` checks of run 10 were still running; their
+results are in ``runs/excerpts/`` if they finished, and otherwise are not
+known. Run 09's DRC check passed on 332 of the die's 1,660 windows
+(4,132 s), and its routing check took 6,528 s.
+
+The worst setup path at sign-off runs from the result-path register
+``u_result_path.result_data[18]`` to the east port register
+``u_result_port.res_data[18]``: the result bus crosses the die from the SRAM
+row to the east edge. The other misses are drain data into the tiles.
+
+The mutant check passes (2 of 2 items), with one survivor: mutant 20
+inverts bit 8 of the root's slot 0 head in the destination compare. The
+paired-bank backlog added to the random run in commit 0b7485b did not kill
+it; it stays listed as a weakness of the bench.
+
+IR drop
+-------
+
+Sign-off feeds VDD and VSS at the 38 M9 straps over the die's full height.
+The workload's power is 337 mW, almost all of it in the top's own cells
+above the tiles (the tiles' views carry no power), about 4 W/mm2 over the
+spine strip. The worst drop is at the SRAM row (y = 176 um), 27.7 mV; the
+worst standard cells, at the north edge, drop about 20 mV. The grid from M5
+to M8 over that strip is the bottleneck. A run with the M5 and M6 pitch
+halved to 5.4 um and the M8 pitch halved to 10.8 um was started; its result
+is not part of this record.
+
+Flow timing against sign-off
+----------------------------
+
+The CI gate (``scripts/flow_gate.tcl``) loads the slow and fast libraries
+in one session, and there it read setup at SS of -140.1 ps and hold at FF
+of -191.5 ps on the run 10 layout, where sign-off, one corner a session,
+reads -44.1 ps and no hold miss. With several corners in one session the
+divided register clock gets a latency that mixes the corners, so the gate's
+figures are not sign-off's. The gate is to time each corner in a session of
+its own; until then its two timing rows stand in ``signoff/pending``.
+
+Tile
+----
+
+The tile's sign-off was run again on the rebuilt tile
+(``signoff run signoff/psc_tile.toml -j 4 --record``): SIGNOFF PASS, 26
+checks passed in 2,264 s, setup +18.9 ps at SS, hold +6.8 ps, 10.37 mW on
+the workload.
+
+``r10_top_routed.png`` shows the routed top from its final DEF (OpenROAD
+``read_def`` and ``save_image``, power nets hidden): the SRAM row and the
+spine above the sixteen tiles, the drain lanes at the south edge.

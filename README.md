@@ -8,35 +8,42 @@ results into four banks of SRAM, from which finished rows are read out over a
 one hardened lane tile (`psc_tile`) and a top level (`psc_top`) that holds the
 control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
-![psc_top floorplan: 16 tiles, the spine and the SRAM row (run 03)](runs/r03_top_global_route.png)
+![psc_top routed: the SRAM row and spine above 16 tiles (run 10)](runs/r10_top_routed.png)
 
-**Status: the tile is signed off; the block is not.** The table gives the specification's targets
-against the latest measured figures; each figure names the run in
+**Status: the tile is signed off; the block is not.** The top is routed
+with no router DRC marker and has run the whole sign-off, which fails on
+setup at SS and on static IR drop. The table gives the specification's
+targets against the latest measured figures; each figure names the run in
 [runs/](runs/runs.rst) that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +18.9 ps (sign-off); top -74.9 ps placed, -89.9 ps at global route | r08, r05 |
-| hold at FF | >= 0 | tile +6.8 ps (sign-off); top -7.1 ps at global route | r08, r05 |
-| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | tile 213 to 248 ps at SS; top about 654 ps for `clk` and 736 ps for `clk_reg` at global route | r04, r05 |
-| clock skew | 120 ps block, 60 ps tile | tile 35 ps at SS; block not measured | r04 |
-| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.0%; top not measured | r04 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.37%; top not run | r08 |
-| tile utilization | 68% | 67.9% routed | r04 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +18.9 ps (sign-off); top -44.1 ps at sign-off, 159 of 18,394 endpoints (-17.5 ps in the flow) | r10 |
+| hold at FF | >= 0 | tile +6.8 ps (sign-off); top met at sign-off (+8.3 ps in the flow) | r10 |
+| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | tile 213 to 248 ps at SS; top about 655 ps for `clk` (over) and 712 to 742 ps for `clk_reg` at global route | r04, r10 |
+| clock skew | 120 ps block, 60 ps tile | tile 35 ps at SS; block: sign-off's `clocks` check passes (13 of 13) | r04, r10 |
+| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.0%; top SLVT 24.7%, RVT 62.2% | r10 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.37%; top 3.95% (VDD) and 3.92% (VSS), over | r08, r10 |
+| tile utilization | 68% | 67.9% routed | r10 |
 | plain channel between tiles | <= 10 um | 3.456 um | r03 |
-| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r06 |
-| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r06 |
+| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r10 |
+| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r10 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
-| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 4 x 829 | r04, r03 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks); top not run | r08 |
+| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 4 x 829; shift through all 100 chains passes | r04, r03 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (26 checks); top fails `slack` and `ir` | r10 |
 
-Figures are from the layouts and runs of commit 4754af1. Closed: the RTL and
-its bench (coverage 100% of lines and branches, mutants 30 of 30 and 20 of
-20, fairness and every review case), and the tile, which passes the whole sign-off. Open: the
-top level, whose placement misses the clock by 74.9 ps, whose global route
-overflows on 157 edges, and which has not been detail-routed or signed off;
-each open item stands in [signoff/pending](signoff/pending) with its figure.
-RTL freeze has not been declared.
+Figures are from the layouts of commit a81dbfa and the bench of commit
+0b7485b. Closed: the RTL and its bench (mutants pass, with one survivor
+listed below), the tile, which passes the whole sign-off, and at the top
+routing without router DRC markers, equivalence of the routed netlist,
+LVS, gate-level simulation, clocks, crossings and structure. Open at the
+top: setup at SS (-44.1 ps), static IR drop (3.95% against 2.0%), the
+register-clock insertion of the tiles' `clk` (about 655 ps against 640),
+and the CI gate's timing, which loads both corners in one session and so
+reads figures that sign-off does not (see run 10). Each open item stands in
+[signoff/pending](signoff/pending) with its figure. Mutant 20 (bit 8 of the
+root's slot 0 head in the destination compare) survives the bench. RTL
+freeze has not been declared.
 
 ## Layout
 
@@ -69,8 +76,9 @@ make signoff           # every level from a clean checkout, then sign-off
 `build/` holds every result and can be deleted at any time. Stages are redone
 when the content of their inputs changes.
 
-The flow has no ECO stage yet: the tile closed without one, and the top has
-not been routed.
+The top has a scripted repair stage on its routed database
+(`flow/top/eco.tcl`, `make psc_top-eco`); the tile closed without one.
+`make psc_top-picture-routed` draws the routed top.
 
 ## Test
 
