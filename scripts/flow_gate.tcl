@@ -61,12 +61,9 @@ proc count_of {names what} {
 }
 
 # Libraries and layout
-define_corners slow fast
+# The checks here need one corner; slack is timed one corner a session below
 foreach file $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $file
-}
-foreach file $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $file
+  read_liberty $file
 }
 
 # The kit's Liberty warns of its own, so only the layout's read is judged
@@ -318,13 +315,28 @@ if {[file exists $::env(DRC_REPORT)]} {
   verdict drc 0 "no router DRC report ($::env(DRC_REPORT))"
 }
 
-# Setup and hold at both corners
+# Setup and hold at each corner, each in a session of its own, since with
+# several corners loaded a divided clock's latency mixes them. A corner whose
+# run fails or prints no figure fails both of its items.
 foreach {corner tag} {slow ss fast ff} {
-  foreach {side check} {max setup min hold} {
-    set slack [sta::worst_slack -corner $corner -$side]
-    set tns [sta::total_negative_slack -corner $corner -$side]
+  set ::env(CORNER_LIB_FILES) $::env([string toupper $corner]_LIB_FILES)
+  set figures {}
+  set run_error [catch {exec [info nameofexecutable] -exit -no_splash -threads 1 \
+                          [file join [file dirname [info script]] gate_timing.tcl] 2>@1} output]
+  foreach line [split $output \n] {
+    if {[regexp {^TIMING (setup|hold) (\S+) (\S+)$} $line -> check wns tns]
+        && [string is double -strict $wns] && [string is double -strict $tns]} {
+      dict set figures $check [list $wns $tns]
+    }
+  }
+  foreach check {setup hold} {
+    if {$run_error || ![dict exists $figures $check]} {
+      verdict ${check}_$tag 0 "no $check figure from the $corner session: [lindex [split $output \n] end]"
+      continue
+    }
+    lassign [dict get $figures $check] slack tns
     verdict ${check}_$tag [expr {$slack >= 0}] \
-      [format "WNS %.1f ps, TNS %.1f ps, %s" $slack $tns $parasitics]
+      [format "WNS %.1f ps, TNS %.1f ps, %s, %s corner alone" $slack $tns $parasitics $corner]
   }
 }
 
