@@ -105,13 +105,15 @@ is not part of this record.
 Flow timing against sign-off
 ----------------------------
 
-The CI gate (``scripts/flow_gate.tcl``) loads the slow and fast libraries
+The CI gate (``scripts/flow_gate.tcl``) loaded the slow and fast libraries
 in one session, and there it read setup at SS of -140.1 ps and hold at FF
 of -191.5 ps on the run 10 layout, where sign-off, one corner a session,
 reads -44.1 ps and no hold miss. With several corners in one session the
-divided register clock gets a latency that mixes the corners, so the gate's
-figures are not sign-off's. The gate is to time each corner in a session of
-its own; until then its two timing rows stand in ``signoff/pending``.
+divided register clock gets a latency that mixes the corners. The gate now
+times each corner in a session of its own (``scripts/gate_timing.tcl``), and
+on the same layout reads setup -17.2 ps at SS (TNS -18.4 ns) and hold
+-3.4 ps at FF on one endpoint. Sign-off's extraction reads the setup miss
+27 ps deeper than the flow's; that difference is not yet explained.
 
 Tile
 ----
