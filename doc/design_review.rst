@@ -88,23 +88,26 @@ First review
        about 765 usable M4 and M6 tracks.
      - Result bus and SRAM-to-tile wires on M6 over the SRAM row; channel
        40 um.
-     - Top-level global route with no overflow: still open, 157 congested
-       edges after repair in run 05
+     - Top-level global route and detailed route: routed with no router DRC
+       marker and sign-off's routing check run in full (runs 09, 10); 157
+       congested edges after repair in run 05
    * - R8
      - serious
      - At depth 8 a tile has about 5,256 flops; as scan flops they fill 67% of
        the cell area that 40 x 105 um allows at 68%, and the tile lands near
        77%.
      - Tile sized from scan-flop area; die about 835 x 200 um.
-     - Utilization script: tile 64.2% placed and 67.9% routed, run 04
+     - Utilization script: tile 64.2% placed and 67.9% routed (runs 04,
+       10)
    * - R9
      - serious
      - A node stage with head multiplexer, 4:2 compressor and 32-bit adder in
        one cycle is 13 logic levels, 666 ps in LVT at SS against about 605 ps.
      - Each middle and root stage split into select and add; 11 cycles to the
        bank write, within 14.
-     - ``test=latency``; placed timing at SS: tile met (runs 02, 04), top
-       -74.9 ps, open (run 05)
+     - ``test=latency``; timing at SS: tile met at sign-off (runs 08, 10);
+       top placed +12 ps, routed -44.1 ps at sign-off on the result bus and
+       drain data, not on a node stage (run 10)
    * - R10
      - minor
      - Two distinct rows of one bank at the root in the last drain cycles
@@ -133,7 +136,8 @@ First review
      - Tile insertion at most 300 ps; trunk on M7 and M6 with a non-default
        rule.
      - Insertion and skew script: tile 213 to 248 ps at SS (run 04); top
-       about 654 ps at global route, over its 640 ps and open (run 05)
+       about 655 ps for ``clk`` at global route, over its 640 ps and open
+       (run 10); sign-off's clocks check passes (run 10)
    * - R14
      - minor
      - A 44 um pitch is 814.8 sites and a 105 um height 388.9 rows, so pins
@@ -145,8 +149,9 @@ First review
      - The result bus from slice 0 to the east edge is about 726 ps in one
        cycle.
      - Pipeline registers near the spine and at the east interface.
-     - Placed timing at SS: the result bus to the east port misses by 93 ps
-       at global route, open (run 05)
+     - Timing at SS: the result bus into the east port register is the
+       worst sign-off path, -44.1 ps, open (run 10; -93 ps at global route in
+       run 05)
 
 Second review
 -------------

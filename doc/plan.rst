@@ -517,4 +517,34 @@ flop has only an inverted output, so chains invert. Clock gates take
 Synthesis maps with RVT first, so that flops and clock buffers are RVT, and
 uses LVT and SLVT only where timing asks for them. Each partition must stay
 at or below 32% SLVT cells and at or above 35% RVT cells with every timing and
-clock target met; the routed tile has 6.8% SLVT and 86.7% RVT.
+clock target met; the routed tile has 4.6% SLVT and 85.0% RVT, the routed top 24.7% SLVT and 62.2% RVT (run 10).
+
+RTL freeze
+----------
+
+The RTL is frozen as of the layouts of run 10. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, and is
+recorded with it. The open items at freeze (setup at SS on the result bus
+and drain data, static IR drop, tile clock insertion) are being closed in
+the floorplan, the power grid and the flow.
+
+The outlines at freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die, width x height (um)
+     - core, width x height (um)
+     - from
+   * - ``psc_tile``
+     - 44.928 x 112.59
+     - 44.928 x 112.59 (the core is the die)
+     - 417 rows of 0.27 um at 832 sites of 0.054 um; routed cell area
+       3,433.4 um2 in 5,058.4 um2 is 67.9%, against 68%
+   * - ``psc_top``
+     - 822.528 x 193.05
+     - 821.988 x 192.51 (0.27 um inset on each side)
+     - 16 tiles at the 48.384 um lane pitch, the 32.832 um spine, the
+       20.736 um east strip and two half channels across; the south strip,
+       the tiles, the channel and the SRAM row up (see Floorplan)

@@ -42,8 +42,13 @@ register-clock insertion of the tiles' `clk` (about 655 ps against 640),
 and the CI gate's timing, which loads both corners in one session and so
 reads figures that sign-off does not (see run 10). Each open item stands in
 [signoff/pending](signoff/pending) with its figure. Mutant 20 (bit 8 of the
-root's slot 0 head in the destination compare) survives the bench. RTL
-freeze has not been declared.
+root's slot 0 head in the destination compare) survives the bench.
+
+**RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
+(die and core), 67.9% utilized routed against 68%; the top's die is
+822.528 x 193.05 um with a core of 821.988 x 192.51 um. From freeze on an
+RTL change needs a reason from a report, a review or a failing test (see
+the specification, RTL freeze).
 
 ## Layout
 
