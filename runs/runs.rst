@@ -80,3 +80,11 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 0
      - 0
      - 3403.0
+   * - r11 psc_top
+     - denser power grid; sign-off ir and slack only
+     - -12.7
+     - -97
+     - -3.2
+     - 0
+     - 0 router
+     - 95421 (with the macros)

@@ -11,13 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 straps stop at the tiles, which use those layers themselves; M7
 # crosses everything, and the block's supply pins are on M9. The M8 and M9
 # straps run the length of the die, which asks 1 um of spacing.
+# The spine strip above the tiles draws about 4 W/mm2 on the workload: at a
+# 10.8 um pitch on M5 and M6 and 21.6 um on M8 the static drop reached 3.95%
+# (run 10), so those pitches are halved (1.37% and 1.63%, run 11).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.800 -offset 1.500
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.500
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 2.000
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 8.640 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.000 -pitch 21.600 -offset 4.000
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.000 -pitch 10.800 -offset 4.000
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.000 -pitch 21.600 -offset 4.000
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -11,36 +11,38 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 10)](runs/r10_top_routed.png)
 
 **Status: the tile is signed off; the block is not.** The top is routed
-with no router DRC marker and has run the whole sign-off, which fails on
-setup at SS and on static IR drop. The table gives the specification's
+with no router DRC marker and has run the whole sign-off (run 10); with the
+denser power grid of run 11 it passes static IR drop and misses setup at SS
+by 12.7 ps and hold at FF by 3.2 ps. The table gives the specification's
 targets against the latest measured figures; each figure names the run in
 [runs/](runs/runs.rst) that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +18.9 ps (sign-off); top -44.1 ps at sign-off, 159 of 18,394 endpoints (-17.5 ps in the flow) | r10 |
-| hold at FF | >= 0 | tile +6.8 ps (sign-off); top met at sign-off (+8.3 ps in the flow) | r10 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +18.9 ps (sign-off); top -12.7 ps at sign-off, 24 of 18,394 endpoints (-10.1 ps in the flow) | r10, r11 |
+| hold at FF | >= 0 | tile +6.8 ps (sign-off); top -3.2 ps at sign-off, 66 endpoints (+8.1 ps in the flow) | r10, r11 |
 | clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | tile 213 to 248 ps at SS; top about 655 ps for `clk` (over) and 712 to 742 ps for `clk_reg` at global route | r04, r10 |
 | clock skew | 120 ps block, 60 ps tile | tile 35 ps at SS; block: sign-off's `clocks` check passes (13 of 13) | r04, r10 |
 | Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.0%; top SLVT 24.7%, RVT 62.2% | r10 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.37%; top 3.95% (VDD) and 3.92% (VSS), over | r08, r10 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.37%; top 1.37% (VDD) and 1.63% (VSS) | r08, r11 |
 | tile utilization | 68% | 67.9% routed | r10 |
 | plain channel between tiles | <= 10 um | 3.456 um | r03 |
 | merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r10 |
 | all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r10 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
 | scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 4 x 829; shift through all 100 chains passes | r04, r03 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (26 checks); top fails `slack` and `ir` | r10 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (26 checks); top SIGNOFF FAIL in run 10 (`slack`, `ir`, `routing` time-out; `levels` passed on its own run); run 11 not signed off in full | r10, r11 |
 
 Figures are from the layouts of commit a81dbfa and the bench of commit
-0b7485b. Closed: the RTL and its bench (mutants pass, with one survivor
+0b7485b (run 10), and for the top's timing and IR drop from the power grid
+committed with run 11. Closed: the RTL and its bench (mutants pass, with one survivor
 listed below), the tile, which passes the whole sign-off, and at the top
 routing without router DRC markers, equivalence of the routed netlist,
 LVS, gate-level simulation, clocks, crossings and structure. Open at the
-top: setup at SS (-44.1 ps), static IR drop (3.95% against 2.0%), the
-register-clock insertion of the tiles' `clk` (about 655 ps against 640),
-and the CI gate's timing, which loads both corners in one session and so
-reads figures that sign-off does not (see run 10). Each open item stands in
+top: setup at SS (-12.7 ps) and hold at FF (-3.2 ps) at sign-off, the
+insertion of `clk` to the tiles (about 655 ps against 640), sign-off's
+routing check, which timed out on one window in run 10, and a whole
+sign-off of the run 11 layout. Each open item stands in
 [signoff/pending](signoff/pending) with its figure. Mutant 20 (bit 8 of the
 root's slot 0 head in the destination compare) survives the bench.
 
