@@ -74,10 +74,12 @@ In run 10 every check that had finished when this record was written
 passed except ``slack`` and ``ir``: lock, size, structure, design,
 placement, parasitics, electrical, corners, equiv, grid, coverage, rtl,
 crossings, power, bench, macros, lvs, gatesim, exceptions, clocks,
-constrained, sdc and mutants. The ``routing``, ``drc``, ``levels``,
-``goals`` and ``record`` checks of run 10 were still running; their
-results are in ``runs/excerpts/`` if they finished, and otherwise are not
-known. Run 09's DRC check passed on 332 of the die's 1,660 windows
+constrained, sdc, mutants, drc (8,021 s) and goals. The verdict was
+SIGNOFF FAIL: besides ``slack`` and ``ir``, ``routing`` stopped with an
+error (window tile21-1 not finished after 30 minutes, with other runs on
+the machine) and ``levels`` failed because the tile's own run had not
+finished when the top's began; ``--only levels`` passed afterwards. The
+log is ``runs/excerpts/r10_psc_top_signoff.txt``. Run 09's DRC check passed on 332 of the die's 1,660 windows
 (4,132 s), and its routing check took 6,528 s.
 
 The worst setup path at sign-off runs from the result-path register
@@ -98,9 +100,7 @@ The workload's power is 337 mW, almost all of it in the top's own cells
 above the tiles (the tiles' views carry no power), about 4 W/mm2 over the
 spine strip. The worst drop is at the SRAM row (y = 176 um), 27.7 mV; the
 worst standard cells, at the north edge, drop about 20 mV. The grid from M5
-to M8 over that strip is the bottleneck. A run with the M5 and M6 pitch
-halved to 5.4 um and the M8 pitch halved to 10.8 um was started; its result
-is not part of this record.
+to M8 over that strip is the bottleneck. Run 11 halves those pitches.
 
 Flow timing against sign-off
 ----------------------------
