@@ -4,8 +4,9 @@
 SYNTH := gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>&1)
 
-# Place and route: one stage script a run
-PNR := laypnr -threads $(NUM_CORES) -no_init -no_splash -exit
+# Place and route: one stage script a run, with the router's own commands
+# wrapped in tools/layout_hooks.tcl
+PNR := env LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl laypnr -threads $(NUM_CORES) -no_init -no_splash -exit
 PNR_VERSION := $(shell laypnr --version 2>&1)
 
 # Simulation and equivalence
