@@ -1,6 +1,7 @@
 # Loading and saving a stage's design
 
 source $::env(LEVEL_SETTINGS)
+source $::env(LAYOUT_HOOKS)
 set clock_tree_built 0
 
 proc read_libraries {} {

@@ -4,7 +4,7 @@ load_checkpoint 3_3_place
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $max_skew
+  {*}[clock_tree_bounds $max_skew]
 detailed_placement
 
 # The port budgets now count from the tree's mean arrival

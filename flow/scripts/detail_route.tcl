@@ -5,6 +5,6 @@ load_checkpoint 5_1_global_route 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]
-check_wiring
+check_routed_wiring
 
 save_checkpoint 5_2_route

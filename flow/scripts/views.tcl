@@ -23,5 +23,5 @@ set ::clock_tree_built 1
 read_sdc $results/views.sdc
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $results/$::env(DESIGN_NAME).$corner.lib

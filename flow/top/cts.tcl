@@ -252,7 +252,7 @@ foreach root [list $register_root $sram_root $divider_root $register_clock_root]
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $max_skew -apply_ndr none -no_tree_balance {*}$register_tree_options
+  -apply_ndr none {*}[clock_tree_bounds $max_skew 0] {*}$register_tree_options
 detailed_placement
 
 # The port budgets now count from the tree's mean arrival

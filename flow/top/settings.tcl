@@ -89,12 +89,10 @@ set hold_margin 5
 
 # Routed repair
 # Sign-off's extraction read hold up to 6 ps worse than the flow's at FF, so
-# the routed repair aims that much above zero. Without -all_gains the repair
-# stopped at once on a route that missed by 100 ps, with it it reached -17 ps.
+# the routed repair aims that much above zero.
 set eco_rounds 6
 set eco_setup_margin 0
 set eco_hold_margin 8
-set eco_options {-all_gains -more_rounds}
 
 # Fill
 set fill_cells {}
