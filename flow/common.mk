@@ -52,6 +52,9 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# GDS of a level from its final DEF, with the cells' own layouts merged in
+GDS_MERGE := python3 scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # One stamp for the kit's views, which every stage reads
 KIT_STAMP := $(BUILD_DIR)/kit.stamp
 $(eval $(call content_stamp,$(KIT_STAMP),$(TECH_LEF) $(SC_LEF) $(GDS_FILES) $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),))

@@ -55,6 +55,15 @@ $(eval $(call tile_stage,4_2_repair,repair.tcl,$(TILE_RESULTS)/4_1_cts.odb,$(TIL
 $(eval $(call tile_stage,5_1_global_route,global_route.tcl,$(TILE_RESULTS)/4_2_repair.odb,$(TILE_RESULTS)/5_1_global_route.odb))
 $(eval $(call tile_stage,5_2_route,detail_route.tcl,$(TILE_RESULTS)/5_1_global_route.odb,$(TILE_RESULTS)/5_2_route.odb))
 $(eval $(call tile_stage,6_finish,finish.tcl,$(TILE_RESULTS)/5_2_route.odb,$(TILE_RESULTS)/6_final.odb))
+$(TILE_RESULTS)/6_final.def: $(TILE_RESULTS)/6_final.odb
+	@test -f $@
+
+# GDS from the final DEF and the kit's cell layouts
+$(eval $(call content_stamp,$(TILE_STAMPS)/6_gds,$(TILE_RESULTS)/6_final.def scripts/gds_merge.py $(KIT_STAMP),))
+$(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/6_gds
+	@echo "$(TILE): gds"
+	@$(GDS_MERGE) --def $(TILE_RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) --gds $(GDS_FILES) \
+	  --out $@ > $(TILE_LOGS)/6_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/6_gds.log; exit 1; }
 
 # Timing views of the routed tile, one corner a run
 define tile_view
@@ -107,7 +116,7 @@ $(TILE)-abstract-early: $(TILE_RESULTS)/$(TILE).early.lef
 $(TILE)-place: $(TILE_RESULTS)/3_3_place.odb
 $(TILE)-cts: $(TILE_RESULTS)/4_2_repair.odb
 $(TILE)-route: $(TILE_RESULTS)/5_2_route.odb
-$(TILE)-final: $(TILE_RESULTS)/6_final.odb
+$(TILE)-final: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
 $(TILE)-all: $(TILE)-final $(TILE)-views $(TILE)-abstract-early $(TILE)-checks
 $(TILE)-views: $(TILE_RESULTS)/$(TILE).lef $(foreach corner,slow typical fast,$(TILE_RESULTS)/$(TILE).$(corner).lib)
 $(TILE_RESULTS)/$(TILE).lef: $(TILE_RESULTS)/6_final.odb

@@ -30,7 +30,7 @@ TOP_COMMON := $(SCRIPTS_DIR)/common.tcl tools/layout_hooks.tcl $(TOP_SETTINGS) $
 top_env := DESIGN_NAME=$(TOP) LEVEL_SETTINGS=$(CURDIR)/$(TOP_SETTINGS) \
   SDC_FILE=$(CURDIR)/$(TOP_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(TOP_SHIFT_SDC) \
   RESULTS_DIR=$(CURDIR)/$(TOP_RESULTS) REPORTS_DIR=$(CURDIR)/$(TOP_REPORTS) \
-  LOG_DIR=$(CURDIR)/$(TOP_LOGS) MACRO_LEFS="$(TOP_MACRO_LEFS)" TILE_GDS=$(CURDIR)/$(TILE_VIEW_GDS) \
+  LOG_DIR=$(CURDIR)/$(TOP_LOGS) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(TILE_VIEW_FAST_LIB) $(SRAM_LIB)"
 
@@ -71,10 +71,19 @@ $(eval $(call top_stage,5_1_global_route,$(TOP_SCRIPTS)/global_route.tcl,$(TOP_R
 $(eval $(call top_stage,5_2_route,$(SCRIPTS_DIR)/detail_route.tcl,$(TOP_RESULTS)/5_1_global_route.odb,$(TOP_RESULTS)/5_2_route.odb))
 $(eval $(call top_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_3_eco.odb))
 
-# Finish, with the tile's layout merged into the GDS
-$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_3_eco.odb $(TILE_VIEW_GDS),$(TOP_RESULTS)/6_final.odb))
-$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb
+# Finish
+$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_3_eco.odb,$(TOP_RESULTS)/6_final.odb))
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb
 	@test -f $@
+
+# GDS with the tile's layout merged in. The kit's SRAM view has no layout, so
+# its cell stays empty.
+$(eval $(call content_stamp,$(TOP_STAMPS)/6_gds,$(TOP_RESULTS)/6_final.def $(TILE_VIEW_GDS) scripts/gds_merge.py $(KIT_STAMP) $(TOP_MACRO_LEFS),))
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/6_gds
+	@echo "$(TOP): gds"
+	@$(GDS_MERGE) --def $(TOP_RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS) \
+	  --gds $(GDS_FILES) $(TILE_VIEW_GDS) --allow-empty '^fakeregfile_' \
+	  --out $@ > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
 
 # Pictures of the placed layout, drawn by OpenROAD's viewer
 $(TOP_REPORTS)/3_3_place.png: $(TOP_RESULTS)/3_3_place.odb $(TOP_SCRIPTS)/picture.tcl
@@ -106,7 +115,7 @@ $(TOP)-repair: $(TOP_RESULTS)/4_2_repair.odb
 $(TOP)-global-route: $(TOP_RESULTS)/5_1_global_route.odb
 $(TOP)-route: $(TOP_RESULTS)/5_2_route.odb
 $(TOP)-eco: $(TOP_RESULTS)/5_3_eco.odb
-$(TOP)-final: $(TOP_RESULTS)/6_final.odb
+$(TOP)-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 $(TOP)-all: $(TOP)-final
 
 # Floorplan and scan targets of the placed top

@@ -1,4 +1,4 @@
-# Fill, extraction, final reports and the hand-off files
+# Fill, extraction, final reports and the hand-off files other than the GDS
 source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 5_2_route 1
 
@@ -23,4 +23,3 @@ write_verilog $results/6_final.v
 # on the tile edge keep their access from the channel. Whole-layer blockages
 # covered the pins and the top could not reach them.
 write_abstract_lef -bloat_factor 2 $results/$::env(DESIGN_NAME).lef
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $::env(GDS_FILES) $results/6_final.gds

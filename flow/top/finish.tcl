@@ -1,4 +1,4 @@
-# psc_top fill, extraction, final reports and the merged GDS
+# psc_top fill, extraction and final reports
 source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 5_3_eco 1
 
@@ -15,7 +15,3 @@ report_stage 6_final
 save_checkpoint 6_final
 write_verilog $results/6_final.v
 
-# The SRAM view of the kit has no layout, so its cells stay empty in the GDS.
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-  -cells [concat $::env(GDS_FILES) $::env(TILE_GDS)] -allow_empty {^fakeregfile_} \
-  $results/6_final.gds
