@@ -1311,6 +1311,63 @@
     end
   endtask
 
+  // Each middle node streams its own row of one bank. The root passes one of
+  // them a cycle, so the root slots that the nodes' outputs feed hold queues of
+  // these rows, while every port is still ready because each root send takes
+  // all the heads of its row. Partway through, one node's ports switch to a
+  // row of the bank that differs in the high bank bit, either the row that the
+  // node sent or the other node's. The node then sends the new row on the
+  // output that has credit, often into an empty root slot beside waiting heads
+  // of the old bank and the same row. Rows that differ in that bit alone must
+  // never merge.
+  task automatic switched_bank_pair(int switching_middle, bit own_row, int old_count, int new_count);
+    // Latest res_ready after the last drain without collisions
+    localparam int READY_LATEST = 7;
+
+    int bank;
+    int rows [MIDDLES];
+    int new_row;
+    int port;
+    int last;
+    int ready_edge;
+
+    wait_idle();
+    bank = $urandom % BANKS;
+    rows[0] = $urandom % ROWS;
+    rows[1] = (rows[0] + 1 + $urandom % (ROWS - 1)) % ROWS;
+    new_row = own_row ? rows[switching_middle] : rows[1 - switching_middle];
+    for (int j = 0; j < old_count + new_count; j++) begin
+      for (int m = 0; m < MIDDLES; m++) begin
+        for (int q = 0; q < POSITIONS; q++) begin
+          port = POSITIONS * m + q;
+          if (m == switching_middle && j >= old_count) begin
+            send(port, tag_for(bank ^ 2, new_row, $urandom), random_vector());
+          end else begin
+            send(port, tag_for(bank, rows[m], $urandom), random_vector());
+          end
+        end
+      end
+    end
+    wait_drains();
+
+    // Queues left in the root's slots hold res_ready low past that bound
+    last = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      last = (last_accept_edge[p] > last) ? last_accept_edge[p] : last;
+    end
+    while (!res_ready_now && cycle < last + 100) begin
+      step();
+    end
+    ready_edge = cycle;
+    report($sformatf("middle node %0d from row %0d of bank %0d to row %0d of bank %0d, beside row %0d: res_ready up %0d edges after the last drain",
+                     switching_middle, rows[switching_middle], bank, new_row, bank ^ 2, rows[1 - switching_middle],
+                     ready_edge - last));
+    if (ready_edge - last <= READY_LATEST) begin
+      fail("case not reached", $sformatf("res_ready up %0d edges after the last drain, so no vectors waited in the root's slots",
+                                         ready_edge - last));
+    end
+  endtask
+
   task automatic run_random();
     logic [TAG_W-1:0] pool [$];
     logic [7:0] bank_map;
@@ -1373,6 +1430,10 @@
     drain_gap_percent = 0;
     paired_bank_backlog(0, 64);
     paired_bank_backlog(1, 64);
+    for (int m = 0; m < MIDDLES; m++) begin
+      switched_bank_pair(m, 1'b0, 48, 32);
+      switched_bank_pair(m, 1'b1, 48, 32);
+    end
 
     wait_reads();
     axi_ready_random = 1'b0;
