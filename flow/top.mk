@@ -70,9 +70,10 @@ $(eval $(call top_stage,4_2_repair,$(SCRIPTS_DIR)/repair.tcl,$(TOP_RESULTS)/4_1_
 $(eval $(call top_stage,5_1_global_route,$(TOP_SCRIPTS)/global_route.tcl,$(TOP_RESULTS)/4_2_repair.odb $(TOP_SCRIPTS)/latency.tcl $(TOP_SCRIPTS)/sram_access.tcl,$(TOP_RESULTS)/5_1_global_route.odb))
 $(eval $(call top_stage,5_2_route,$(SCRIPTS_DIR)/detail_route.tcl,$(TOP_RESULTS)/5_1_global_route.odb,$(TOP_RESULTS)/5_2_route.odb))
 $(eval $(call top_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_3_eco.odb))
+$(eval $(call top_stage,5_4_shift_eco,$(TOP_SCRIPTS)/shift_eco.tcl,$(TOP_RESULTS)/5_3_eco.odb $(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_4_shift_eco.odb))
 
 # Finish
-$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_3_eco.odb,$(TOP_RESULTS)/6_final.odb))
+$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_4_shift_eco.odb,$(TOP_RESULTS)/6_final.odb))
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb
 	@test -f $@
 
@@ -114,7 +115,7 @@ $(TOP)-cts: $(TOP_RESULTS)/4_1_cts.odb
 $(TOP)-repair: $(TOP_RESULTS)/4_2_repair.odb
 $(TOP)-global-route: $(TOP_RESULTS)/5_1_global_route.odb
 $(TOP)-route: $(TOP_RESULTS)/5_2_route.odb
-$(TOP)-eco: $(TOP_RESULTS)/5_3_eco.odb
+$(TOP)-eco: $(TOP_RESULTS)/5_4_shift_eco.odb
 $(TOP)-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 $(TOP)-all: $(TOP)-final
 

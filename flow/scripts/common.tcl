@@ -15,9 +15,13 @@ proc read_libraries {} {
 }
 
 # Constraints, wire values and barred cells
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
   # Behind the clock tree the port budgets count from its mean arrival
-  read_sdc $::env(SDC_FILE)
+  if {$mode eq "shift"} {
+    read_sdc $::env(SHIFT_SDC_FILE)
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -26,19 +30,21 @@ proc read_constraints {} {
   # paths get hold repair. Its setup is the shift mode's, at 4 ns, so the
   # functional budget is not applied to it here; sign-off's functional mode
   # holds it low by case analysis.
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
 }
 
-proc load_checkpoint {name {tree_built 0}} {
+proc load_checkpoint {name {tree_built 0} {mode func}} {
   set ::clock_tree_built $tree_built
   read_libraries
   read_db $::env(RESULTS_DIR)/$name.odb
-  read_constraints
+  read_constraints $mode
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

@@ -5,7 +5,9 @@ load_checkpoint 4_1_cts 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists hold_repair_after_latency] || !$hold_repair_after_latency} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

@@ -40,6 +40,25 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# LVT twins for the registers that the level's settings name
+if {[info exists lvt_registers]} {
+  set fast 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $lvt_registers {
+      if {[string match $pattern $name]} {
+        $inst swapMaster [$db findMaster [string map {_75t_R _75t_L} [[$inst getMaster] getName]]]
+        incr fast
+        break
+      }
+    }
+  }
+  puts "LVT registers: $fast"
+  if {$fast == 0} {
+    error "no register matches lvt_registers"
+  }
+}
+
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

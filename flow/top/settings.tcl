@@ -1,11 +1,12 @@
 # psc_top settings by stage
 
 # Cells
-# As in the tile: the weakest sizes have poor pin access, and sequential cells
-# stay RVT.
+# As in the tile, the weakest sizes have poor pin access. Unlike the tile, the
+# top may use LVT scan flops, because its registers drive wires of up to
+# 650 um and LVT takes about 30 ps off the clock to output at SS.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
-  DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L
+  DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 }
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -47,6 +48,10 @@ set scan_flops {
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
   DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
 }
+# The result bus crosses the die in two register stages, from the SRAMs to
+# the spine register and on to the east port register. Both stages and the
+# port budget behind them missed setup by 3 to 13 ps with RVT flops.
+set lvt_registers {u_result_path.result_data* u_result_port.res_data*}
 
 # Clock tree
 # The trunk to the tiles is built by hand from strong buffers, at most
@@ -57,7 +62,9 @@ set scan_flops {
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+# The trunk is LVT: with RVT buffers clk reached the tiles' flops about 655 ps
+# after the pin, against 640.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_repeater_step 150
 # The trunk runs this far above the tiles, clear of the wires that leave
 # their north pins, and its last level just over them.
@@ -86,13 +93,20 @@ set register_tree_options {}
 
 # Repair
 set hold_margin 5
+# The registers' latency is matched to the tiles only on the global routes,
+# and until then they run about 45 ps early. Hold repair before that padded
+# every drain input into the tiles by up to 90 ps, which the inputs' setup
+# budget could not spare, so hold waits for the global route stage.
+set hold_repair_after_latency 1
 
 # Routed repair
-# Sign-off's extraction read hold up to 6 ps worse than the flow's at FF, so
-# the routed repair aims that much above zero.
+# Sign-off's timer read the trunk to tile 8 13.5 ps slower than the flow's at
+# FF, and hold at that tile's mask pins 11.3 ps worse (run 11), so the routed
+# repair aims 18 ps above zero. Setup into the far tiles read 3.4 ps worse at
+# sign-off than in the flow (run 12), so setup aims 5 ps above zero.
 set eco_rounds 6
-set eco_setup_margin 0
-set eco_hold_margin 8
+set eco_setup_margin 5
+set eco_hold_margin 18
 
 # Fill
 set fill_cells {}
