@@ -71,9 +71,10 @@ $(eval $(call top_stage,5_1_global_route,$(TOP_SCRIPTS)/global_route.tcl,$(TOP_R
 $(eval $(call top_stage,5_2_route,$(SCRIPTS_DIR)/detail_route.tcl,$(TOP_RESULTS)/5_1_global_route.odb,$(TOP_RESULTS)/5_2_route.odb))
 $(eval $(call top_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_3_eco.odb))
 $(eval $(call top_stage,5_4_shift_eco,$(TOP_SCRIPTS)/shift_eco.tcl,$(TOP_RESULTS)/5_3_eco.odb $(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_4_shift_eco.odb))
+$(eval $(call top_stage,5_5_hold_eco,$(TOP_SCRIPTS)/hold_eco.tcl,$(TOP_RESULTS)/5_4_shift_eco.odb,$(TOP_RESULTS)/5_5_hold_eco.odb))
 
 # Finish
-$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_4_shift_eco.odb,$(TOP_RESULTS)/6_final.odb))
+$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_5_hold_eco.odb,$(TOP_RESULTS)/6_final.odb))
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb
 	@test -f $@
 
@@ -115,7 +116,7 @@ $(TOP)-cts: $(TOP_RESULTS)/4_1_cts.odb
 $(TOP)-repair: $(TOP_RESULTS)/4_2_repair.odb
 $(TOP)-global-route: $(TOP_RESULTS)/5_1_global_route.odb
 $(TOP)-route: $(TOP_RESULTS)/5_2_route.odb
-$(TOP)-eco: $(TOP_RESULTS)/5_4_shift_eco.odb
+$(TOP)-eco: $(TOP_RESULTS)/5_5_hold_eco.odb
 $(TOP)-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 $(TOP)-all: $(TOP)-final
 
