@@ -51,6 +51,23 @@ close $report
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT)
 
+# Register to register alone
+# The port budgets count from the mean clock arrival of all registers, which
+# in a flat view are mostly the tiles' flops, so port paths can differ from
+# the hierarchical view while the paths between registers agree.
+set internal {}
+foreach side {max min} {
+  set paths [find_timing_paths -path_delay $side -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] -group_path_count 1]
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  lappend internal $worst
+}
+puts [format "flat %s %s, register to register: setup %.1f ps, hold %.1f ps" \
+  $::env(MODE) $::env(CORNER) {*}$internal]
+
 set verdict PASS
 if {$setup < 0 || $hold < 0} {
   set verdict FAIL
