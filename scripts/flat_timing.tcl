@@ -68,6 +68,21 @@ foreach side {max min} {
 puts [format "flat %s %s, register to register: setup %.1f ps, hold %.1f ps" \
   $::env(MODE) $::env(CORNER) {*}$internal]
 
+# Mean late arrival of clk at the top's registers and at the tiles' flops
+set arrivals [dict create top {} tile {}]
+foreach pin [all_registers -clock_pins -clock clk] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    dict lappend arrivals [expr {[string match u_tile_* [get_full_name $pin]] ? "tile" : "top"}] $arrival
+  }
+}
+set means {}
+dict for {group values} $arrivals {
+  lappend means [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+}
+puts [format "flat %s %s, mean clk arrival: top registers %.1f ps, tile flops %.1f ps" \
+  $::env(MODE) $::env(CORNER) {*}$means]
+
 set verdict PASS
 if {$setup < 0 || $hold < 0} {
   set verdict FAIL
