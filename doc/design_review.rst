@@ -106,8 +106,8 @@ First review
      - Each middle and root stage split into select and add; 11 cycles to the
        bank write, within 14.
      - ``test=latency``; timing at SS: tile met at sign-off (runs 08, 10);
-       top placed +12 ps, routed -44.1 ps at sign-off on the result bus and
-       drain data, not on a node stage (run 10)
+       top routed -44.1 ps at sign-off on the result bus and drain data, not
+       on a node stage (run 10), and +1.8 ps in run 12
    * - R10
      - minor
      - Two distinct rows of one bank at the root in the last drain cycles
@@ -136,8 +136,9 @@ First review
      - Tile insertion at most 300 ps; trunk on M7 and M6 with a non-default
        rule.
      - Insertion and skew script: tile 213 to 248 ps at SS (run 04); top
-       about 655 ps for ``clk`` at global route, over its 640 ps and open
-       (run 10); sign-off's clocks check passes (run 10)
+       about 655 ps for ``clk`` with RVT trunk buffers (run 10), 578 ps at
+       most with LVT ones and skew 101 ps (run 12); sign-off's clocks check
+       passes (runs 10, 12)
    * - R14
      - minor
      - A 44 um pitch is 814.8 sites and a 105 um height 388.9 rows, so pins
@@ -149,9 +150,11 @@ First review
      - The result bus from slice 0 to the east edge is about 726 ps in one
        cycle.
      - Pipeline registers near the spine and at the east interface.
-     - Timing at SS: the result bus into the east port register is the
-       worst sign-off path, -44.1 ps, open (run 10; -93 ps at global route in
-       run 05)
+     - Timing at SS: the result bus into the east port register was the
+       worst sign-off path, -44.1 ps (run 10); with LVT flops in both
+       stages the top meets setup at sign-off (run 12). The placer keeps
+       each slice's spine register next to its SRAMs rather than at the
+       spine.
 
 Second review
 -------------

@@ -443,7 +443,9 @@ ps of it inside a tile, and skew is held to 120 ps across the block and 60 ps
 within a tile. The farthest tile clock pin is about 500 um of trunk from the
 clock pin, so we hold a tile's own tree to 300 ps and leave about 340 ps for
 the trunk. The trunk runs up the spine and along the channel from strong
-buffers on M7 and M6, and taps each tile's clock pin. The top's own registers
+LVT buffers on M7 and M6, and taps each tile's clock pin. With RVT buffers
+the tiles' flops saw ``clk`` about 655 ps after the pin (run 11), and with
+LVT 578 ps at most (run 12). The top's own registers
 are balanced to the tile leaves, and the SRAM clock pins are tapped about
 50 ps ahead of the register leaves, so that the SRAMs' 50 ps input hold needs
 few buffers and their read data gains the same time. ``clk_reg`` is a
@@ -515,9 +517,14 @@ flop has only an inverted output, so chains invert. Clock gates take
 ``scan_en`` as their test enable.
 
 Synthesis maps with RVT first, so that flops and clock buffers are RVT, and
-uses LVT and SLVT only where timing asks for them. Each partition must stay
-at or below 32% SLVT cells and at or above 35% RVT cells with every timing and
-clock target met; the routed tile has 4.6% SLVT and 85.0% RVT, the routed top 24.7% SLVT and 62.2% RVT (run 10).
+uses LVT and SLVT only where timing asks for them. The tile's flops stay
+RVT. At the top the trunk buffers and the 1,024 result bus registers are
+LVT, and the repair may choose LVT scan flops, because the top's registers
+drive wires of up to 650 um and LVT takes about 30 ps off their clock to
+output at SS. Each partition must stay at or below 32% SLVT cells and at or
+above 35% RVT cells with every timing and clock target met. The routed tile
+has 4.6% SLVT and 85.0% RVT (run 10), and the routed top 17.9% SLVT, 13.3%
+LVT and 68.8% RVT (run 12).
 
 RTL freeze
 ----------
@@ -525,8 +532,8 @@ RTL freeze
 The RTL is frozen as of the layouts of run 10. From here on an RTL change
 needs a reason from a report, a review finding or a failing test, and is
 recorded with it. The open items at freeze (setup at SS on the result bus
-and drain data, static IR drop, tile clock insertion) are being closed in
-the floorplan, the power grid and the flow.
+and drain data, static IR drop, tile clock insertion) were closed in the
+power grid (run 11) and the flow (run 12), with no RTL change.
 
 The outlines at freeze:
 

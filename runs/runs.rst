@@ -88,3 +88,20 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 0
      - 0 router
      - 95421 (with the macros)
+   * - r12 psc_top
+     - LVT trunk and result bus, shift-mode and pin hold stages; sign-off in
+       full (see the record)
+     - 1.8
+     - 0
+     - 0.2
+     - 0
+     - 0 router
+     - 95479 (with the macros)
+   * - r12 psc_tile
+     - sign-off on the KLayout GDS, SIGNOFF PASS
+     - 18.9
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 3403.0

@@ -21,15 +21,15 @@ psc_top,bench_distinct_vectors_per_kcycle,2000
 psc_top,bench_drain_to_read_edges,7
 psc_top,bench_merge_vectors_per_kcycle,8000
 psc_top,bench_same_bank_read_edges,13
-psc_top,cell_area_um2,5129.89
+psc_top,cell_area_um2,5334.03
 psc_top,core_area_um2,158241
 psc_top,die_area_um2,158789
 psc_top,excepted_endpoints,200
 psc_top,exceptions,6
-psc_top,hold_slack_ns,0.003026
+psc_top,hold_slack_ns,0.000237
 psc_top,period_ns,0.6734
-psc_top,power_mw,337.256
-psc_top,setup_slack_ns,-0.044091
+psc_top,power_mw,502.852
+psc_top,setup_slack_ns,0.001768
 psc_top,synth_cells,12645
 psc_top,timed_endpoints,38018
-psc_top,wire_length_um,1.07864e+06
+psc_top,wire_length_um,1.05862e+06

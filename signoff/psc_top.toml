@@ -1,6 +1,9 @@
 # PSC top level
 include = "signoff/psc_top.limits.toml"
 design = "design.json"
+# The routing check's window tile21-1 ran past 30 minutes alone on the
+# machine (runs 10 and 12), so every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/psc_top/results/1_synth.v"

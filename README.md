@@ -8,43 +8,44 @@ results into four banks of SRAM, from which finished rows are read out over a
 one hardened lane tile (`psc_tile`) and a top level (`psc_top`) that holds the
 control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
-![psc_top routed: the SRAM row and spine above 16 tiles (run 10)](runs/r10_top_routed.png)
+![psc_top routed: the SRAM row and spine above 16 tiles (run 12)](runs/r12_top_routed.png)
 
-**Status: the tile is signed off; the block is not.** The top is routed
-with no router DRC marker and has run the whole sign-off (run 10); with the
-denser power grid of run 11 it passes static IR drop and misses setup at SS
-by 12.7 ps and hold at FF by 3.2 ps. The table gives the specification's
-targets against the latest measured figures; each figure names the run in
+**Status: the tile is signed off; the top meets timing, IR drop, DRC and
+LVS at sign-off, but sign-off's routing check did not finish, so the block
+is not signed off.** The table gives the specification's targets against
+the latest measured figures; each figure names the run in
 [runs/](runs/runs.rst) that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +18.9 ps (sign-off); top -12.7 ps at sign-off, 24 of 18,394 endpoints (-10.1 ps in the flow) | r10, r11 |
-| hold at FF | >= 0 | tile +6.8 ps (sign-off); top -3.2 ps at sign-off, 66 endpoints (+8.1 ps in the flow) | r10, r11 |
-| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | tile 213 to 248 ps at SS; top about 655 ps for `clk` (over) and 712 to 742 ps for `clk_reg` at global route | r04, r10 |
-| clock skew | 120 ps block, 60 ps tile | tile 35 ps at SS; block: sign-off's `clocks` check passes (13 of 13) | r04, r10 |
-| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.0%; top SLVT 24.7%, RVT 62.2% | r10 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.37%; top 1.37% (VDD) and 1.63% (VSS) | r08, r11 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +18.9 ps, top +1.8 ps at sign-off | r12 |
+| hold at FF | >= 0 | tile +6.8 ps, top +0.2 ps at sign-off, every mode and corner | r12 |
+| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | top `clk` 476.7 to 577.7 ps at SS (222.0 ps at most inside a tile), `clk_reg` 509.6 to 543.1 ps | r12 |
+| clock skew | 120 ps block, 60 ps tile | block 101.0 ps at SS for `clk`, 33.5 ps for `clk_reg`; tile 35 ps at SS; sign-off's `clocks` check passes | r12, r04 |
+| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.0%; top SLVT 17.9%, LVT 13.3%, RVT 68.8% | r10, r12 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.37%; top 1.37% (VDD) and 1.63% (VSS) | r08, r12 |
 | tile utilization | 68% | 67.9% routed | r10 |
 | plain channel between tiles | <= 10 um | 3.456 um | r03 |
-| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r10 |
-| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r10 |
+| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r12 |
+| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r12 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
-| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 4 x 829; shift through all 100 chains passes | r04, r03 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (26 checks); top SIGNOFF FAIL in run 10 (`slack`, `ir`, `routing` time-out; `levels` passed on its own run); run 11 not signed off in full | r10, r11 |
+| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r04, r12 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 28 checks passed and `routing` in error (one window past its 30-minute time-out) | r12 |
 
-Figures are from the layouts of commit a81dbfa and the bench of commit
-0b7485b (run 10), and for the top's timing and IR drop from the power grid
-committed with run 11. Closed: the RTL and its bench (mutants pass, with one survivor
-listed below), the tile, which passes the whole sign-off, and at the top
-routing without router DRC markers, equivalence of the routed netlist,
-LVS, gate-level simulation, clocks, crossings and structure. Open at the
-top: setup at SS (-12.7 ps) and hold at FF (-3.2 ps) at sign-off, the
-insertion of `clk` to the tiles (about 655 ps against 640), sign-off's
-routing check, which timed out on one window in run 10, and a whole
-sign-off of the run 11 layout. Each open item stands in
-[signoff/pending](signoff/pending) with its figure. Mutant 20 (bit 8 of the
-root's slot 0 head in the destination compare) survives the bench.
+Figures are from the layouts of commit 5f54d03 (run 12) unless the run
+column names an earlier run, whose layout and figure the later runs left
+unchanged. Closed: the RTL and its bench (all 50 mutants drawn are caught),
+the tile, which passes the whole sign-off, and at the top setup and hold in
+every mode and corner, static IR drop, clock insertion and skew, DRC, LVS,
+equivalence of the routed netlist, gate-level simulation, crossings and
+structure at sign-off, with no router DRC marker. Open: sign-off's routing
+check, whose window tile21-1 stopped at its time-out in runs 10 and 12 (it
+stands in [signoff/pending](signoff/pending), and the next run has three
+times the time-out), and the project's flat timing of the top with all tile
+netlists, which passes between registers but misses setup at the drain
+inputs by up to 14.0 ps and hold at the result outputs by 5.0 ps because the
+tiles' flops sit 25 ps after the top's registers (see the run 12 record).
+The sign-off margins are thin, 1.8 ps of setup and 0.2 ps of hold.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
 (die and core), 67.9% utilized routed against 68%; the top's die is
@@ -61,7 +62,7 @@ the specification, RTL freeze).
 | `constraints/` | SDC per level and mode |
 | `flow/` | one Tcl script per stage, level settings, make includes |
 | `tools/` | tool command lines, synthesis script, equivalence set-up, tool versions |
-| `scripts/` | the project's own checks: utilization, Vt mix, floorplan and scan targets, clock tree, scan shift |
+| `scripts/` | the project's own checks (utilization, Vt mix, floorplan and scan targets, clock tree, scan shift, flat timing) and the GDS merge |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
@@ -70,8 +71,9 @@ the specification, RTL freeze).
 
 The flow needs the machine's tools: the `signoff` command, the team's
 synthesis, place-and-route, simulation and equivalence tools (see
-[tools/README.rst](tools/README.rst)), OpenROAD, Verilator, Yosys and KLayout,
-with the ASAP7 platform under `$FLOW_HOME`.
+[tools/README.rst](tools/README.rst)), OpenROAD, Verilator, Yosys, KLayout
+and its Python module for `python3`, with the ASAP7 platform under
+`$FLOW_HOME`.
 
 ```
 make psc_tile-all      # tile from RTL to GDS, abstract and timing views
@@ -83,8 +85,12 @@ make signoff           # every level from a clean checkout, then sign-off
 `build/` holds every result and can be deleted at any time. Stages are redone
 when the content of their inputs changes.
 
-The top has a scripted repair stage on its routed database
-(`flow/top/eco.tcl`, `make psc_top-eco`); the tile closed without one.
+The top has three scripted repair stages on its routed database, run by
+`make psc_top-eco`: timing repair in the functional mode
+(`flow/top/eco.tcl`), hold on the scan chain links in shift mode
+(`flow/top/shift_eco.tcl`), and one buffer at each pin still short of hold
+(`flow/top/hold_eco.tcl`). The tile closed without one. The GDS of each
+level is merged by KLayout (`scripts/gds_merge.py`).
 `make psc_top-picture-routed` draws the routed top.
 
 ## Test
