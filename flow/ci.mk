@@ -50,7 +50,7 @@ ci-tools: tools-check
 	done
 	@echo "all tools found"
 
-# Sign-off's lock, design, bench and mutant checks
+# Sign-off's lock, design, bench, coverage and mutant checks
 .PHONY: ci-lock ci-tile-bench ci-top-bench
 ci-lock:
 	signoff lock
@@ -59,7 +59,7 @@ ci-tile-bench:
 	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench --out $(CI_SIGNOFF)/ci-$(TILE)
 
 ci-top-bench:
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci-$(TOP)
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci-$(TOP)
 
 .PHONY: ci-reset-check
 ci-reset-check: $(TOP)-reset-check

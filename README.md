@@ -96,7 +96,8 @@ level is merged by KLayout (`scripts/gds_merge.py`).
 ## Test
 
 The test command is `make ci`, which is what CI runs. It takes sign-off's
-lock, design and bench checks on both levels and the mutants on the top, the
+lock, design and bench checks on both levels and the coverage and mutants
+on the top, the
 four-state reset check, the flow at full size through detailed routing at
 each level, sign-off's early check of each placed layout, the floorplan, scan
 and utilization checks, and the equivalence of each level's routed netlist
