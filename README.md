@@ -96,17 +96,17 @@ level is merged by KLayout (`scripts/gds_merge.py`).
 ## Test
 
 The test command is `make ci`, which is what CI runs. It takes sign-off's
-lock, design and bench checks on both levels and the coverage and mutants
-on the top, the
-four-state reset check, the flow at full size through detailed routing at
-each level, sign-off's early check of each placed layout, the floorplan, scan
-and utilization checks, and the equivalence of each level's routed netlist
-with its RTL. A gate (`scripts/flow_gate.tcl`) then holds each routed layout
-to the faults that stop a landing: an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro, a loose supply pin, an unrouted or
-open net, a router DRC marker, or negative setup or hold slack at SS or FF.
-A gate failure that is known and accepted for now is listed in
-`signoff/pending` under a key such as `psc_top.flow.setup_ss`, with its figure.
+lock, design and bench checks on both levels and the coverage and mutants on
+the top, the four-state reset check, the flow at full size through detailed
+routing at each level, sign-off's early check of each placed layout, the
+floorplan, scan and utilization checks, and the equivalence of each level's
+routed netlist with its RTL. A gate (`scripts/flow_gate.tcl`) then holds each
+routed layout to the faults that stop a landing: an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro, a loose supply pin, an
+unrouted or open net, a router DRC marker, or negative setup or hold slack at
+SS or FF. A gate failure that is known and accepted for now is listed in
+`signoff/pending` under a key such as `psc_top.flow.setup_ss`, with its
+figure.
 
 Every step runs even when one before it fails, but a step that needs a flow
 that failed is counted as failed without running. Each step prints one line
