@@ -21,3 +21,8 @@ uncertainty_ns = [0.008, 0.020]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 44.928 x 112.59 um at 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5059

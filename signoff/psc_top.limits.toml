@@ -73,3 +73,8 @@ min = 8000
 [[goal]]
 figure = "bench_distinct_vectors_per_kcycle"
 min = 2000
+
+# Outline fixed at RTL freeze: 822.528 x 193.05 um, from the tiles at 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 158790
