@@ -119,8 +119,16 @@ $(TILE)-route: $(TILE_RESULTS)/5_2_route.odb
 $(TILE)-final: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
 $(TILE)-all: $(TILE)-final $(TILE)-views $(TILE)-abstract-early $(TILE)-checks
 $(TILE)-views: $(TILE_RESULTS)/$(TILE).lef $(foreach corner,slow typical fast,$(TILE_RESULTS)/$(TILE).$(corner).lib)
-$(TILE_RESULTS)/$(TILE).lef: $(TILE_RESULTS)/6_final.odb
+$(TILE_RESULTS)/$(TILE).detailed.lef: $(TILE_RESULTS)/6_final.odb
 	@test -f $@
+
+# The top's abstract: M1 and M2 blocked whole, M3 and M4 whole but for a band
+# along the pin edges. With the shapes on every layer, the sign-off router
+# check took 18 to 24 minutes over each tile-wide window of the tile row, on
+# two threads, and 2 minutes over the SRAM row above; with these blockages
+# it takes half a minute (run 13).
+$(TILE_RESULTS)/$(TILE).lef: $(TILE_RESULTS)/$(TILE).detailed.lef scripts/lef_blockages.py
+	@python3 scripts/lef_blockages.py $< $@ --solid M1,M2 --banded M3,M4 --band 1.0
 
 $(TILE)-clean:
 	rm -rf $(TILE_DIR)

@@ -21,5 +21,6 @@ save_checkpoint 6_final
 write_verilog $results/6_final.v
 # Obstructions follow the shapes, bloated by two pitches, so that the pins
 # on the tile edge keep their access from the channel. Whole-layer blockages
-# covered the pins and the top could not reach them.
-write_abstract_lef -bloat_factor 2 $results/$::env(DESIGN_NAME).lef
+# covered the pins and the top could not reach them. The top's abstract is
+# made from this one with coarser blockages (scripts/lef_blockages.py).
+write_abstract_lef -bloat_factor 2 $results/$::env(DESIGN_NAME).detailed.lef
