@@ -76,6 +76,8 @@ $(TILE_RESULTS)/$(TILE).$(1).lib: $(TILE_STAMPS)/view_$(1)
 	  || { tail -20 $(TILE_LOGS)/view_$(1).log; exit 1; }
 endef
 $(eval $(call tile_view,slow,$(SLOW_LIB_FILES)))
+$(TILE_RESULTS)/$(TILE).slow.insertion: $(TILE_RESULTS)/$(TILE).slow.lib
+	@test -f $@
 $(eval $(call tile_view,typical,$(TYPICAL_LIB_FILES)))
 $(eval $(call tile_view,fast,$(FAST_LIB_FILES)))
 

@@ -68,6 +68,19 @@ foreach side {max min} {
 puts [format "flat %s %s, register to register: setup %.1f ps, hold %.1f ps" \
   $::env(MODE) $::env(CORNER) {*}$internal]
 
+# Port paths
+proc worst_slack {side args} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+puts [format "flat %s %s, inputs: setup %.1f ps, hold %.1f ps; outputs: setup %.1f ps, hold %.1f ps" \
+  $::env(MODE) $::env(CORNER) \
+  [worst_slack max -from [all_inputs]] [worst_slack min -from [all_inputs]] \
+  [worst_slack max -to [all_outputs]] [worst_slack min -to [all_outputs]]]
+
 # Mean late arrival of clk at the top's registers and at the tiles' flops
 set arrivals [dict create top {} tile {}]
 foreach pin [all_registers -clock_pins -clock clk] {

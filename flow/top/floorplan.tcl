@@ -97,13 +97,17 @@ dict for {lane inst} $tiles {
 # The tile's abstract blocks only its own shapes, so the gaps between them
 # look like free tracks on M2 to M6. The tiles use those layers throughout, so
 # the top keeps them clear and crosses on M7 alone; a strip along the north
-# and south edges stays open for the ways into the tile pins.
+# and south edges stays open for the ways into the tile pins. The plain
+# channels between tiles are closed too, or the router takes them as a
+# shortcut: six AXI wires ran down the channel between tiles 8 and 9 on M5
+# (run 12).
 set tech [$block getTech]
 dict for {lane x} $tile_x {
+  set east [expr {$x + $tile_width + ($lane in {7 15} ? 0 : $channel)}]
   foreach layer {M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
       [expr {round($x * $dbu)}] [expr {round(($tile_y + $tile_pin_strip) * $dbu)}] \
-      [expr {round(($x + $tile_width) * $dbu)}] [expr {round(($tile_y + $tile_height - $tile_pin_strip) * $dbu)}]
+      [expr {round($east * $dbu)}] [expr {round(($tile_y + $tile_height - $tile_pin_strip) * $dbu)}]
   }
 }
 

@@ -3,7 +3,8 @@
 
 # Tile flops
 # A tile flop's arrival is the tile clock pin plus the mean of the minimum and
-# maximum clock tree paths in the tile's slow timing view, at the pin's slew.
+# maximum clock tree paths in the tile's slow timing view, at the pin's slew,
+# plus the offset of the flops' mean from that midpoint.
 set parasitics -placement
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *psc_tile.slow.lib]
 set source [open $view]
@@ -43,9 +44,22 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# The flops' mean insertion, from the tile's own timing session, lies above
+# the midpoint of the view's paths: 206.8 ps against 188.5 ps at SS (run 12).
+# The offset between the two at that session's clock slew is added to the
+# view's midpoint.
+set source [open [file rootname $view].insertion]
+set insertion [read $source]
+close $source
+if {![regexp {mean ([-0-9.]+) .* port_slew ([-0-9.]+)} $insertion -> tile_mean tile_port_slew]} {
+  error "cannot read the tile's insertion from [file rootname $view].insertion"
+}
+set tile_offset [expr {$tile_mean - [tile_latency $tile_port_slew]}]
+puts [format "latency tiles: flops' mean %.1f ps, %.1f ps above the view's midpoint" $tile_mean $tile_offset]
+
 proc measure_tiles {} {
   lmap pin [get_pins u_tile_*/clk] {
-    expr {[get_property $pin arrival_max_rise] + [tile_latency [get_property $pin slew_max_rise]]}
+    expr {[get_property $pin arrival_max_rise] + [tile_latency [get_property $pin slew_max_rise]] + $::tile_offset}
   }
 }
 
