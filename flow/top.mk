@@ -70,7 +70,7 @@ $(eval $(call top_stage,4_1_cts,$(TOP_SCRIPTS)/cts.tcl,$(TOP_RESULTS)/3_3_place.
 $(eval $(call top_stage,4_2_repair,$(SCRIPTS_DIR)/repair.tcl,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_RESULTS)/4_2_repair.odb))
 $(eval $(call top_stage,5_1_global_route,$(TOP_SCRIPTS)/global_route.tcl,$(TOP_RESULTS)/4_2_repair.odb $(TOP_SCRIPTS)/latency.tcl $(TOP_SCRIPTS)/sram_access.tcl,$(TOP_RESULTS)/5_1_global_route.odb))
 $(eval $(call top_stage,5_2_route,$(SCRIPTS_DIR)/detail_route.tcl,$(TOP_RESULTS)/5_1_global_route.odb,$(TOP_RESULTS)/5_2_route.odb))
-$(eval $(call top_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(TOP_RESULTS)/5_2_route.odb,$(TOP_RESULTS)/5_3_eco.odb))
+$(eval $(call top_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/latency.tcl,$(TOP_RESULTS)/5_3_eco.odb))
 $(eval $(call top_stage,5_4_shift_eco,$(TOP_SCRIPTS)/shift_eco.tcl,$(TOP_RESULTS)/5_3_eco.odb $(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_4_shift_eco.odb))
 $(eval $(call top_stage,5_5_hold_eco,$(TOP_SCRIPTS)/hold_eco.tcl,$(TOP_RESULTS)/5_4_shift_eco.odb,$(TOP_RESULTS)/5_5_hold_eco.odb))
 

@@ -40,12 +40,41 @@ proc read_constraints {{mode func}} {
   set_dont_use $::dont_use_cells
 }
 
+# Via resistance for extraction
+# The technology LEF gives the cuts no resistance, so extraction left every
+# via out: setup read up to 24 ps better and hold up to 17 ps better than at
+# sign-off, which extracts with the kit's values (run 12). The kit's values
+# are taken from its wire settings, in kilohms.
+proc set_via_resistances {} {
+  set source [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set found 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+      incr found
+    }
+  }
+  close $source
+  if {$found == 0} {
+    error "no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+}
+
 proc load_checkpoint {name {tree_built 0} {mode func}} {
   set ::clock_tree_built $tree_built
   read_libraries
   read_db $::env(RESULTS_DIR)/$name.odb
+  set_via_resistances
   read_constraints $mode
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# picked when the constraints are read. Picked before the wires were known,
+# it left input paths about 12 ps better in the flow than at sign-off
+# (run 12), so they are read again once the parasitics are in.
+proc recount_port_budgets {{mode func}} {
+  read_constraints $mode
 }
 
 proc save_checkpoint {name} {

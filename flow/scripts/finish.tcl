@@ -14,6 +14,7 @@ set results $::env(RESULTS_DIR)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
+recount_port_budgets
 report_clock_skew
 report_stage 6_final
 save_checkpoint 6_final

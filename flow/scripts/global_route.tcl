@@ -4,6 +4,7 @@ load_checkpoint 4_2_repair 1
 
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 estimate_parasitics -global_routing
+recount_port_budgets
 
 global_route -start_incremental
 repair_design

@@ -23,6 +23,7 @@ global_route -allow_congestion -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 estimate_parasitics -global_routing
 set parasitics -global_routing
+recount_port_budgets
 global_route -start_incremental
 
 # A buffer halfway along each wire that still breaks a slew limit
@@ -69,7 +70,7 @@ proc root {name} {
 foreach name {tiles registers srams register_clock} {
   report_latency $name
 }
-pad_root [root clock_registers] registers [mean [measure_tiles]]
+pad_root [root clock_registers] registers [expr {[mean [measure_tiles]] + $register_lag}]
 set register_mean [mean [measure_registers]]
 pad_root [root clock_srams] srams [expr {$register_mean - $sram_lead}]
 pad_root [root clock_divider] divider [expr {$register_mean - $divider_advance}]

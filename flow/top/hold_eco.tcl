@@ -14,6 +14,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/5_4_shift_eco.spef
 read_spef $::env(RESULTS_DIR)/5_4_shift_eco.spef
+recount_port_budgets
 report_worst_slack -max
 report_worst_slack -min
 

@@ -114,3 +114,61 @@ proc report_latency {name} {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
 }
 
+# Roots of the registers, the SRAMs and the divider
+proc trimmed_roots {} {
+  lmap name {clock_registers clock_srams clock_divider} {
+    get_name [get_cells -regexp "${name}\\d*"]
+  }
+}
+
+# Latency buffers toward a target on the routed design. The three roots get
+# the same buffers, of the roots' own cell so that the trunk's load stays as
+# it was (with BUFx2 the tiles' pins came 14 ps earlier, run 15). Returns the
+# new buffers.
+proc trim_top_latency {target} {
+  set block [ord::get_db_block]
+  set roots [trimmed_roots]
+  set gap [expr {$target - [mean [measure_registers]]}]
+  set count [expr {max(0, int(round($gap / $::trim_step)))}]
+  puts [format "latency trim: registers %.1f ps short of the target, %d buffers a root" $gap $count]
+
+  set added {}
+  foreach root $roots {
+    set box [[$block findInst $root] getBBox]
+    set x [expr {[$box xCenter] / double($::units)}]
+    set y [expr {[$box yCenter] / double($::units)}]
+    for {set i 0} {$i < $count} {incr i} {
+      set before [lmap inst [$block getInsts] { $inst getName }]
+      insert_buffer -buffer_cell $::clock_trunk_buffer -load_pins [list $root/A] \
+        -location [list $x $y] -buffer_name ${root}_trim -net_name ${root}_trim_out
+      foreach inst [$block getInsts] {
+        if {[string match ${root}_trim* [$inst getName]] && [$inst getName] ni $before} {
+          lappend added $inst
+        }
+      }
+    }
+  }
+
+  return $added
+}
+
+# The same flavor of the roots' cell, whichever lands the registers nearest
+# the target. The flavors share one layout, so the routes stay as they are.
+proc trim_root_flavor {target} {
+  set roots [trimmed_roots]
+  regsub {_[A-Z]+$} $::clock_trunk_buffer {} base
+  set best {}
+  foreach flavor {SL L R} {
+    foreach root $roots {
+      replace_cell [get_cells $root] ${base}_$flavor
+    }
+    set miss [expr {abs([mean [measure_registers]] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $flavor $miss]
+    }
+  }
+  foreach root $roots {
+    replace_cell [get_cells $root] ${base}_[lindex $best 0]
+  }
+  puts [format "latency trim: roots as %s, registers %.1f ps from the target" {*}$best]
+}

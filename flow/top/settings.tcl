@@ -76,6 +76,19 @@ set pair_height 4
 set register_wire_allowance 40
 set latency_buffer BUFx2_ASAP7_75t_R
 set latency_step 20
+# The flat view's port budgets count from the mean of all flops, which is
+# the tiles' flops' mean. Where the top's registers lead it, input setup
+# loses the lead, and where they lag, output setup loses the lag: in run 15
+# the two met at a lag of about 5 ps, with 9 ps each. The routed stage
+# trims the registers to 5 ps after the flops, in steps of the roots' own
+# cell (about 20 ps) and then by the roots' flavor (SLVT 4 ps less, RVT 7 ps
+# more than LVT), and can only add delay. The registers lost 8 to 11 ps
+# against the flops from the global to the detailed routes (runs 15 and 16),
+# and global routing leaves them up to half a latency step off, so it aims
+# 5 ps before the flops.
+set register_lag -5
+set routed_register_lag 5
+set trim_step 20
 set sram_lead 50
 set divided_clock_inverter INVx4_ASAP7_75t_R
 # From the divider's clock pin to the register clock's leaves took 400 ps
@@ -85,9 +98,10 @@ set divider_cell SDFHx4_ASAP7_75t_R
 # The divider takes the phase register's output, so it may lead the core
 # registers by a period less that register's clock to output, setup,
 # uncertainty and derates, about 530 ps. The register clock's leaves follow
-# the divider by 330 to 400 ps and must be able to reach the core registers'
-# mean, which asks at least 400 ps of lead.
-set divider_advance 420
+# the divider by 400 to 440 ps on the global routes (runs 12 and 14) and must
+# be able to reach the core registers' mean, which asks at least 440 ps of
+# lead and a latency step more for the divider's own padding.
+set divider_advance 460
 set max_skew 40
 set register_tree_options {}
 
@@ -100,13 +114,15 @@ set hold_margin 5
 set hold_repair_after_latency 1
 
 # Routed repair
-# Sign-off's timer read the trunk to tile 8 13.5 ps slower than the flow's at
-# FF, and hold at that tile's mask pins 11.3 ps worse (run 11), so the routed
-# repair aims 18 ps above zero. Setup into the far tiles read 3.4 ps worse at
-# sign-off than in the flow (run 12), so setup aims 5 ps above zero.
+# On the same parasitics the flow's slack at each endpoint came within 0.5 ps
+# of sign-off's but for the outputs, where the flow is pessimistic. With the
+# kit's via resistances and the port budgets counted after extraction, the
+# flow's own extraction still read hold 9 to 10 ps better on average into
+# the tiles and the SRAMs (run 15, runs/r15_correlation.rst), so hold aims
+# 10 ps above zero; setup, optimistic only at single endpoints, aims 5 ps.
 set eco_rounds 6
 set eco_setup_margin 5
-set eco_hold_margin 18
+set eco_hold_margin 10
 
 # Fill
 set fill_cells {}

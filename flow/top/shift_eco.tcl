@@ -13,19 +13,47 @@ load_checkpoint 5_3_eco 1 shift
 # over all of these padded the drain inputs and the register block's paths
 # into the core by up to 120 ps, which functional setup can't spare, while
 # sign-off's shift mode failed hold at one scan input alone. So every path to
-# a port or to a data pin other than a scan input is left out.
+# a port but the chain outputs, and to a data pin other than a scan input
+# that has hold to spare, is left out. In shift the register block's leaves
+# come about 80 ps ahead of the core's at FF, since its clock skips the
+# divider, and functional paths from it into the spine missed hold by
+# 13.5 ps (run 14) and 0.5 ps (run 15) at sign-off, where the flow read the
+# latter 4.8 ps above zero. Data pins under the repair's margin are repaired
+# with the chain links.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/5_4_shift_eco.in.spef
+read_spef $::env(RESULTS_DIR)/5_4_shift_eco.in.spef
+recount_port_budgets shift
+
 set functional_ends {}
+set missing {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin name] ne "SI"} {
+  if {[get_property $pin name] eq "SI"} {
+    continue
+  }
+  if {[get_property $pin slack_min] < $eco_hold_margin} {
+    lappend missing [get_full_name $pin]
+  } else {
     lappend functional_ends $pin
   }
 }
+puts "Data pins under the hold margin in shift: [llength $missing] $missing"
 set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend other_outputs $port
+  }
+}
+set_false_path -hold -to $other_outputs
 set_false_path -hold -to $functional_ends
 
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+# The flat view counts the ports from the mean of all flops, which at FF
+# lies about 14 ps after the top's registers (run 15), and there the first
+# top chain's output had 0.1 ps of hold. The chain outputs get 20 ps more
+# hold here than their budget.
+set_output_delay {*}[at_mean_arrival clk] -min -20 [get_ports scan_out*]
 report_worst_slack -min
 
 repair_on_routes 2 0 $eco_hold_margin \
