@@ -5,19 +5,37 @@ CI_SIGNOFF := $(BUILD_DIR)/signoff
 PENDING_FILE := signoff/pending
 SIGNOFF_RUN := signoff run -j $(NUM_CORES)
 
-# Steps in order, each as NAME or NAME:NEEDS
-# A step whose needed step failed is failed at once, so that a broken flow
-# is not run a second time by the steps behind it.
-CI_STEPS := tools lock tile-bench reset-check \
-  tile-flow tile-checks:tile-flow tile-early:tile-flow tile-gate:tile-flow tile-equiv:tile-flow \
-  top-flow:tile-flow top-checks:tile-flow top-early:tile-flow top-gate:top-flow top-equiv:top-flow \
-  top-bench
+# Steps in two lanes that run side by side, each in order, as NAME or
+# NAME:NEEDS. A step whose needed step failed is failed at once, so that a
+# broken flow is not run a second time by the steps behind it. The lanes
+# share no build files, and each takes NUM_CORES.
+CI_BENCH_STEPS := tools lock tile-bench reset-check top-bench
+CI_FLOW_STEPS := tile-flow tile-checks:tile-flow tile-early:tile-flow tile-gate:tile-flow tile-equiv:tile-flow \
+  top-flow:tile-flow top-checks:tile-flow top-early:tile-flow top-gate:top-flow top-equiv:top-flow
 
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/*.log $(CI_DIR)/*.probe $(CI_DIR)/$(TOP).stage
-	@passed=0; failed=0; skipped=0; failures=""; \
+	@rm -f $(CI_DIR)/*.log $(CI_DIR)/*.probe $(CI_DIR)/*.lane $(CI_DIR)/$(TOP).stage
+	@$(MAKE) --no-print-directory ci-lane CI_LANE=bench CI_STEPS="$(CI_BENCH_STEPS)" & \
+	  $(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_STEPS="$(CI_FLOW_STEPS)" & \
+	  wait
+	@cat $(CI_DIR)/bench.lane $(CI_DIR)/flow.lane | grep -E '^(PASS|FAIL|SKIP) '
+	@failures=$$(awk '$$1 == "FAIL" { print $$2 }' $(CI_DIR)/bench.lane $(CI_DIR)/flow.lane); \
+	for step in $$failures; do \
+	  echo; echo "$$step: end of $(CI_DIR)/$$step.log"; tail -15 $(CI_DIR)/$$step.log | cut -c1-240 | sed 's/^/  /'; \
+	done; \
+	passed=$$(grep -c '^PASS ' $(CI_DIR)/bench.lane $(CI_DIR)/flow.lane | awk -F: '{ n += $$2 } END { print n }'); \
+	failed=$$(grep -c '^FAIL ' $(CI_DIR)/bench.lane $(CI_DIR)/flow.lane | awk -F: '{ n += $$2 } END { print n }'); \
+	skipped=$$(grep -c '^SKIP ' $(CI_DIR)/bench.lane $(CI_DIR)/flow.lane | awk -F: '{ n += $$2 } END { print n }'); \
+	steps=$$(echo $(CI_BENCH_STEPS) $(CI_FLOW_STEPS) | wc -w); \
+	echo; echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	test $$failed -eq 0 && test $$((passed + skipped)) -eq $$steps
+
+# One lane: its steps in order, one result line each into CI_DIR/CI_LANE.lane
+.PHONY: ci-lane
+ci-lane:
+	@failures=""; : > $(CI_DIR)/$(CI_LANE).lane; \
 	for entry in $(CI_STEPS); do \
 	  step=$${entry%%:*}; need=$${entry#$$step}; need=$${need#:}; \
 	  log=$(CI_DIR)/$$step.log; start=$$(date +%s); \
@@ -34,13 +52,8 @@ ci:
 	  else \
 	    result=PASS; passed=$$((passed + 1)); \
 	  fi; \
-	  printf '%-4s %-12s %5d s  %s\n' $$result $$step $$seconds "$$(tail -1 $$log | cut -c1-100)"; \
-	done; \
-	for step in $$failures; do \
-	  echo; echo "$$step: end of $(CI_DIR)/$$step.log"; tail -15 $(CI_DIR)/$$step.log | cut -c1-240 | sed 's/^/  /'; \
-	done; \
-	echo; echo "$$passed passed, $$failed failed, $$skipped skipped"; \
-	test $$failed -eq 0
+	  printf '%-4s %-12s %5d s  %s\n' $$result $$step $$seconds "$$(tail -1 $$log | cut -c1-100)" >> $(CI_DIR)/$(CI_LANE).lane; \
+	done
 
 # Tools
 .PHONY: ci-tools

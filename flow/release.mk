@@ -31,15 +31,17 @@ $(TOP_REPORTS)/vt_mix.txt: $(TOP_RESULTS)/6_final.def scripts/vt_mix.tcl
 	@tail -1 $@.log | tee $@
 
 # Full sign-off, one level at a time, then the project's own checks; every
-# part runs and the target fails if any did
+# part runs and the target fails if any did. A recorded run takes
+# SIGNOFF_FLAGS="-j 8 --record".
+SIGNOFF_FLAGS ?= -j 8
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	for target in psc_tile-all psc_top-final; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
-	signoff run signoff/psc_tile.toml --out $(SIGNOFF_DIR)/psc_tile || failed=1; \
-	signoff run signoff/psc_top.toml --out $(SIGNOFF_DIR)/psc_top || failed=1; \
+	signoff run signoff/psc_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/psc_tile || failed=1; \
+	signoff run signoff/psc_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/psc_top || failed=1; \
 	for target in psc_tile-checks psc_tile-scan-shift psc_tile-clock-tree psc_tile-equiv \
 	  psc_top-checks psc_top-reset-check psc_top-scan-shift psc_top-clock-tree psc_top-equiv \
 	  $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
