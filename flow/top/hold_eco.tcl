@@ -31,6 +31,22 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_p
 }
 puts "Hold pins: [llength $pins] under $hold_target ps with over $setup_floor ps of setup"
 
+# Branches short of hold in shift, listed by the shift repair
+set source [open $::env(RESULTS_DIR)/5_4_shift_hold_pins.txt]
+set branches 0
+foreach line [split [read $source] \n] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  set pin [get_pins [lindex $line 0]]
+  if {[get_property $pin slack_max] > $setup_floor && [get_full_name $pin] ni $pins} {
+    lappend pins [get_full_name $pin]
+    incr branches
+  }
+}
+close $source
+puts "Shift hold branches: $branches with over $setup_floor ps of setup"
+
 # One buffer at each pin
 global_route -start_incremental
 set units [$block getDbUnitsPerMicron]

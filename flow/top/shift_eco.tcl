@@ -13,13 +13,8 @@ load_checkpoint 5_3_eco 1 shift
 # over all of these padded the drain inputs and the register block's paths
 # into the core by up to 120 ps, which functional setup can't spare, while
 # sign-off's shift mode failed hold at one scan input alone. So every path to
-# a port but the chain outputs, and to a data pin other than a scan input
-# that has hold to spare, is left out. In shift the register block's leaves
-# come about 80 ps ahead of the core's at FF, since its clock skips the
-# divider, and functional paths from it into the spine missed hold by
-# 13.5 ps (run 14) and 0.5 ps (run 15) at sign-off, where the flow read the
-# latter 4.8 ps above zero. Data pins under the repair's margin are repaired
-# with the chain links.
+# a port but the chain outputs, and to a data pin other than a scan input,
+# is left out.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/5_4_shift_eco.in.spef
@@ -27,18 +22,31 @@ read_spef $::env(RESULTS_DIR)/5_4_shift_eco.in.spef
 recount_port_budgets shift
 
 set functional_ends {}
-set missing {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin name] eq "SI"} {
-    continue
-  }
-  if {[get_property $pin slack_min] < $eco_hold_margin} {
-    lappend missing [get_full_name $pin]
-  } else {
+  if {[get_property $pin name] ne "SI"} {
     lappend functional_ends $pin
   }
 }
-puts "Data pins under the hold margin in shift: [llength $missing] $missing"
+
+# Data paths short of hold in shift
+# In shift the register block's leaves come about 80 ps ahead of the core's
+# at FF, since its clock skips the divider, and paths from it into the spine
+# missed hold at sign-off by 13.5 ps (run 14) and 0.5 ps (run 15). A repair
+# at their ends cost the spine's own paths into the same pins 140 ps of
+# setup (run 17). The first pin after the register block's output on each
+# such path is listed here, and the last stage pads it where the functional
+# setup there allows.
+set listing [open $::env(RESULTS_DIR)/5_4_shift_hold_pins.txt w]
+foreach path [find_timing_paths -path_delay min -to $functional_ends -slack_max $eco_hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set points [get_property $path points]
+  if {[llength $points] < 3 || ![string match */* [get_full_name [get_property $path startpoint]]]} {
+    continue
+  }
+  puts $listing [format "%s %.2f" [get_full_name [get_property [lindex $points 1] pin]] [get_property $path slack]]
+}
+close $listing
+
 set_false_path -hold -from [all_inputs]
 set other_outputs {}
 foreach port [all_outputs] {
@@ -66,3 +74,4 @@ check_routed_rules $::env(REPORTS_DIR)/5_4_shift_eco_drc.rpt
 extract_parasitics -ext_model_file $rules
 report_stage 5_4_shift_eco
 save_checkpoint 5_4_shift_eco
+
