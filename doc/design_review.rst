@@ -107,7 +107,7 @@ First review
        bank write, within 14.
      - ``test=latency``; timing at SS: tile met at sign-off (runs 08, 10);
        top routed -44.1 ps at sign-off on the result bus and drain data, not
-       on a node stage (run 10), and +1.8 ps in run 12
+       on a node stage (run 10), +1.8 ps in run 12 and +8.2 ps in run 18
    * - R10
      - minor
      - Two distinct rows of one bank at the root in the last drain cycles
@@ -137,8 +137,9 @@ First review
        rule.
      - Insertion and skew script: tile 213 to 248 ps at SS (run 04); top
        about 655 ps for ``clk`` with RVT trunk buffers (run 10), 578 ps at
-       most with LVT ones and skew 101 ps (run 12); sign-off's clocks check
-       passes (runs 10, 12)
+       most with LVT ones and skew 101 ps (run 12); the top's registers
+       balanced to the tiles' flops' mean in the flat view, 588.7 against
+       582.5 ps (run 18); sign-off's clocks check passes (runs 10, 12, 18)
    * - R14
      - minor
      - A 44 um pitch is 814.8 sites and a 105 um height 388.9 rows, so pins
@@ -152,9 +153,10 @@ First review
      - Pipeline registers near the spine and at the east interface.
      - Timing at SS: the result bus into the east port register was the
        worst sign-off path, -44.1 ps (run 10); with LVT flops in both
-       stages the top meets setup at sign-off (run 12). The placer keeps
-       each slice's spine register next to its SRAMs rather than at the
-       spine.
+       stages the top meets setup at sign-off (runs 12, 18). The spine
+       register of the slices west of the spine lies between their SRAMs
+       and the spine, and of those east of it beside their SRAMs (plan,
+       Result path).
 
 Second review
 -------------

@@ -249,9 +249,60 @@ A read accepted on edge e at the east port register reaches a spine register
 at e+1 and the bank issue stage at e+2, two edges ahead of any drain accepted
 on edge e-1. It reads the SRAM on edge e+4. Each slice's four read data buses
 go through a 4:1 multiplexer to one 64-bit slice of the result bus, which is
-registered near the spine at e+5 and at the east port register at e+6. A read
-of a row that one of the three reads before it in the same bank is clearing
-returns zero, applied at the spine register.
+registered on its way east at e+5 (the spine register) and at the east port
+register at e+6. A read of a row that one of the three reads before it in the
+same bank is clearing returns zero, applied at the spine register.
+
+The spine register of a slice is placed where the timing-driven placement
+balances its two stages, the SRAM read with the multiplexer and the run on
+to the east port. For the slices west of the spine it lies between the
+slice's SRAMs and the spine, and for those east of it beside the SRAMs,
+since a register at the spine would send their data back west and then east
+again. In run 15 the mean x of each slice's 64 registers was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - SRAM centre (um)
+     - register mean x (um)
+     - on to the east port (um)
+   * - 0
+     - 48
+     - 238
+     - 572
+   * - 1
+     - 145
+     - 305
+     - 505
+   * - 2
+     - 242
+     - 324
+     - 486
+   * - 3
+     - 339
+     - 336
+     - 474
+   * - 4
+     - 465
+     - 485
+     - 325
+   * - 5
+     - 562
+     - 569
+     - 241
+   * - 6
+     - 658
+     - 668
+     - 142
+   * - 7
+     - 755
+     - 764
+     - 46
+
+The spine starts at x = 385 um and the east port registers stand at about
+810 um. Both stages use LVT scan flops (``lvt_registers`` in the top's
+settings), because with RVT flops they missed setup by 3 to 13 ps (run 11).
 
 Registers and clocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -431,6 +482,8 @@ The SRAMs stand at R0 with their pins facing west, four per slice, centred
 over the channel between tiles 2s and 2s+1, each with a 4.032 um escape gap.
 The tiles use M1 to M6, so the top crosses them on M7 alone; horizontal top
 wiring runs in the channel, the south strip and on M6 over the SRAM row.
+The plain channels between tiles carry supply straps only, and are blocked
+to signal wires on M2 to M6 like the tiles.
 The east strip holds the result and register port registers in a region of
 their own.
 
@@ -446,19 +499,30 @@ the trunk. The trunk runs up the spine and along the channel from strong
 LVT buffers on M7 and M6, and taps each tile's clock pin. With RVT buffers
 the tiles' flops saw ``clk`` about 655 ps after the pin (run 11), and with
 LVT 578 ps at most (run 12). The top's own registers
-are balanced to the tile leaves, and the SRAM clock pins are tapped about
-50 ps ahead of the register leaves, so that the SRAMs' 50 ps input hold needs
-few buffers and their read data gains the same time. ``clk_reg`` is a
-divide-by-2 clock defined on the output of the register clock select.
+are balanced to the mean arrival at the tiles' flops, because the port
+budgets count from the mean of all registers, which in a flat view is the
+tiles' flops' mean. The tile's timing view gives only its shortest and
+longest clock paths, so the tile's flow also writes the flops' mean
+insertion (206.8 ps at SS, 17.7 ps above the paths' midpoint), and the top
+adds the difference. The balance is made in two steps: latency buffers on
+the global routes, and a trim on the extracted detailed routes that brings
+the registers to 5 ps after the flops (588.7 against 582.5 ps at SS in run
+18). The SRAM clock pins are tapped about 50 ps ahead of the register
+leaves, so that the SRAMs' 50 ps input hold needs few buffers and their
+read data gains the same time. ``clk_reg`` is a divide-by-2 clock defined
+on the output of the register clock select.
 
 The divider does not take ``clk_reg_phase`` straight from the pin. A port
 register takes the phase at the core registers' mean arrival, like every other
 input, and the divider takes that register's complement one edge later, which
 is the same value while the SoC alternates the phase. The divider is then no
-port register, and we clock it about 420 ps ahead of the core registers. Its
+port register, and we clock it about 460 ps ahead of the core registers. Its
 clock to output, the register clock select and the register clock's own tree
-take 330 to 400 ps, so the register clock's leaves can be brought to the core
-registers' mean, inside their 760 ps budget. With the divider sampling the pin
+take 400 to 440 ps, so the register clock's leaves can be brought to the core
+registers' mean, inside their 760 ps budget. In scan shift the register
+block takes ``clk`` through the select and skips the divider, so its leaves
+lead the core's by about 80 ps at FF, and its paths into the spine carry
+hold buffers on their branches for that mode. With the divider sampling the pin
 itself, as first built, it could lead by only 250 ps (the 270 ps phase budget
 left no more), and the leaves came to 766 to 808 ps after routing.
 

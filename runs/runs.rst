@@ -94,7 +94,7 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 1.8
      - 0
      - 0.2
-     - 0
+     - 379 tracks on 375 edges after repair
      - 0 router
      - 95479 (with the macros)
    * - r12 psc_tile
@@ -105,3 +105,29 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 0
      - 0
      - 3403.0
+   * - r13 psc_top
+     - coarse tile abstract; sign-off routing check alone, PASS in 632 s
+     - flow 3.2, read before the parasitics
+     - 0
+     - flow 15.1
+     - not recorded
+     - 0 router and sign-off
+     - not recorded
+   * - r15 psc_top
+     - via resistances and budgets after extraction, routed latency trim;
+       sign-off slack, electrical, routing
+     - 7.0
+     - 0
+     - -0.5 (shift, FF)
+     - not recorded
+     - 0 router and sign-off
+     - not recorded
+   * - r18 psc_top
+     - shift hold on branches; flat timing passes in both modes at SS and
+       FF; sign-off slack and electrical
+     - 8.2
+     - 0
+     - 2.5
+     - 250 tracks on 248 edges after repair
+     - 0 router
+     - 95207 (with the macros)

@@ -12,4 +12,4 @@ set units [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($units)} }]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 2400 $::env(IMAGE_FILE)
+save_image -area $area -width 1600 $::env(IMAGE_FILE)
