@@ -8,6 +8,7 @@ include tools/ci.mk
 include flow/tile.mk
 include $(wildcard flow/top.mk)
 include flow/release.mk
+include flow/handoff.mk
 include flow/ci.mk
 
 .DELETE_ON_ERROR:

@@ -1,7 +1,6 @@
-# Full sign-off of both levels and the hand-off views
+# Full sign-off of both levels
 
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 # Flat timing of the top with every tile netlist, per mode and corner
 FLAT_DIR := $(TOP_DIR)/flat
@@ -46,20 +45,3 @@ signoff:
 	  $(MAKE) -k --no-print-directory $$target || failed=1; \
 	done; \
 	test $$failed -eq 0
-
-# Hand-off views of both levels
-.PHONY: handoff
-handoff: psc_tile-all psc_top-final $(TOP_REPORTS)/vt_mix.txt
-	@mkdir -p $(HANDOFF_DIR)
-	@cp $(TILE_RESULTS)/6_final.gds $(HANDOFF_DIR)/psc_tile.gds
-	@cp $(TILE_RESULTS)/$(TILE).lef $(HANDOFF_DIR)/psc_tile.lef
-	@for corner in slow typical fast; do cp $(TILE_RESULTS)/$(TILE).$$corner.lib $(HANDOFF_DIR)/psc_tile.$$corner.lib; done
-	@cp $(TILE_RESULTS)/6_final.v $(HANDOFF_DIR)/psc_tile.v
-	@cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/psc_tile.spef
-	@cp $(TILE_REPORTS)/vt_mix.txt $(HANDOFF_DIR)/psc_tile.vt_mix.txt
-	@cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/psc_top.gds
-	@cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/psc_top.v
-	@cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/psc_top.spef
-	@cp $(TOP_REPORTS)/vt_mix.txt $(HANDOFF_DIR)/psc_top.vt_mix.txt
-	@cp constraints/*.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
