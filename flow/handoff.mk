@@ -1,14 +1,26 @@
 # Hand-off views of both levels for the chip
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 HANDOFF_LEVELS := $(TILE) $(TOP)
+
+corner_lib_files = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(TYPICAL_LIB_FILES)))
 
 # Level by level
 handoff_results.$(TILE) := $(TILE_RESULTS)
 handoff_results.$(TOP) := $(TOP_RESULTS)
+handoff_partitions.$(TOP) := $(TILE)
 
-handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).v $(level).spef $(level).vt_mix.txt) \
+# Macros that the kit supplies, and the partitions' views from their flow
+handoff_kit_lefs.$(TOP) := $(SRAM_LEF)
+handoff_kit_libs.$(TOP) := $(SRAM_LIB)
+handoff_flow_lefs = $(handoff_kit_lefs.$(1)) $(foreach partition,$(handoff_partitions.$(1)),$(handoff_results.$(partition))/$(partition).lef)
+handoff_flow_libs = $(handoff_kit_libs.$(1)) $(foreach partition,$(handoff_partitions.$(1)),$(handoff_results.$(partition))/$(partition).$(2).lib)
+
+handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).v $(level).spef $(level).vt_mix.txt \
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc))) \
   $(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE).$(corner).lib)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
 
@@ -43,3 +55,24 @@ $(HANDOFF_DIR)/$(TILE).vt_mix.txt: $(TILE_REPORTS)/vt_mix.txt
 $(HANDOFF_DIR)/$(TOP).vt_mix.txt: $(TOP_REPORTS)/vt_mix.txt
 	@mkdir -p $(@D)
 	@{ echo "# Vt mix of the top's own cells, routed, from scripts/vt_mix.tcl. The tiles count at their own level."; cat $<; } > $@
+
+# Constraints by mode and corner
+# The constraints count port budgets from the registers' mean clock arrival,
+# which only a layout gives. Each copy has that arrival measured on the routed
+# layout at its corner and added in, and the port slacks that the constraints
+# give are kept for the read-back.
+define handoff_sdc
+$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(handoff_results.$(1))/6_final.def \
+  $(handoff_results.$(1))/6_final.spef $(call handoff_flow_libs,$(1),$(3)) flow/handoff/sdc.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@echo "$(1): $(2) constraints at $(3)"
+	@DESIGN=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc \
+	  DEF=$(handoff_results.$(1))/6_final.def SPEF=$(handoff_results.$(1))/6_final.spef \
+	  MACRO_LEFS="$(call handoff_flow_lefs,$(1))" \
+	  LIB_FILES="$(call corner_lib_files,$(3)) $(call handoff_flow_libs,$(1),$(3))" \
+	  OUT_SDC=$$@ OUT_FIGURES=$(HANDOFF_WORK)/$(1).$(2).$(3).slacks \
+	  $(CHECK_TOOL) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).sdc.log 2>&1 \
+	  || { rm -f $$@; grep -v 'STA-1212' $(HANDOFF_WORK)/$(1).$(2).$(3).sdc.log | tail -20; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
