@@ -19,9 +19,16 @@ handoff_kit_libs.$(TOP) := $(SRAM_LIB)
 handoff_flow_lefs = $(handoff_kit_lefs.$(1)) $(foreach partition,$(handoff_partitions.$(1)),$(handoff_results.$(partition))/$(partition).lef)
 handoff_flow_libs = $(handoff_kit_libs.$(1)) $(foreach partition,$(handoff_partitions.$(1)),$(handoff_results.$(partition))/$(partition).$(2).lib)
 
-handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).v $(level).spef $(level).vt_mix.txt \
+# Abstracts: supply pins and the routing layers that the level obstructs
+# The tile's rails end in pins on M1 and M2 at its east and west edges.
+handoff_supply_layers.$(TILE) := M1 M2 M6
+handoff_supply_layers.$(TOP) := M8 M9
+handoff_blocked_layers.$(TILE) := M1 M2 M3 M4 M5 M6
+handoff_blocked_layers.$(TOP) := M1 M2 M3 M4 M5 M6 M7
+
+handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level).spef $(level).vt_mix.txt \
     $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc))) \
-  $(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE).$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(TILE).$(corner).lib)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
 
 .PHONY: handoff
@@ -76,3 +83,11 @@ $(HANDOFF_DIR)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(handoff_results.$
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# Abstract of the top
+$(HANDOFF_DIR)/$(TOP).lef: $(TOP_RESULTS)/6_final.odb flow/handoff/abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "$(TOP): abstract"
+	@DESIGN=$(TOP) ODB=$< GRID_LAYERS="$(handoff_supply_layers.$(TOP))" OUT=$@ \
+	  $(PNR) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/$(TOP).lef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/$(TOP).lef.log; exit 1; }
