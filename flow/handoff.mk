@@ -26,9 +26,10 @@ handoff_supply_layers.$(TOP) := M8 M9
 handoff_blocked_layers.$(TILE) := M1 M2 M3 M4 M5 M6
 handoff_blocked_layers.$(TOP) := M1 M2 M3 M4 M5 M6 M7
 
-handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level).spef $(level).vt_mix.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc))) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TILE).$(corner).lib)
+handoff_files = $(foreach level,$(HANDOFF_LEVELS),\
+  $(level).gds $(level).lef $(level).v $(level).spef $(level).vt_mix.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).lib \
+    $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc)))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
 
 .PHONY: handoff
@@ -83,6 +84,20 @@ $(HANDOFF_DIR)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(handoff_results.$
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# Timing views of the top, one corner a session
+define handoff_view
+$(HANDOFF_DIR)/$(TOP).$(1).lib: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(TOP_RESULTS)/6_final.odb \
+  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) flow/handoff/views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "$(TOP): timing view at $(1)"
+	@DESIGN=$(TOP) CORNER=$(1) ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	  SDC_FILE=$(HANDOFF_DIR)/$(TOP).func.$(1).sdc WORK_DIR=$(HANDOFF_WORK) OUT=$$@ \
+	  LIB_FILES="$(call corner_lib_files,$(1)) $(call handoff_flow_libs,$(TOP),$(1))" \
+	  $(PNR) flow/handoff/views.tcl > $(HANDOFF_WORK)/$(TOP).$(1).lib.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$(TOP).$(1).lib.log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
 
 # Abstract of the top
 $(HANDOFF_DIR)/$(TOP).lef: $(TOP_RESULTS)/6_final.odb flow/handoff/abstract.tcl
