@@ -5,6 +5,7 @@ HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := $(TILE) $(TOP)
+CHAIN_LENGTH_MAX := 1200
 
 corner_lib_files = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(TYPICAL_LIB_FILES)))
 
@@ -27,7 +28,7 @@ handoff_blocked_layers.$(TILE) := M1 M2 M3 M4 M5 M6
 handoff_blocked_layers.$(TOP) := M1 M2 M3 M4 M5 M6 M7
 
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),\
-  $(level).gds $(level).lef $(level).v $(level).spef $(level).vt_mix.txt \
+  $(level).gds $(level).lef $(level).v $(level).spef $(level).scan_chains.txt $(level).vt_mix.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc)))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
@@ -106,3 +107,22 @@ $(HANDOFF_DIR)/$(TOP).lef: $(TOP_RESULTS)/6_final.odb flow/handoff/abstract.tcl
 	@DESIGN=$(TOP) ODB=$< GRID_LAYERS="$(handoff_supply_layers.$(TOP))" OUT=$@ \
 	  $(PNR) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/$(TOP).lef.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/$(TOP).lef.log; exit 1; }
+
+# Scan chain lists, the top's through the tile's
+$(HANDOFF_DIR)/$(TILE).scan_chains.txt: $(HANDOFF_DIR)/$(TILE).v flow/handoff/scan_chains.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "$(TILE): scan chains"
+	@DESIGN=$(TILE) NETLIST=$< MACRO_LEFS= LIB_FILES="$(SLOW_LIB_FILES)" PARTITION_CHAINS= \
+	  CHAIN_LENGTH_MAX=$(CHAIN_LENGTH_MAX) OUT=$@ \
+	  $(CHECK_TOOL) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/$(TILE).scan_chains.log 2>&1 \
+	  || { rm -f $@; grep -v 'STA-1212' $(HANDOFF_WORK)/$(TILE).scan_chains.log | tail -10; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TILE).scan_chains.txt \
+  $(HANDOFF_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE).slow.lib flow/handoff/scan_chains.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "$(TOP): scan chains"
+	@DESIGN=$(TOP) NETLIST=$< MACRO_LEFS="$(SRAM_LEF) $(HANDOFF_DIR)/$(TILE).lef" \
+	  LIB_FILES="$(SLOW_LIB_FILES) $(HANDOFF_DIR)/$(TILE).slow.lib $(SRAM_LIB)" \
+	  PARTITION_CHAINS=$(HANDOFF_DIR)/$(TILE).scan_chains.txt CHAIN_LENGTH_MAX=$(CHAIN_LENGTH_MAX) OUT=$@ \
+	  $(CHECK_TOOL) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/$(TOP).scan_chains.log 2>&1 \
+	  || { rm -f $@; grep -v 'STA-1212' $(HANDOFF_WORK)/$(TOP).scan_chains.log | tail -10; exit 1; }
