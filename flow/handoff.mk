@@ -1,4 +1,4 @@
-# Hand-off views of both levels for the chip
+# Hand-off views of both levels for the chip, and their read-back
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
@@ -26,6 +26,10 @@ handoff_supply_layers.$(TILE) := M1 M2 M6
 handoff_supply_layers.$(TOP) := M8 M9
 handoff_blocked_layers.$(TILE) := M1 M2 M3 M4 M5 M6
 handoff_blocked_layers.$(TOP) := M1 M2 M3 M4 M5 M6 M7
+
+# Inputs that meet registers, so that their timing views must check them
+handoff_checked_inputs.$(TILE) := drain_lane* sram_rdata* leaf_merge* mid_* root_* bank_*
+handoff_checked_inputs.$(TOP) := drain*_valid drain*_data* res_req res_addr* clk_reg_phase rst_n cfg_rst_n
 
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),\
   $(level).gds $(level).lef $(level).v $(level).spef $(level).scan_chains.txt $(level).vt_mix.txt \
@@ -126,3 +130,53 @@ $(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(
 	  PARTITION_CHAINS=$(HANDOFF_DIR)/$(TILE).scan_chains.txt CHAIN_LENGTH_MAX=$(CHAIN_LENGTH_MAX) OUT=$@ \
 	  $(CHECK_TOOL) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/$(TOP).scan_chains.log 2>&1 \
 	  || { rm -f $@; grep -v 'STA-1212' $(HANDOFF_WORK)/$(TOP).scan_chains.log | tail -10; exit 1; }
+
+# Read-back
+# Each view is read in a fresh session from the hand-off folder alone, beside
+# the kit's views. A missing file, an error, any warning or a missing verdict
+# line fails.
+# $(call handoff_check,LEVEL,CORNER,MODE,FOLDER,LOG)
+handoff_check = DESIGN=$(1) CORNER=$(2) MODE=$(3) HANDOFF=$(4) \
+  MACRO_LEFS="$(handoff_kit_lefs.$(1))" MACRO_LIBS="$(handoff_kit_libs.$(1))" PARTITIONS="$(handoff_partitions.$(1))" \
+  LIB_FILES="$(call corner_lib_files,$(2))" SUPPLY_LAYERS="$(handoff_supply_layers.$(1))" \
+  OBSTRUCTED_LAYERS="$(handoff_blocked_layers.$(1))" CLOCK_PIN=clk CHECKED_INPUTS="$(handoff_checked_inputs.$(1))" \
+  CHAIN_LENGTH_MAX=$(CHAIN_LENGTH_MAX) UNTIMED_CELLS='^(FILLER|DECAP|TAPCELL)' \
+  FIGURES=$(HANDOFF_WORK)/$(1).$(3).$(2).slacks \
+  $(CHECK_TOOL) flow/handoff/check.tcl > $(5) 2>&1; status=$$?; \
+  grep -E '^(LEF|Liberty|Netlist|Scan|SDC|PASS|FAIL) ' $(5); \
+  if grep -E '\[(WARNING|ERROR) |^Error' $(5); then status=1; fi; \
+  grep -q '^PASS $(1) $(2) $(3)$$' $(5) || status=1
+
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  handoff-check-$(level)-$(corner)-$(mode)))) $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level)-gds) handoff-check-lists
+
+.PHONY: handoff-check $(HANDOFF_CHECKS)
+handoff-check: $(HANDOFF_CHECKS)
+
+define handoff_check_session
+handoff-check-$(1)-$(2)-$(3):
+	@mkdir -p $(HANDOFF_WORK)/check
+	@$$(call handoff_check,$(1),$(2),$(3),$(HANDOFF_DIR),$(HANDOFF_WORK)/check/$(1).$(2).$(3).log); \
+	  test $$$$status -eq 0 || { echo "FAIL $(1) $(2) $(3): see $(HANDOFF_WORK)/check/$(1).$(2).$(3).log"; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_check_session,$(level),$(corner),$(mode))))))
+
+# Layouts, read by KLayout; the SRAM has no layout in the kit
+handoff_gds_check = python3 scripts/handoff_gds.py --gds $(HANDOFF_DIR)/$(1).gds --top $(1) \
+  --netlist $(HANDOFF_DIR)/$(1).v --lef $(HANDOFF_DIR)/$(1).lef \
+  $(foreach partition,$(handoff_partitions.$(1)),--partition $(partition)=$(HANDOFF_DIR)/$(partition).gds) \
+  $(if $(filter $(TOP),$(1)),--allow-empty '^fakeregfile_128x64$$')
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-gds: ; @$$(call handoff_gds_check,$(level))))
+
+# Checksums, and the Vt verdicts
+handoff-check-lists:
+	@cd $(HANDOFF_DIR) && test "$$(awk '{ print $$2 }' SHA256SUMS)" = "$$(printf '%s\n' $(notdir $(HANDOFF_FILES)))" \
+	  || { echo "FAIL SHA256SUMS does not list the hand-off files"; exit 1; }
+	@cd $(HANDOFF_DIR) && sha256sum --quiet -c SHA256SUMS
+	@for level in $(HANDOFF_LEVELS); do \
+	  grep -v '^#' $(HANDOFF_DIR)/$$level.vt_mix.txt | grep -q . || { echo "FAIL $$level.vt_mix.txt holds no verdict"; exit 1; }; \
+	  ! grep -v '^#' $(HANDOFF_DIR)/$$level.vt_mix.txt | grep -v ': PASS$$' || { echo "FAIL $$level.vt_mix.txt"; exit 1; }; \
+	done
+	@echo "PASS checksums of $(words $(HANDOFF_FILES)) files, Vt mix of $(HANDOFF_LEVELS)"
