@@ -180,3 +180,31 @@ handoff-check-lists:
 	  ! grep -v '^#' $(HANDOFF_DIR)/$$level.vt_mix.txt | grep -v ': PASS$$' || { echo "FAIL $$level.vt_mix.txt"; exit 1; }; \
 	done
 	@echo "PASS checksums of $(words $(HANDOFF_FILES)) files, Vt mix of $(HANDOFF_LEVELS)"
+
+# Negative test of the read-back on the tile's slow functional views
+# Each case breaks one view of a copy of the hand-off folder, and the check
+# must fail on it with the reason given.
+NEGATIVE_DIR := $(HANDOFF_WORK)/negative
+NEGATIVE_PIN := scan_en
+negative_views := $(TILE).lef $(TILE).slow.lib $(TILE).v $(TILE).spef $(TILE).scan_chains.txt $(TILE).func.slow.sdc
+
+# $(call negative_case,CASE,EXPECTED,BREAK)
+define negative_case
+	@rm -rf $(NEGATIVE_DIR)/$(1) && mkdir -p $(NEGATIVE_DIR)/$(1)
+	@for view in $(negative_views); do ln -s $(CURDIR)/$(HANDOFF_DIR)/$$view $(NEGATIVE_DIR)/$(1)/$$view; done
+	@cd $(NEGATIVE_DIR)/$(1) && $(3)
+	@{ $(call handoff_check,$(TILE),slow,func,$(NEGATIVE_DIR)/$(1),$(NEGATIVE_DIR)/$(1).log); } > /dev/null; \
+	  if [ $$status -eq 0 ]; then echo "FAIL negative $(1): the check passed"; exit 1; fi; \
+	  grep -q -F "$(2)" $(NEGATIVE_DIR)/$(1).log || { echo "FAIL negative $(1): no \"$(2)\" in $(NEGATIVE_DIR)/$(1).log"; exit 1; }; \
+	  echo "PASS negative $(1): $$(grep -m1 -F "$(2)" $(NEGATIVE_DIR)/$(1).log)"
+endef
+
+.PHONY: handoff-check-negative
+handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views)) tests/cases/handoff/missing_port.sdc
+	$(call negative_case,liberty_pin,pin $(NEGATIVE_PIN) of $(TILE).lef is missing in $(TILE).slow.lib,\
+	  rm $(TILE).slow.lib && awk -v pin='("$(NEGATIVE_PIN)")' -f $(CURDIR)/tests/cases/handoff/drop_pin.awk \
+	  $(CURDIR)/$(HANDOFF_DIR)/$(TILE).slow.lib > $(TILE).slow.lib)
+	$(call negative_case,sdc_port,port 'drain_lane_spare' not found,\
+	  rm $(TILE).func.slow.sdc && cat $(CURDIR)/$(HANDOFF_DIR)/$(TILE).func.slow.sdc \
+	  $(CURDIR)/tests/cases/handoff/missing_port.sdc > $(TILE).func.slow.sdc)
+	$(call negative_case,spef_missing,$(TILE).spef is missing,rm $(TILE).spef)
