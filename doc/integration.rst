@@ -1,78 +1,384 @@
 Integration notes
 =================
 
-This page is for the chip team that places ``psc_top`` in the NPU. The pin
-behaviour is in the interface specification; what follows is what the chip
-level must provide and what it gets.
+``psc_top`` goes into the NPU as one hardened block of 822.528 x 193.05 um.
+It holds 16 instances of the lane tile ``psc_tile``, 32 SRAMs
+(``fakeregfile_128x64``), the control spine and the port logic. Its wiring
+uses M1 to M7, and its own supply straps take M8 and M9. What the block does
+at its pins is specified in the PSC interface document. This page is for the
+chip team. It lists what the block hands over and what the chip must give
+it.
+
+The views come from the routed layouts of run 12 (commit 5f54d03). The tile
+is signed off. The top is not signed off. Every sign-off check of the top
+passed except the routing check, whose window tile21-1 stopped at its
+time-out (run 12 record), and that item stays open.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``:
+``make handoff`` writes the views of both levels into ``build/handoff`` and
+lists them with their checksums in ``SHA256SUMS``. It rebuilds no layout and
+only reads the routed databases, DEFs and parasitics. The files that the
+hand-off scripts write (constraints, the top's abstract and timing views,
+chain lists, Vt mix) name their script in their first lines. The others are
+the flow's own results, copied unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
-   * - view
-     - contents
-   * - GDS
-     - ``psc_top.gds`` with the 16 tile instances merged in, and
-       ``psc_tile.gds``. The SRAM macro ``fakeregfile_128x64`` has no layout
-       in the kit and stays a reference.
-   * - LEF
-     - abstracts of ``psc_top`` and ``psc_tile``
-   * - Liberty
-     - timing views of both levels at SS, TT and FF, each written in a
-       session of its own from constraints without a driving cell
-   * - netlist
-     - the routed, scan-stitched Verilog of each level
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - ``constraints/psc_top.func.sdc`` and ``psc_top.shift.sdc``, and the
-       tile's pair
-   * - Vt mix
-     - ``vt_mix.txt`` per partition
+   * - file
+     - purpose
+   * - ``psc_top.gds``
+     - layout of the block, with the tile's layout merged into its 16
+       instances. The kit has no layout for ``fakeregfile_128x64``, so that
+       cell is empty.
+   * - ``psc_tile.gds``
+     - the tile alone, the same cell as in ``psc_top.gds``
+   * - ``psc_top.lef``
+     - abstract of the block: size, 5,060 signal pins on M5 (south and north
+       edges) and M4 (east edge), ``VDD`` and ``VSS`` as pins on the M8 and
+       M9 straps, obstructions on M1 to M7 and on the cells' Vt implant
+       layers
+   * - ``psc_tile.lef``
+     - the abstract that the top was laid out with: 706 pins on M3 at the
+       north and south edges, supply pins on M6 with the rail ends on M1 and
+       M2, obstructions on M1 to M6
+   * - ``psc_top.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - timing views of the block in the functional mode at SS, TT and FF
+   * - ``psc_tile.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - the tile's views, with which the top was timed at sign-off
+   * - ``psc_top.v``, ``psc_tile.v``
+     - routed netlists with the scan chains stitched. The top instantiates
+       ``psc_tile`` and ``fakeregfile_128x64``. Both hold fill, decap and tap
+       cells, which have no timing view.
+   * - ``psc_top.scan_chains.txt``, ``psc_tile.scan_chains.txt``
+     - every chain's scan input and output, length, inversion and partition
+   * - ``psc_top.spef``, ``psc_tile.spef``
+     - parasitics of the routed level, for every corner
+   * - ``psc_top.MODE.CORNER.sdc``, ``psc_tile.MODE.CORNER.sdc``
+     - constraints of the functional (``func``) and scan shift (``shift``)
+       modes at ``slow``, ``typical`` and ``fast``, which need no other file
+   * - ``psc_top.vt_mix.txt``, ``psc_tile.vt_mix.txt``
+     - Vt mix of each partition against the leakage targets
+   * - ``SHA256SUMS``
+     - checksums of all of the above
 
-Clocks and resets
------------------
+``make handoff-check`` reads every view back in fresh sessions, from the
+hand-off folder alone and beside the kit's views. For each level, corner and
+mode, OpenROAD loads the abstracts and timing views, holds the pins of the
+LEF, the Liberty cell and the netlist to one another, checks the supply
+layers, obstructions, pin edges and arcs, links the netlist, reads the
+parasitics, the chain list and the constraints, and then times every port.
+Any error or warning fails it. Each port's setup and hold slack must come out
+within 0.01 ps of what the project's own constraints give on the same
+layout. KLayout reads each GDS for its top cell, its cell list against the
+netlist and its outline against the abstract, and checks that the tile in the
+top's GDS equals ``psc_tile.gds``. ``make handoff-check-negative`` breaks one
+view at a time (a Liberty pin removed, a constraint on a port that does not
+exist, a missing parasitics file) and passes only if the check fails on each.
 
-``clk`` enters at the middle of the south edge. The SoC must drive
-``clk_reg_phase`` as the next state of its 742.5 MHz register clock: high in
-the core cycle before each of that clock's rising edges. A connection of the
-register clock's own level is half a register period wrong, and block timing
-does not show it. The AXI master runs on the SoC's register clock, and the
-block's AXI budgets (670 ps each way) count from the mean arrival of the
-block's ``clk_reg`` at its registers.
+On this machine ``make -j 4 NUM_CORES=1 handoff`` took 5 minutes from an
+empty folder (10 minutes while other runs shared the machine), most of it in
+the six timing sessions of the top's constraints. ``make -j 4 handoff-check``
+took 2.5 to 3 minutes and ``make handoff-check-negative`` 1 minute.
 
-Both resets are synchronous and active low: ``rst_n`` to ``clk``, and
-``cfg_rst_n`` to the register clock, shared with the AXI master. After
-power-up, software must write ``CLEAR.START`` and wait for ``BUSY`` to fall
-before the first drain, because the SRAM contents are unknown.
+Timing views
+~~~~~~~~~~~~
 
-Pins
-----
+Each view is written in a session of its own with one corner loaded, from
+the routed database and its parasitics, under the hand-off functional
+constraints of that corner without their ``set_driving_cell`` lines. A
+driving cell on ``clk`` would otherwise be counted into every arc. Every
+output has an arc from ``clk``, and the drain, result, phase and reset
+inputs have setup and hold checks against it. The top's view carries no
+derate for on-chip variation (see the comparison below), so the chip's timer
+must apply its own, as sign-off does on the tile's views. The shift mode has
+no view, so scan timing at the chip uses the netlist, its parasitics and the
+shift constraints.
+
+We compared the top's view with its netlist once, on run 12's layout. A
+wrapper holding ``psc_top`` as one cell was timed by OpenSTA at SS and at FF
+with the budgets of the hand-off constraints, ``BUFx2_ASAP7_75t_R`` on every
+input, 10 fF on every port (``clk`` included, as the constraints have it)
+and 5% derates. The worst setup and hold slack of the drain, ready and
+result ports then came within 0.9 ps of the netlist's with its parasitics,
+for example 10.9 ps against 10.0 ps of setup on the drain data at SS, and
+76.6 ps against 76.6 ps on ``res_data``. Without the 10 fF on ``clk`` the
+outputs read about 42 ps more setup slack at SS, and without the derates the
+view read up to 39 ps optimistic. This comparison is not part of
+``make handoff-check``.
+
+Parasitics
+~~~~~~~~~~
+
+ASAP7 has one set of extraction rules, so there is one parasitics file per
+level, and it serves SS, TT and FF alike. Sign-off also extracts once and
+reads the same parasitics at all three corners. The hand-off file is the
+flow's own extraction with the kit's rules. Sign-off extracts afresh, and the
+two parasitic files agreed within 1% (run 12 record).
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count each port budget from the mean arrival of
+its clock at the block's registers, which only a layout gives, and they ask
+a procedure of the sign-off installation for it. The hand-off copies have that
+arrival measured on the routed layout, one corner a session, and written
+into each number. An input delay is the budget plus the clock's late arrival
+(``-max``) or early arrival (``-min``) at the register nearest the mean, and
+an output delay is the budget less it. At SS, for example, ``clk`` reaches
+that register 552.632 ps late and 473.430 ps early, so a drain input gets
+``-max 822.632`` (270 ps later) and ``-min 473.430``.
+
+Numbers on ``clk`` count from the edge at the ``clk`` pin. Numbers on
+``clk_reg`` count from its source, the output of the register clock select,
+because the timer adds the latency from the ``clk`` pin to that point itself
+(286.964 ps late and 244.677 ps early at SS, given in the file). Read back
+with the netlist and its parasitics, the hand-off copies give every port the
+same setup and hold slack as the project's constraints on the same layout,
+within 0.01 ps.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge. ``clk_reg`` is made inside
+the block from ``clk`` and ``clk_reg_phase``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - clock
+     - period
+     - insertion at SS, pin to flop (run 12)
+     - limit (PSC design plan, Clocks)
+   * - ``clk``
+     - 673.4 ps (1.485 GHz); 4 ns in scan shift
+     - 476.7 to 577.7 ps, of which 222.0 ps at most inside a tile; skew
+       101.0 ps
+     - 640 ps, 380 ps inside a tile; skew 120 ps
+   * - ``clk_reg``
+     - 1,346.8 ps (742.5 MHz)
+     - 509.6 to 543.1 ps; skew 33.5 ps
+     - 760 ps; skew 120 ps
+
+The chip's tree must balance against the mean arrival at the block's
+registers, because every port budget counts from it. The chip should treat
+the ``clk`` pin as a sink with that insertion delay, so that the block's
+registers are clocked with the chip's registers on the same ports. The
+figures below were measured by the hand-off build on run 12's layout and
+stand in the constraint files' headers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - mean arrival, late / early (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, functional
+     - 552.6 / 473.4
+     - 391.3 / 341.0
+     - 303.0 / 262.1
+   * - ``clk_reg``, functional
+     - 569.5 / 486.6
+     - 400.0 / 343.3
+     - 302.6 / 261.3
+   * - ``clk``, scan shift
+     - 551.6 / 475.5
+     - 396.4 / 337.9
+     - 305.5 / 262.0
+
+The timing views also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` (62.6 and 505.6 ps at SS, at the smallest input
+slew). These are the extremes that the view writer found, not the mean, and
+the budgets do not count from them.
+
+Timed flat with every tile's netlist, the tiles' flops sit 25 ps after the
+top's own registers at SS and 37 ps at FF (run 12 record, flat timing), so
+the drain inputs miss setup by up to 14.0 ps and the result outputs miss hold
+by up to 5.0 ps against the same budgets. Sign-off timed the tiles by their
+views and passed. This difference is open.
+
+Register clock phase
+~~~~~~~~~~~~~~~~~~~~
+
+The SoC must drive ``clk_reg_phase`` as the next state of its 742.5 MHz
+register clock, high in the core cycle before each of that clock's rising
+edges. A connection of the register clock's own level is half a register
+period wrong, and block timing does not show it. ``clk_reg_phase`` is timed
+like the other core inputs, at most 270 ps and at least 0 ps after the mean
+arrival of ``clk`` (822.6 ps and 473.4 ps after the edge at the pin, at SS).
+A port register takes it, and the divider takes that register's complement
+one edge later (PSC design plan, Clocks), so ``clk_reg`` rises on the same
+core edge as the SoC's register clock while the phase alternates. The AXI
+master runs on the SoC's register clock, and the block's AXI budgets (670 ps
+each way) count from the mean arrival of the block's ``clk_reg`` at its
+registers, 569.5 ps late at SS.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered before
+use. ``rst_n`` belongs to ``clk``, and ``cfg_rst_n`` to the register clock,
+which it shares with the AXI master. Both are timed like the other core
+inputs (270 ps). No order between them is required. They may be released
+together or either one first, and the four-state reset check
+(``tb/psc_reset_check.sv``) releases them in those three orders. The
+register domain samples ``cfg_rst_n`` on ``clk_reg`` edges only, so ``clk``
+must run and ``clk_reg_phase`` alternate while it is low.
+
+After power-up, software must write ``CLEAR.START`` and wait for
+``CLEAR.BUSY`` to fall before the first drain, because the SRAM contents are
+unknown. On an idle block ``BUSY`` falls no later than 140 edges after the
+register edge of the write.
+
+Port budgets
+------------
 
 Drain data pins lie on the south edge in the PE array's lane-major order:
-lane 0 of ports 0 to 7, then lane 1, and so on, so that lane l's 256 pins sit
-under tile l. Tags, valids, readies, clocks and resets are under the central
-spine. The result port and the AXI port are on the east edge, and the scan
-pins on the north edge. Every input budget assumes a driver of
-``BUFx2_ASAP7_75t_R`` and every output a 10 fF load.
+lane 0 of ports 0 to 7, then lane 1, and so on, so that lane l's 256 pins
+sit under tile l. Tags, valids, readies, clocks and resets are under the
+central spine. The result port and the AXI port are on the east edge, and
+the scan pins on the north edge.
+
+Budgets count from the mean arrival of the clock at the block's registers.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
+10 fF in the constraints. A different driver or load at the chip must be
+timed again with the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports
+     - clock
+     - input max / min (ps)
+     - output max / min (ps)
+   * - ``drain<p>_valid``, ``drain<p>_tag``, ``drain<p>_data``
+     - ``clk``
+     - 270 / 0
+     -
+   * - ``drain<p>_ready``
+     - ``clk``
+     -
+     - 300 / 0
+   * - ``res_req``, ``res_addr``
+     - ``clk``
+     - 300 / 0
+     -
+   * - ``res_ready``, ``res_valid``, ``res_data``
+     - ``clk``
+     -
+     - 335 / 0
+   * - ``s_axi_*``
+     - ``clk_reg``
+     - 670 / 0
+     - 670 / 0
+   * - ``clk_reg_phase``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``
+     - ``clk``
+     - 270 / 0
+     -
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 300 / 0
+   * - every port, scan shift mode
+     - ``clk`` at 4 ns
+     - 1000 / 0
+     - 1000 / 0
+
+In the functional mode ``test_mode`` and ``scan_en`` are held low, and
+``scan_in`` and ``scan_out`` keep only their hold checks, since with
+``scan_en`` low they capture nothing.
 
 Power
 -----
 
-The block's supply pins are on M9, and its grid uses M1 to M9. M8 and M9 are
-the chip grid's layers; the chip grid must join the block's M9 straps. The
-static IR-drop budget is split 1.0% to the tile and 2.0% to the top, 3% in
-all, with 1.5 mW per SRAM macro.
+``VDD`` and ``VSS`` are pins on the block's top two layers. On M9 each rail
+has 38 straps 1.6 um wide, running north to south over the whole height at a
+21.6 um pitch. On M8 each rail has 18 straps 1.6 um wide, running east to
+west at a 10.8 um pitch. The abstract gives all of them as pins, because the
+chip grid joins the block there, and M8 and M9 carry nothing else inside the
+block. Below them the block's own grid reaches the cell rails, the SRAMs'
+M4 supply stripes and the tiles' M6 supply pins.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because their drops add. Each SRAM is counted at 1.5 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - level
+     - share
+     - measured, static
+     - run
+   * - ``psc_tile``
+     - 1.0%
+     - 0.37%
+     - r08
+   * - ``psc_top``
+     - 2.0%
+     - 1.37% (VDD), 1.63% (VSS)
+     - r11, r12
+
+Sign-off fed each rail with ideal supplies over all 38 of its M9 pin shapes
+(run 12). The chip grid must therefore feed every M9 strap, and any drop in
+the chip grid above the straps comes on top of these figures.
 
 Test
 ----
 
-``test_mode`` gives the register domain ``clk``. There are 100 scan chains of
-at most 1,200 flops each: six in each tile and four in the top. A chain can
-invert, because the kit's scan flop has only an inverted output; the chain
-lengths and inversions are listed with the scan netlists.
+With ``test_mode`` high the register domain is clocked by ``clk``. With
+``scan_en`` high every chain shifts by one bit on each ``clk`` edge, at
+250 MHz in the shift constraints. Functional operation needs both low. Chain
+c runs from ``scan_in[c]`` to ``scan_out[c]``, and the chain lists give each
+one as traced in the hand-off netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - chains
+     - partition
+     - flops
+     - inverts
+   * - 0 to 95
+     - tile t holds chains 6t to 6t+5
+     - 1,026 each
+     - no
+   * - 96 to 98
+     - top
+     - 837 each
+     - yes
+   * - 99
+     - top
+     - 836
+     - no
+
+The kit's scan flop has only an inverted output, so a chain inverts when it
+holds an odd number of inversions, flops and inverters together. The value
+shifted out of such a chain is the complement of the value shifted in. A
+shift simulation through all 100 chains of the routed top passes (run 12).
+
+Estimates
+---------
+
+These figures rest on models rather than on the layout alone:
+
+* The SRAM has a typical view only, so every path that touches it is an
+  estimate. Sign-off and the constraints give its arcs 10% derates, and the
+  top's timing views rest on the same typical view.
+* The power at sign-off, 503 mW on the workload (run 12), leaves out glitch
+  power, because its activity comes from a simulation without cell delays.
+  The SRAMs count at 1.5 mW each. The IR-drop figures rest on the same
+  power.
+* The top's sign-off timed the tile by its timing views, not flat. Flat
+  timing gives the port misses given under Clocks.
+* LVS of the top took the SRAMs as black boxes and traced the metal to the
+  cells' pins, since ASAP7 has no LVS deck (run 12).
