@@ -60,9 +60,10 @@ the specification, RTL freeze).
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, four-state reset check, macro and cell models for simulation |
 | `constraints/` | SDC per level and mode |
-| `flow/` | one Tcl script per stage, level settings, make includes |
+| `flow/` | one Tcl script per stage, level settings, make includes, the hand-off scripts (`flow/handoff/`) |
 | `tools/` | tool command lines, synthesis script, equivalence set-up, tool versions |
-| `scripts/` | the project's own checks (utilization, Vt mix, floorplan and scan targets, clock tree, scan shift, flat timing) and the GDS merge |
+| `scripts/` | the project's own checks (utilization, Vt mix, floorplan and scan targets, clock tree, scan shift, flat timing, hand-off GDS) and the GDS merge |
+| `tests/cases/` | inputs of the hand-off read-back's negative test |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
@@ -80,6 +81,8 @@ make psc_tile-all      # tile from RTL to GDS, abstract and timing views
 make psc_top-final     # top level, using the tile's views
 make ci                # the test command: what CI runs
 make signoff           # every level from a clean checkout, then sign-off
+make handoff           # hand-off views of both levels in build/handoff
+make handoff-check     # every hand-off view read back in a fresh session
 ```
 
 `build/` holds every result and can be deleted at any time. Stages are redone
@@ -92,6 +95,13 @@ The top has three scripted repair stages on its routed database, run by
 (`flow/top/hold_eco.tcl`). The tile closed without one. The GDS of each
 level is merged by KLayout (`scripts/gds_merge.py`).
 `make psc_top-picture-routed` draws the routed top.
+
+The hand-off views (GDS, LEF, Liberty, netlists, scan chain lists, SPEF,
+SDC by mode and corner, Vt mix) are written from the routed layouts of both
+levels and listed in [doc/integration.rst](doc/integration.rst). Their
+timing sessions are single-threaded, so `make -j 4 NUM_CORES=1 handoff`
+keeps to four threads. `make handoff-check-negative` shows the read-back
+failing on broken copies of the tile's views.
 
 ## Test
 
