@@ -1,0 +1,210 @@
+# Hand-off views of both levels for the chip, and their read-back
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS := $(TILE) $(TOP)
+CHAIN_LENGTH_MAX := 1200
+
+corner_lib_files = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(TYPICAL_LIB_FILES)))
+
+# Level by level
+handoff_results.$(TILE) := $(TILE_RESULTS)
+handoff_results.$(TOP) := $(TOP_RESULTS)
+handoff_partitions.$(TOP) := $(TILE)
+
+# Macros that the kit supplies, and the partitions' views from their flow
+handoff_kit_lefs.$(TOP) := $(SRAM_LEF)
+handoff_kit_libs.$(TOP) := $(SRAM_LIB)
+handoff_flow_lefs = $(handoff_kit_lefs.$(1)) $(foreach partition,$(handoff_partitions.$(1)),$(handoff_results.$(partition))/$(partition).lef)
+handoff_flow_libs = $(handoff_kit_libs.$(1)) $(foreach partition,$(handoff_partitions.$(1)),$(handoff_results.$(partition))/$(partition).$(2).lib)
+
+# Abstracts: supply pins and the routing layers that the level obstructs
+# The tile's rails end in pins on M1 and M2 at its east and west edges.
+handoff_supply_layers.$(TILE) := M1 M2 M6
+handoff_supply_layers.$(TOP) := M8 M9
+handoff_blocked_layers.$(TILE) := M1 M2 M3 M4 M5 M6
+handoff_blocked_layers.$(TOP) := M1 M2 M3 M4 M5 M6 M7
+
+# Inputs that meet registers, so that their timing views must check them
+handoff_checked_inputs.$(TILE) := drain_lane* sram_rdata* leaf_merge* mid_* root_* bank_*
+handoff_checked_inputs.$(TOP) := drain*_valid drain*_data* res_req res_addr* clk_reg_phase rst_n cfg_rst_n
+
+handoff_files = $(foreach level,$(HANDOFF_LEVELS),\
+  $(level).gds $(level).lef $(level).v $(level).spef $(level).scan_chains.txt $(level).vt_mix.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).lib \
+    $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc)))
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+	@echo "$(words $(HANDOFF_FILES)) hand-off files in $(HANDOFF_DIR), listed with their checksums in SHA256SUMS"
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
+	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+
+# Copies of the flow's results
+# The tile's abstract and timing views are the ones that the top was laid out
+# and signed off with.
+define handoff_copy
+$(HANDOFF_DIR)/$(1): $(2)
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_copy,$(level).gds,$(handoff_results.$(level))/6_final.gds))\
+  $(eval $(call handoff_copy,$(level).v,$(handoff_results.$(level))/6_final.v))\
+  $(eval $(call handoff_copy,$(level).spef,$(handoff_results.$(level))/6_final.spef)))
+$(eval $(call handoff_copy,$(TILE).lef,$(TILE_RESULTS)/$(TILE).lef))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(TILE).$(corner).lib,$(TILE_RESULTS)/$(TILE).$(corner).lib)))
+
+# Vt mix of each partition
+$(HANDOFF_DIR)/$(TILE).vt_mix.txt: $(TILE_REPORTS)/vt_mix.txt
+	@mkdir -p $(@D)
+	@{ echo "# Vt mix of $(TILE), placed and routed, from scripts/vt_mix.tcl"; cat $<; } > $@
+
+$(HANDOFF_DIR)/$(TOP).vt_mix.txt: $(TOP_REPORTS)/vt_mix.txt
+	@mkdir -p $(@D)
+	@{ echo "# Vt mix of the top's own cells, routed, from scripts/vt_mix.tcl. The tiles count at their own level."; cat $<; } > $@
+
+# Constraints by mode and corner
+# The constraints count port budgets from the registers' mean clock arrival,
+# which only a layout gives. Each copy has that arrival measured on the routed
+# layout at its corner and added in, and the port slacks that the constraints
+# give are kept for the read-back.
+define handoff_sdc
+$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(handoff_results.$(1))/6_final.def \
+  $(handoff_results.$(1))/6_final.spef $(call handoff_flow_libs,$(1),$(3)) flow/handoff/sdc.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@echo "$(1): $(2) constraints at $(3)"
+	@DESIGN=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc \
+	  DEF=$(handoff_results.$(1))/6_final.def SPEF=$(handoff_results.$(1))/6_final.spef \
+	  MACRO_LEFS="$(call handoff_flow_lefs,$(1))" \
+	  LIB_FILES="$(call corner_lib_files,$(3)) $(call handoff_flow_libs,$(1),$(3))" \
+	  OUT_SDC=$$@ OUT_FIGURES=$(HANDOFF_WORK)/$(1).$(2).$(3).slacks \
+	  $(CHECK_TOOL) flow/handoff/sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).sdc.log 2>&1 \
+	  || { rm -f $$@; grep -v 'STA-1212' $(HANDOFF_WORK)/$(1).$(2).$(3).sdc.log | tail -20; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# Timing views of the top, one corner a session
+define handoff_view
+$(HANDOFF_DIR)/$(TOP).$(1).lib: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(TOP_RESULTS)/6_final.odb \
+  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) flow/handoff/views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "$(TOP): timing view at $(1)"
+	@DESIGN=$(TOP) CORNER=$(1) ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	  SDC_FILE=$(HANDOFF_DIR)/$(TOP).func.$(1).sdc WORK_DIR=$(HANDOFF_WORK) OUT=$$@ \
+	  LIB_FILES="$(call corner_lib_files,$(1)) $(call handoff_flow_libs,$(TOP),$(1))" \
+	  $(PNR) flow/handoff/views.tcl > $(HANDOFF_WORK)/$(TOP).$(1).lib.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$(TOP).$(1).lib.log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
+
+# Abstract of the top
+$(HANDOFF_DIR)/$(TOP).lef: $(TOP_RESULTS)/6_final.odb flow/handoff/abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "$(TOP): abstract"
+	@DESIGN=$(TOP) ODB=$< GRID_LAYERS="$(handoff_supply_layers.$(TOP))" OUT=$@ \
+	  $(PNR) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/$(TOP).lef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/$(TOP).lef.log; exit 1; }
+
+# Scan chain lists, the top's through the tile's
+$(HANDOFF_DIR)/$(TILE).scan_chains.txt: $(HANDOFF_DIR)/$(TILE).v flow/handoff/scan_chains.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "$(TILE): scan chains"
+	@DESIGN=$(TILE) NETLIST=$< MACRO_LEFS= LIB_FILES="$(SLOW_LIB_FILES)" PARTITION_CHAINS= \
+	  CHAIN_LENGTH_MAX=$(CHAIN_LENGTH_MAX) OUT=$@ \
+	  $(CHECK_TOOL) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/$(TILE).scan_chains.log 2>&1 \
+	  || { rm -f $@; grep -v 'STA-1212' $(HANDOFF_WORK)/$(TILE).scan_chains.log | tail -10; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).scan_chains.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TILE).scan_chains.txt \
+  $(HANDOFF_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE).slow.lib flow/handoff/scan_chains.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "$(TOP): scan chains"
+	@DESIGN=$(TOP) NETLIST=$< MACRO_LEFS="$(SRAM_LEF) $(HANDOFF_DIR)/$(TILE).lef" \
+	  LIB_FILES="$(SLOW_LIB_FILES) $(HANDOFF_DIR)/$(TILE).slow.lib $(SRAM_LIB)" \
+	  PARTITION_CHAINS=$(HANDOFF_DIR)/$(TILE).scan_chains.txt CHAIN_LENGTH_MAX=$(CHAIN_LENGTH_MAX) OUT=$@ \
+	  $(CHECK_TOOL) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/$(TOP).scan_chains.log 2>&1 \
+	  || { rm -f $@; grep -v 'STA-1212' $(HANDOFF_WORK)/$(TOP).scan_chains.log | tail -10; exit 1; }
+
+# Read-back
+# Each view is read in a fresh session from the hand-off folder alone, beside
+# the kit's views. A missing file, an error, any warning or a missing verdict
+# line fails.
+# $(call handoff_check,LEVEL,CORNER,MODE,FOLDER,LOG)
+handoff_check = DESIGN=$(1) CORNER=$(2) MODE=$(3) HANDOFF=$(4) \
+  MACRO_LEFS="$(handoff_kit_lefs.$(1))" MACRO_LIBS="$(handoff_kit_libs.$(1))" PARTITIONS="$(handoff_partitions.$(1))" \
+  LIB_FILES="$(call corner_lib_files,$(2))" SUPPLY_LAYERS="$(handoff_supply_layers.$(1))" \
+  OBSTRUCTED_LAYERS="$(handoff_blocked_layers.$(1))" CLOCK_PIN=clk CHECKED_INPUTS="$(handoff_checked_inputs.$(1))" \
+  CHAIN_LENGTH_MAX=$(CHAIN_LENGTH_MAX) UNTIMED_CELLS='^(FILLER|DECAP|TAPCELL)' \
+  FIGURES=$(HANDOFF_WORK)/$(1).$(3).$(2).slacks \
+  $(CHECK_TOOL) flow/handoff/check.tcl > $(5) 2>&1; status=$$?; \
+  grep -E '^(LEF|Liberty|Netlist|Scan|SDC|PASS|FAIL) ' $(5); \
+  if grep -E '\[(WARNING|ERROR) |^Error' $(5); then status=1; fi; \
+  grep -q '^PASS $(1) $(2) $(3)$$' $(5) || status=1
+
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  handoff-check-$(level)-$(corner)-$(mode)))) $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level)-gds) handoff-check-lists
+
+.PHONY: handoff-check $(HANDOFF_CHECKS)
+handoff-check: $(HANDOFF_CHECKS)
+
+define handoff_check_session
+handoff-check-$(1)-$(2)-$(3):
+	@mkdir -p $(HANDOFF_WORK)/check
+	@$$(call handoff_check,$(1),$(2),$(3),$(HANDOFF_DIR),$(HANDOFF_WORK)/check/$(1).$(2).$(3).log); \
+	  test $$$$status -eq 0 || { echo "FAIL $(1) $(2) $(3): see $(HANDOFF_WORK)/check/$(1).$(2).$(3).log"; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_check_session,$(level),$(corner),$(mode))))))
+
+# Layouts, read by KLayout; the SRAM has no layout in the kit
+handoff_gds_check = python3 scripts/handoff_gds.py --gds $(HANDOFF_DIR)/$(1).gds --top $(1) \
+  --netlist $(HANDOFF_DIR)/$(1).v --lef $(HANDOFF_DIR)/$(1).lef \
+  $(foreach partition,$(handoff_partitions.$(1)),--partition $(partition)=$(HANDOFF_DIR)/$(partition).gds) \
+  $(if $(filter $(TOP),$(1)),--allow-empty '^fakeregfile_128x64$$')
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-gds: ; @$$(call handoff_gds_check,$(level))))
+
+# Checksums, and the Vt verdicts
+handoff-check-lists:
+	@cd $(HANDOFF_DIR) && test "$$(awk '{ print $$2 }' SHA256SUMS)" = "$$(printf '%s\n' $(notdir $(HANDOFF_FILES)))" \
+	  || { echo "FAIL SHA256SUMS does not list the hand-off files"; exit 1; }
+	@cd $(HANDOFF_DIR) && sha256sum --quiet -c SHA256SUMS
+	@for level in $(HANDOFF_LEVELS); do \
+	  grep -v '^#' $(HANDOFF_DIR)/$$level.vt_mix.txt | grep -q . || { echo "FAIL $$level.vt_mix.txt holds no verdict"; exit 1; }; \
+	  ! grep -v '^#' $(HANDOFF_DIR)/$$level.vt_mix.txt | grep -v ': PASS$$' || { echo "FAIL $$level.vt_mix.txt"; exit 1; }; \
+	done
+	@echo "PASS checksums of $(words $(HANDOFF_FILES)) files, Vt mix of $(HANDOFF_LEVELS)"
+
+# Negative test of the read-back on the tile's slow functional views
+# Each case breaks one view of a copy of the hand-off folder, and the check
+# must fail on it with the reason given.
+NEGATIVE_DIR := $(HANDOFF_WORK)/negative
+NEGATIVE_PIN := scan_en
+negative_views := $(TILE).lef $(TILE).slow.lib $(TILE).v $(TILE).spef $(TILE).scan_chains.txt $(TILE).func.slow.sdc
+
+# $(call negative_case,CASE,EXPECTED,BREAK)
+define negative_case
+	@rm -rf $(NEGATIVE_DIR)/$(1) && mkdir -p $(NEGATIVE_DIR)/$(1)
+	@for view in $(negative_views); do ln -s $(CURDIR)/$(HANDOFF_DIR)/$$view $(NEGATIVE_DIR)/$(1)/$$view; done
+	@cd $(NEGATIVE_DIR)/$(1) && $(3)
+	@{ $(call handoff_check,$(TILE),slow,func,$(NEGATIVE_DIR)/$(1),$(NEGATIVE_DIR)/$(1).log); } > /dev/null; \
+	  if [ $$status -eq 0 ]; then echo "FAIL negative $(1): the check passed"; exit 1; fi; \
+	  grep -q -F "$(2)" $(NEGATIVE_DIR)/$(1).log || { echo "FAIL negative $(1): no \"$(2)\" in $(NEGATIVE_DIR)/$(1).log"; exit 1; }; \
+	  echo "PASS negative $(1): $$(grep -m1 -F "$(2)" $(NEGATIVE_DIR)/$(1).log)"
+endef
+
+.PHONY: handoff-check-negative
+handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views)) tests/cases/handoff/missing_port.sdc
+	$(call negative_case,liberty_pin,pin $(NEGATIVE_PIN) of $(TILE).lef is missing in $(TILE).slow.lib,\
+	  rm $(TILE).slow.lib && awk -v pin='("$(NEGATIVE_PIN)")' -f $(CURDIR)/tests/cases/handoff/drop_pin.awk \
+	  $(CURDIR)/$(HANDOFF_DIR)/$(TILE).slow.lib > $(TILE).slow.lib)
+	$(call negative_case,sdc_port,port 'drain_lane_spare' not found,\
+	  rm $(TILE).func.slow.sdc && cat $(CURDIR)/$(HANDOFF_DIR)/$(TILE).func.slow.sdc \
+	  $(CURDIR)/tests/cases/handoff/missing_port.sdc > $(TILE).func.slow.sdc)
+	$(call negative_case,spef_missing,$(TILE).spef is missing,rm $(TILE).spef)
