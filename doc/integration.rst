@@ -9,10 +9,10 @@ at its pins is specified in the PSC interface document. This page is for the
 chip team. It lists what the block hands over and what the chip must give
 it.
 
-The views come from the routed layouts of run 12 (commit 5f54d03). The tile
-is signed off. The top is not signed off. Every sign-off check of the top
-passed except the routing check, whose window tile21-1 stopped at its
-time-out (run 12 record), and that item stays open.
+The views come from the routed layouts of commit 76e17f8, which one
+``make signoff`` from a clean checkout signed off at both levels (run 19).
+``make handoff`` and ``make handoff-check`` were run on those layouts in the
+same checkout, and every read-back passed.
 
 Hand-off views
 --------------
@@ -98,7 +98,8 @@ must apply its own, as sign-off does on the tile's views. The shift mode has
 no view, so scan timing at the chip uses the netlist, its parasitics and the
 shift constraints.
 
-We compared the top's view with its netlist once, on run 12's layout. A
+We compared the top's view with its netlist once, on run 12's layout, and
+have not repeated it on run 19's. A
 wrapper holding ``psc_top`` as one cell was timed by OpenSTA at SS and at FF
 with the budgets of the hand-off constraints, ``BUFx2_ASAP7_75t_R`` on every
 input, 10 fF on every port (``clk`` included, as the constraints have it)
@@ -116,8 +117,10 @@ Parasitics
 ASAP7 has one set of extraction rules, so there is one parasitics file per
 level, and it serves SS, TT and FF alike. Sign-off also extracts once and
 reads the same parasitics at all three corners. The hand-off file is the
-flow's own extraction with the kit's rules. Sign-off extracts afresh, and the
-two parasitic files agreed within 1% (run 12 record).
+flow's own extraction with the kit's rules and via resistances. Sign-off
+extracts afresh with the same rules and resistances, and the two still differ
+on the clock nets: at FF the flow's file brings ``clk`` to the tiles' pins
+about 11 ps earlier than sign-off's (run 15 record on timing correlation).
 
 Constraints
 ~~~~~~~~~~~
@@ -129,13 +132,13 @@ arrival measured on the routed layout, one corner a session, and written
 into each number. An input delay is the budget plus the clock's late arrival
 (``-max``) or early arrival (``-min``) at the register nearest the mean, and
 an output delay is the budget less it. At SS, for example, ``clk`` reaches
-that register 552.632 ps late and 473.430 ps early, so a drain input gets
-``-max 822.632`` (270 ps later) and ``-min 473.430``.
+that register 591.695 ps late and 500.277 ps early, so a drain input gets
+``-max 861.695`` (270 ps later) and ``-min 500.277``.
 
 Numbers on ``clk`` count from the edge at the ``clk`` pin. Numbers on
 ``clk_reg`` count from its source, the output of the register clock select,
 because the timer adds the latency from the ``clk`` pin to that point itself
-(286.964 ps late and 244.677 ps early at SS, given in the file). Read back
+(263.432 ps late and 224.934 ps early at SS, given in the file). Read back
 with the netlist and its parasitics, the hand-off copies give every port the
 same setup and hold slack as the project's constraints on the same layout,
 within 0.01 ps.
@@ -152,23 +155,23 @@ the block from ``clk`` and ``clk_reg_phase``.
 
    * - clock
      - period
-     - insertion at SS, pin to flop (run 12)
+     - insertion at SS, pin to flop (run 19)
      - limit (PSC design plan, Clocks)
    * - ``clk``
      - 673.4 ps (1.485 GHz); 4 ns in scan shift
-     - 476.7 to 577.7 ps, of which 222.0 ps at most inside a tile; skew
-       101.0 ps
+     - 510.8 to 589.3 ps, of which 216.9 ps at most inside a tile; skew
+       78.5 ps
      - 640 ps, 380 ps inside a tile; skew 120 ps
    * - ``clk_reg``
      - 1,346.8 ps (742.5 MHz)
-     - 509.6 to 543.1 ps; skew 33.5 ps
+     - 527.8 to 570.9 ps; skew 43.1 ps
      - 760 ps; skew 120 ps
 
 The chip's tree must balance against the mean arrival at the block's
 registers, because every port budget counts from it. The chip should treat
 the ``clk`` pin as a sink with that insertion delay, so that the block's
 registers are clocked with the chip's registers on the same ports. The
-figures below were measured by the hand-off build on run 12's layout and
+figures below were measured by the hand-off build on run 19's layout and
 stand in the constraint files' headers.
 
 .. list-table::
@@ -180,28 +183,29 @@ stand in the constraint files' headers.
      - TT
      - FF
    * - ``clk``, functional
-     - 552.6 / 473.4
-     - 391.3 / 341.0
-     - 303.0 / 262.1
+     - 591.7 / 500.3
+     - 419.9 / 362.8
+     - 324.6 / 281.3
    * - ``clk_reg``, functional
-     - 569.5 / 486.6
-     - 400.0 / 343.3
-     - 302.6 / 261.3
+     - 593.5 / 511.2
+     - 413.9 / 356.8
+     - 311.6 / 270.1
    * - ``clk``, scan shift
-     - 551.6 / 475.5
-     - 396.4 / 337.9
-     - 305.5 / 262.0
+     - 585.8 / 502.3
+     - 419.8 / 361.3
+     - 325.1 / 280.3
 
 The timing views also carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` (62.6 and 505.6 ps at SS, at the smallest input
+``max_clock_tree_path`` (48.5 and 510.0 ps at SS, at the smallest input
 slew). These are the extremes that the view writer found, not the mean, and
 the budgets do not count from them.
 
-Timed flat with every tile's netlist, the tiles' flops sit 25 ps after the
-top's own registers at SS and 37 ps at FF (run 12 record, flat timing), so
-the drain inputs miss setup by up to 14.0 ps and the result outputs miss hold
-by up to 5.0 ps against the same budgets. Sign-off timed the tiles by their
-views and passed. This difference is open.
+The top's own registers are balanced to the mean arrival at the tiles'
+flops, so the mean that the budgets count from is nearly the same whether the
+tiles are timed by their views or flat. Timed flat with every tile's netlist,
+the tiles' flops come 6.2 ps before the top's registers at SS and 15.6 ps
+after them at FF (run 18 record), and every port meets its budget in both
+modes at SS and FF, with at least 5.3 ps of setup and 6.8 ps of hold.
 
 Register clock phase
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,13 +215,13 @@ register clock, high in the core cycle before each of that clock's rising
 edges. A connection of the register clock's own level is half a register
 period wrong, and block timing does not show it. ``clk_reg_phase`` is timed
 like the other core inputs, at most 270 ps and at least 0 ps after the mean
-arrival of ``clk`` (822.6 ps and 473.4 ps after the edge at the pin, at SS).
+arrival of ``clk`` (861.7 ps and 500.3 ps after the edge at the pin, at SS).
 A port register takes it, and the divider takes that register's complement
 one edge later (PSC design plan, Clocks), so ``clk_reg`` rises on the same
 core edge as the SoC's register clock while the phase alternates. The AXI
 master runs on the SoC's register clock, and the block's AXI budgets (670 ps
 each way) count from the mean arrival of the block's ``clk_reg`` at its
-registers, 569.5 ps late at SS.
+registers, 593.5 ps late at SS.
 
 Resets
 ------
@@ -320,15 +324,15 @@ because their drops add. Each SRAM is counted at 1.5 mW.
      - run
    * - ``psc_tile``
      - 1.0%
-     - 0.37%
-     - r08
+     - 0.38% (VDD and VSS)
+     - r19
    * - ``psc_top``
      - 2.0%
      - 1.37% (VDD), 1.63% (VSS)
-     - r11, r12
+     - r19
 
 Sign-off fed each rail with ideal supplies over all 38 of its M9 pin shapes
-(run 12). The chip grid must therefore feed every M9 strap, and any drop in
+(run 19). The chip grid must therefore feed every M9 strap, and any drop in
 the chip grid above the straps comes on top of these figures.
 
 Test
@@ -364,7 +368,7 @@ one as traced in the hand-off netlists:
 The kit's scan flop has only an inverted output, so a chain inverts when it
 holds an odd number of inversions, flops and inverters together. The value
 shifted out of such a chain is the complement of the value shifted in. A
-shift simulation through all 100 chains of the routed top passes (run 12).
+shift simulation through all 100 chains of the routed top passes (run 19).
 
 Estimates
 ---------
@@ -374,11 +378,12 @@ These figures rest on models rather than on the layout alone:
 * The SRAM has a typical view only, so every path that touches it is an
   estimate. Sign-off and the constraints give its arcs 10% derates, and the
   top's timing views rest on the same typical view.
-* The power at sign-off, 503 mW on the workload (run 12), leaves out glitch
+* The power at sign-off, 502.2 mW on the workload (run 19), leaves out glitch
   power, because its activity comes from a simulation without cell delays.
   The SRAMs count at 1.5 mW each. The IR-drop figures rest on the same
   power.
-* The top's sign-off timed the tile by its timing views, not flat. Flat
-  timing gives the port misses given under Clocks.
+* The top's sign-off timed the tile by its timing views, not flat. The
+  project's flat timing of the top with every tile's netlist passes
+  separately (run 19).
 * LVS of the top took the SRAMs as black boxes and traced the metal to the
-  cells' pins, since ASAP7 has no LVS deck (run 12).
+  cells' pins, since ASAP7 has no LVS deck (run 19).

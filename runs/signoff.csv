@@ -4,32 +4,32 @@ psc_tile,bench_distinct_vectors_per_kcycle,2000
 psc_tile,bench_drain_to_read_edges,7
 psc_tile,bench_merge_vectors_per_kcycle,8000
 psc_tile,bench_same_bank_read_edges,13
-psc_tile,cell_area_um2,3403.03
+psc_tile,cell_area_um2,3403.35
 psc_tile,core_area_um2,5058.44
 psc_tile,die_area_um2,5058.44
 psc_tile,excepted_endpoints,12
 psc_tile,exceptions,3
-psc_tile,hold_slack_ns,0.006843
+psc_tile,hold_slack_ns,0.006643
 psc_tile,period_ns,0.6734
-psc_tile,power_mw,10.3655
-psc_tile,setup_slack_ns,0.018856
+psc_tile,power_mw,10.3403
+psc_tile,setup_slack_ns,0.019087
 psc_tile,synth_cells,14312
 psc_tile,timed_endpoints,31432
-psc_tile,wire_length_um,85378.7
+psc_tile,wire_length_um,85309.8
 psc_top,bench_cycles,3370
 psc_top,bench_distinct_vectors_per_kcycle,2000
 psc_top,bench_drain_to_read_edges,7
 psc_top,bench_merge_vectors_per_kcycle,8000
 psc_top,bench_same_bank_read_edges,13
-psc_top,cell_area_um2,5334.03
+psc_top,cell_area_um2,5062.07
 psc_top,core_area_um2,158241
 psc_top,die_area_um2,158789
 psc_top,excepted_endpoints,200
 psc_top,exceptions,6
-psc_top,hold_slack_ns,0.000237
+psc_top,hold_slack_ns,0.002528
 psc_top,period_ns,0.6734
-psc_top,power_mw,502.852
-psc_top,setup_slack_ns,0.001768
-psc_top,synth_cells,12645
+psc_top,power_mw,502.202
+psc_top,setup_slack_ns,0.008231
+psc_top,synth_cells,12773
 psc_top,timed_endpoints,38018
-psc_top,wire_length_um,1.05862e+06
+psc_top,wire_length_um,1.05339e+06

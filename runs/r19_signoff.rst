@@ -1,0 +1,95 @@
+Run 19: both levels signed off from a clean checkout
+====================================================
+
+Run 19 is ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` in a fresh clone
+of commit 76e17f8, with its ``build`` link pointing at an empty folder. It
+built the tile and the top from RTL to GDS, ran sign-off on the tile and then
+on the top, each level's whole run with nothing else on the machine, and
+then the project's own checks. Every part passed and make exited 0. The
+layouts are those of run 18, since the flow repeats exactly at four threads.
+
+Verdicts
+--------
+
+::
+
+   SIGNOFF PASS psc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The full lists are in ``runs/excerpts/r19_psc_tile_signoff.txt`` and
+``r19_psc_top_signoff.txt``, and ``runs/signoff.csv`` holds the recorded
+figures. The tile's run took 28 minutes, power and IR drop being the last,
+and the top's 64 minutes, with DRC the last at 3,842 s and the routing check
+at 1,257 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - psc_tile
+     - psc_top
+   * - setup at SS, func / shift (ps)
+     - 19.1 / 1,790.5
+     - 8.2 / 2,331.3
+   * - hold, worst over modes and corners (ps)
+     - 6.6 (FF)
+     - 2.5 (FF, both modes)
+   * - static IR drop, VDD / VSS
+     - 0.38% / 0.38% (limit 1%)
+     - 1.37% / 1.63% (limit 2%)
+   * - power on the workload
+     - 10.34 mW
+     - 502.2 mW, the 16 tiles and 32 SRAMs included
+   * - DRC, LVS
+     - 0 violations, 0 shorts and opens
+     - 0 violations, 0 shorts and opens
+   * - mutants caught
+     - 50 of 50
+     - 50 of 50
+   * - routing check
+     - 6 of 6 items, 356 s
+     - 6 of 6 items, 1,257 s
+
+Own checks
+----------
+
+The lines are in ``runs/excerpts/r19_own_checks.txt``:
+
+* Scan shift through all 100 chains of the routed top (96 tile chains of
+  1,026 flops, three top chains of 837 that invert and one of 836), and
+  through the six chains of the tile alone: SCAN SHIFT PASS.
+* Four-state reset check on the RTL, three reset orders: RESET CHECK PASS.
+* Flat timing of the top with all 16 tile netlists, worst setup / hold:
+  func SS 5.3 / 29.6 ps, func FF 145.1 / 6.8 ps, shift SS 2,346.9 / 29.6 ps,
+  shift FF 2,583.7 / 6.8 ps. All four pass.
+* Clock insertion and skew, flat, at SS: ``clk`` 510.8 to 589.3 ps over
+  101,726 flop pins (limit 640 ps), spread 78.5 ps (limit 120 ps), at most
+  216.9 ps inside a tile (limit 380 ps); SRAM clock pins 471.6 to 532.1 ps;
+  ``clk_reg`` 527.8 to 570.9 ps (limit 760 ps), spread 43.1 ps. The tile
+  alone: 211.3 to 246.6 ps, spread 35.3 ps (limit 60 ps).
+* Utilization of the tile: 64.18% placed and 67.88% routed, against 68%.
+* Vt mix: tile RVT 85.1%, LVT 10.3%, SLVT 4.6%; top RVT 67.3%, LVT 12.7%,
+  SLVT 20.0% (limits: RVT at least 35%, SLVT at most 32%).
+* Floorplan and scan targets of the top: 17 of 17 items pass.
+* Equivalence of each level's routed netlist with its RTL: EQUIVALENT.
+
+What the release commit changes
+-------------------------------
+
+The commit that carries this record differs from 76e17f8 in documents, run
+records, the routed picture's size and the hand-off scripts only; no input
+of either level's flow or sign-off changed (``git diff --stat 76e17f8`` over
+``flow/scripts``, ``flow/tile``, ``flow/top``, the level make files,
+``constraints``, ``rtl``, ``tb``, ``model``, ``signoff`` and the tool set-up
+lists only ``flow/top/picture_routed.tcl``).
+
+Hand-off
+--------
+
+``make -j 4 NUM_CORES=1 handoff`` and ``make -j 4 handoff-check`` then ran
+in the same checkout, updated to the commit with the hand-off scripts, with
+nothing else on the machine. They rebuilt no layout. The hand-off build wrote
+30 files and ``SHA256SUMS`` into ``build/handoff``, the GDS, LEF, Liberty at
+SS, TT and FF, netlist, scan chain list, SPEF, the SDC of each mode at each
+corner and the Vt mix of both levels, and the read-back passed all 15 of its
+sessions (``doc/integration.rst`` lists the files).

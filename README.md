@@ -8,44 +8,45 @@ results into four banks of SRAM, from which finished rows are read out over a
 one hardened lane tile (`psc_tile`) and a top level (`psc_top`) that holds the
 control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
-![psc_top routed: the SRAM row and spine above 16 tiles (run 12)](runs/r12_top_routed.png)
+![psc_top routed: the SRAM row and spine above 16 tiles (run 18)](runs/r18_top_routed.png)
 
-**Status: the tile is signed off; the top meets timing, IR drop, DRC and
-LVS at sign-off, but sign-off's routing check did not finish, so the block
-is not signed off.** The table gives the specification's targets against
-the latest measured figures; each figure names the run in
-[runs/](runs/runs.rst) that made it.
+**Status: signed off.** One `make signoff` from a clean checkout of commit
+76e17f8 (run 19) gave SIGNOFF PASS for `psc_tile` (27 checks) and for
+`psc_top` (29 checks), and every one of the project's own checks passed:
+scan shift through all 100 chains, the four-state reset check, flat timing
+in both modes at SS and FF, clock insertion and skew, utilization, Vt mix,
+and the floorplan and scan targets. `signoff` is the installed sign-off
+command that the project needs; only its SIGNOFF PASS counts as signed off.
+The table gives the specification's targets against the measured figures;
+each names the run in [runs/](runs/runs.rst) that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +18.9 ps, top +1.8 ps at sign-off | r12 |
-| hold at FF | >= 0 | tile +6.8 ps, top +0.2 ps at sign-off, every mode and corner | r12 |
-| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | top `clk` 476.7 to 577.7 ps at SS (222.0 ps at most inside a tile), `clk_reg` 509.6 to 543.1 ps | r12 |
-| clock skew | 120 ps block, 60 ps tile | block 101.0 ps at SS for `clk`, 33.5 ps for `clk_reg`; tile 35 ps at SS; sign-off's `clocks` check passes | r12, r04 |
-| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.0%; top SLVT 17.9%, LVT 13.3%, RVT 68.8% | r10, r12 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.37%; top 1.37% (VDD) and 1.63% (VSS) | r08, r12 |
-| tile utilization | 68% | 67.9% routed | r10 |
-| plain channel between tiles | <= 10 um | 3.456 um | r03 |
-| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r12 |
-| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r12 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.1 ps, top +8.2 ps at sign-off | r19 |
+| hold at FF | >= 0 | tile +6.6 ps, top +2.5 ps at sign-off, every mode and corner | r19 |
+| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.3 ps, FF hold +6.8 ps; shift passes | r19 |
+| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 510.8 to 589.3 ps at SS (216.9 ps at most inside a tile), `clk_reg` 527.8 to 570.9 ps | r19 |
+| clock skew | 120 ps block, 60 ps tile | block 78.5 ps at SS for `clk`, 43.1 ps for `clk_reg`; tile 35.3 ps; sign-off's `clocks` check passes | r19 |
+| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.1%; top SLVT 20.0%, LVT 12.7%, RVT 67.3% | r19 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.38%; top 1.37% (VDD) and 1.63% (VSS) | r19 |
+| die area | tile <= 5,059 um2, top <= 158,790 um2 | 5,058.4 um2 and 158,789 um2 | r19 |
+| tile utilization | 68% | 67.9% routed | r19 |
+| plain channel between tiles | <= 10 um | 3.456 um | r19 |
+| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r19 |
+| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r19 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
-| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r04, r12 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks); top SIGNOFF FAIL, 28 checks passed and `routing` in error (one window past its 30-minute time-out) | r12 |
+| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r19 |
+| power on the workload | reported | tile 10.34 mW; top 502.2 mW with the tiles and SRAMs | r19 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | r19 |
 
-Figures are from the layouts of commit 5f54d03 (run 12) unless the run
-column names an earlier run, whose layout and figure the later runs left
-unchanged. Closed: the RTL and its bench (all 50 mutants drawn are caught),
-the tile, which passes the whole sign-off, and at the top setup and hold in
-every mode and corner, static IR drop, clock insertion and skew, DRC, LVS,
-equivalence of the routed netlist, gate-level simulation, crossings and
-structure at sign-off, with no router DRC marker. Open: sign-off's routing
-check, whose window tile21-1 stopped at its time-out in runs 10 and 12 (it
-stands in [signoff/pending](signoff/pending), and the next run has three
-times the time-out), and the project's flat timing of the top with all tile
-netlists, which passes between registers but misses setup at the drain
-inputs by up to 14.0 ps and hold at the result outputs by 5.0 ps because the
-tiles' flops sit 25 ps after the top's registers (see the run 12 record).
-The sign-off margins are thin, 1.8 ps of setup and 0.2 ps of hold.
+Figures are from the layouts of commit 76e17f8 (runs 18 and 19) unless the
+run column names an earlier run. Closed: every check above. Still open or
+thin: the margins are small (8.2 ps of setup and 2.5 ps of hold at sign-off,
+5.3 ps of flat setup at the outputs), and single endpoints can read up to
+15 ps better in the flow's extraction than in sign-off's
+([runs/r15_correlation.rst](runs/r15_correlation.rst)). The SRAM timing is
+an estimate from a typical-only view, and the power leaves out glitches.
+Release 1.0 is described below.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
 (die and core), 67.9% utilized routed against 68%; the top's die is
@@ -89,9 +90,11 @@ make handoff-check     # every hand-off view read back in a fresh session
 when the content of their inputs changes.
 
 The top has three scripted repair stages on its routed database, run by
-`make psc_top-eco`: timing repair in the functional mode
-(`flow/top/eco.tcl`), hold on the scan chain links in shift mode
-(`flow/top/shift_eco.tcl`), and one buffer at each pin still short of hold
+`make psc_top-eco`: a trim of its registers' clock latency to the tiles'
+flops and timing repair in the functional mode (`flow/top/eco.tcl`), hold on
+the scan chain links and chain outputs in shift mode
+(`flow/top/shift_eco.tcl`), and one buffer at each pin still short of hold,
+and on each branch from the register block that is short of hold in shift
 (`flow/top/hold_eco.tcl`). The tile closed without one. The GDS of each
 level is merged by KLayout (`scripts/gds_merge.py`).
 `make psc_top-picture-routed` draws the routed top.
@@ -118,7 +121,11 @@ SS or FF. A gate failure that is known and accepted for now is listed in
 `signoff/pending` under a key such as `psc_top.flow.setup_ss`, with its
 figure.
 
-Every step runs even when one before it fails, but a step that needs a flow
-that failed is counted as failed without running. Each step prints one line
-with its time, the logs are in `build/ci/`, and the run ends with the count of
-steps passed and failed.
+The steps run in two lanes side by side, each on `NUM_CORES` (4): the
+benches, reset check, coverage and mutants in one, the flow of both levels
+and its checks in the other. Every step runs even when one before it fails,
+but a step that needs a flow that failed is counted as failed without
+running. Each step prints one line with its time, the logs are in
+`build/ci/`, and the run ends with the count of steps passed and failed; it
+fails unless every step of both lanes reported. In a fresh clone with an
+empty `HOME` the two lanes took about 23 minutes at commit db97912.
