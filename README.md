@@ -46,7 +46,28 @@ thin: the margins are small (8.2 ps of setup and 2.5 ps of hold at sign-off,
 15 ps better in the flow's extraction than in sign-off's
 ([runs/r15_correlation.rst](runs/r15_correlation.rst)). The SRAM timing is
 an estimate from a typical-only view, and the power leaves out glitches.
-Release 1.0 is described below.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layouts are those of commit 76e17f8, which
+`make signoff` signed off at both levels from a clean checkout (run 19); the
+release commit adds documents, run records and the hand-off scripts, and
+changes no input of either level's flow or sign-off. `signoff run --release`
+passed on both levels. The release contains:
+
+* the RTL, the testbench and reference model, and the constraints;
+* the flow of both levels from RTL to GDS, with its settings and the routed
+  repair stages, rebuilt by `make` from committed files;
+* the sign-off configurations with the specification's locked limits, and
+  an empty `signoff/pending`;
+* the hand-off views of both levels, built by `make handoff` and read back
+  by `make handoff-check` ([doc/integration.rst](doc/integration.rst));
+* the run records in [runs/](runs/runs.rst), the release run being
+  [run 19](runs/r19_signoff.rst).
+
+Known limits of the release: the timing margins above, the SRAM's
+typical-only view, power without glitches, and a top timing view without
+on-chip-variation derates, which the chip's timer must apply itself.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
 (die and core), 67.9% utilized routed against 68%; the top's die is
@@ -82,6 +103,7 @@ make psc_tile-all      # tile from RTL to GDS, abstract and timing views
 make psc_top-final     # top level, using the tile's views
 make ci                # the test command: what CI runs
 make signoff           # every level from a clean checkout, then sign-off
+                       # (SIGNOFF_FLAGS="-j 8 --record" for a recorded run)
 make handoff           # hand-off views of both levels in build/handoff
 make handoff-check     # every hand-off view read back in a fresh session
 ```
