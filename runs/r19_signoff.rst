@@ -93,3 +93,29 @@ nothing else on the machine. They rebuilt no layout. The hand-off build wrote
 SS, TT and FF, netlist, scan chain list, SPEF, the SDC of each mode at each
 corner and the Vt mix of both levels, and the read-back passed all 15 of its
 sessions (``doc/integration.rst`` lists the files).
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release -j 8`` then ran on each level in
+the same checkout, the tile alone and the top beside a CI run. The last
+lines (``runs/excerpts/r19_psc_tile_release.txt`` and
+``r19_psc_top_release.txt``):
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS psc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 5062.1, recorded as 5334 (within 107)
+   SIGNOFF FAIL psc_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's one failure is ours, not the design's. The ``--record`` run had
+written run 19's figures into that checkout's ``runs/signoff.csv``; the copy
+was then reset to the committed file, which still held run 12's figures,
+before the checkout was updated, and the release run compared against it.
+The committed ``runs/signoff.csv`` now holds run 19's figures (cell area
+5,062.1 um2). The top's ``--release`` run against it is open, and release
+1.0 is not tagged until it passes.
+

@@ -49,11 +49,17 @@ an estimate from a typical-only view, and the power leaves out glitches.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layouts are those of commit 76e17f8, which
-`make signoff` signed off at both levels from a clean checkout (run 19); the
-release commit adds documents, run records and the hand-off scripts, and
-changes no input of either level's flow or sign-off. `signoff run --release`
-passed on both levels. The release contains:
+Release 1.0 is prepared but not yet tagged. Its layouts are those of commit
+76e17f8, which `make signoff` signed off at both levels from a clean
+checkout (run 19); the release commit adds documents, run records and the
+hand-off scripts, and changes no input of either level's flow or sign-off.
+`signoff run --release` passed on the tile (28 checks). On the top it passed
+29 checks and failed `record`, which compares the run's figures with
+`runs/signoff.csv`: that checkout's copy had been reset to the run 12
+figures before the run, so the top's cell area of 5,062.1 um2 was compared
+with 5,334 um2. The committed `runs/signoff.csv` holds run 19's figures. The
+tag `v1.0` waits for the top's `--release` run against it, which takes
+about an hour. The release contains:
 
 * the RTL, the testbench and reference model, and the constraints;
 * the flow of both levels from RTL to GDS, with its settings and the routed
