@@ -131,3 +131,19 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 250 tracks on 248 edges after repair
      - 0 router
      - 95207 (with the macros)
+   * - r19 psc_top
+     - make signoff from a clean checkout, SIGNOFF PASS (29 checks)
+     - 8.2
+     - 0
+     - 2.5
+     - 250 tracks on 248 edges after repair
+     - 0 router and sign-off
+     - 95207 (with the macros)
+   * - r19 psc_tile
+     - make signoff from a clean checkout, SIGNOFF PASS (27 checks)
+     - 19.1
+     - 0
+     - 6.6
+     - not recorded
+     - 0
+     - 3403.4
