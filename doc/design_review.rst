@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Every
 finding below came with a failing case, and the plan was changed for each. The
-last column names the bench run, assertion or layout run that covers it. Runs
-are the bench's plusargs (``test=NAME``); layout runs are recorded in runs/.
+last column names the bench run, assertion or layout run that covers it. Bench
+runs are the bench's plusargs (``test=NAME``), and layout runs are recorded in
+runs/. Figures in the failing cases of the first two reviews are estimates
+worked from the plan. Measured figures name their run.
 
 First review
 ------------
@@ -28,8 +30,8 @@ First review
      - Credits from each root slot to its middle node. A middle node uses an
        output only while the root slot behind it has room, counting sends in
        flight.
-     - ``test=distinct`` with exact bank contents; slot-overflow assertion in
-       the spine
+     - ``test=distinct`` with exact bank contents, and the slot-overflow
+       assertion in the spine
    * - R2
      - serious
      - Bank 0 row 5 gets +1 at cycle 0, row 9 +100 at cycle 1, row 5 +2 at
@@ -45,10 +47,11 @@ First review
      - Depth 3, all ports on one tag. Counting undecided vectors on top of
        three free entries let ready stay high one cycle in three, so depth set
        the peak rate.
-     - Per slot: entries stored after this cycle's decision plus vectors
-       accepted and not yet decided; ready while that is at most depth - 1.
-     - ``test=workload`` merge phase (``FIGURE merge_vectors_per_kcycle``);
-       a depth-3 run in the sizing study
+     - Per slot, count the entries stored after this cycle's decision plus
+       the vectors accepted and not yet decided. Ready is set while that is
+       at most depth - 1.
+     - ``test=workload`` merge phase (``FIGURE merge_vectors_per_kcycle``),
+       and a depth-3 run in the sizing study (run 01)
    * - R4
      - serious
      - Tags 0 to 7 with equal ``tag[10:4]`` reached only four rows, so a map
@@ -56,8 +59,8 @@ First review
        write or register reset while a tag waited in a slot let a new vector of
        that tag merge with it under another bank.
      - Bank from a 4-entry map on ``tag[1:0]``, row ``tag[8:2]`` plus the
-       bank's base; the destination is bound at acceptance and nodes merge on
-       it. Aliasing of ``tag[13:9]`` is specified.
+       bank's base. The destination is bound at acceptance and nodes merge
+       on it. Aliasing of ``tag[13:9]`` is specified.
      - ``test=window`` (512-tag window read back; table write and register
        reset with one tag in flight)
    * - R5
@@ -66,10 +69,10 @@ First review
        clock or phase at the boundary. In antiphase the AXI master's data came
        3.4 ps before capture, and releasing both resets on one edge left the
        registers unknown.
-     - Input ``clk_reg_phase``; the divider takes its next state from it every
-       cycle, has no reset and runs through both resets. AXI budgets are
-       against ``clk_reg``.
-     - Four-state reset check with both resets released on one edge;
+     - Input ``clk_reg_phase``. The divider takes its next state from it
+       every cycle, has no reset and runs through both resets. AXI budgets
+       are against ``clk_reg``.
+     - Four-state reset check with both resets released on one edge, and
        ``test=resets`` (phase check against the bench's own register clock)
    * - R6
      - serious
@@ -79,35 +82,39 @@ First review
        write and its response.
      - Resets are registered before use, and each ready output is the AND of
        its register and the registered reset. The transfer on the first edge
-       is taken and discarded, as specified; none is taken later in the reset.
+       is taken and discarded, as specified, and none is taken later in the
+       reset.
      - ``test=resets``: each reset alone in mid-traffic with valid held
        across the edge, and an access in the first cycle after the reset ends
    * - R7
      - serious
      - A 28 um channel had to carry about 1,000 wires at its east end against
        about 765 usable M4 and M6 tracks.
-     - Result bus and SRAM-to-tile wires on M6 over the SRAM row; channel
-       40 um.
-     - Top-level global route and detailed route: routed with no router DRC
-       marker and sign-off's routing check run in full (runs 09, 10); 157
-       congested edges after repair in run 05
+     - Result bus and SRAM-to-tile wires on M6 over the SRAM row, and a
+       40 um channel.
+     - Top-level global route and detailed route. Run 05 left 157 congested
+       edges after repair. Runs 09, 10 and 19 routed with no router DRC
+       marker. Sign-off's routing check passed in full in run 19 (6 of 6
+       items), after it had ended in an error in runs 10 and 12.
    * - R8
      - serious
-     - At depth 8 a tile has about 5,256 flops; as scan flops they fill 67% of
+     - At depth 8 a tile has about 5,256 flops. As scan flops they fill 67% of
        the cell area that 40 x 105 um allows at 68%, and the tile lands near
        77%.
-     - Tile sized from scan-flop area; die about 835 x 200 um.
-     - Utilization script: tile 64.2% placed and 67.9% routed (runs 04,
-       10)
+     - Tile sized from scan-flop area, with the die planned at about
+       835 x 200 um. The die built is 822.528 x 193.05 um (run 19).
+     - Utilization script: tile 67.9% routed in run 04, and 64.2% placed
+       and 67.9% routed in run 19
    * - R9
      - serious
      - A node stage with head multiplexer, 4:2 compressor and 32-bit adder in
        one cycle is 13 logic levels, 666 ps in LVT at SS against about 605 ps.
-     - Each middle and root stage split into select and add; 11 cycles to the
-       bank write, within 14.
-     - ``test=latency``; timing at SS: tile met at sign-off (runs 08, 10);
-       top routed -44.1 ps at sign-off on the result bus and drain data, not
-       on a node stage (run 10), +1.8 ps in run 12 and +8.2 ps in run 18
+     - Each middle and root stage split into select and add, which gives 11
+       cycles to the bank write, within 14.
+     - ``test=latency``, and setup at SS at sign-off. The tile met it in runs
+       08, 10 and 19. The top missed by 44.1 ps in run 10 on the result bus
+       and drain data, not on a node stage, and met it by 1.8 ps in run 12
+       and by 8.2 ps in runs 18 and 19.
    * - R10
      - minor
      - Two distinct rows of one bank at the root in the last drain cycles
@@ -118,10 +125,10 @@ First review
        case
    * - R11
      - minor
-     - A result read and a drain on one edge meet on one row; a clear meets
+     - A result read and a drain on one edge meet on one row. A clear meets
        traffic on the write ports.
-     - The read enters the bank pipeline first; readies are low while a clear
-       is pending or running.
+     - The read enters the bank pipeline first. Readies are low while a
+       clear is pending or running.
      - ``test=ordering``
    * - R12
      - minor
@@ -133,13 +140,15 @@ First review
      - 500 um of trunk to tile 0 with 380 ps inside the tile needs
        0.52 ps/um, and RVT repeaters give 0.51 to 0.66, about 711 ps against
        640.
-     - Tile insertion at most 300 ps; trunk on M7 and M6 with a non-default
-       rule.
-     - Insertion and skew script: tile 213 to 248 ps at SS (run 04); top
-       about 655 ps for ``clk`` with RVT trunk buffers (run 10), 578 ps at
-       most with LVT ones and skew 101 ps (run 12); the top's registers
-       balanced to the tiles' flops' mean in the flat view, 588.7 against
-       582.5 ps (run 18); sign-off's clocks check passes (runs 10, 12, 18)
+     - Tile insertion at most 300 ps, and the trunk on M7 and M6 with a
+       non-default rule.
+     - Insertion and skew script. The tile alone took 213 to 248 ps at SS
+       in run 04 and 211.3 to 246.6 ps in run 19. At the top ``clk`` took
+       about 655 ps with RVT trunk buffers (run 11), 578 ps at most with LVT
+       ones and skew 101 ps (run 12), and 510.8 to 589.3 ps with skew
+       78.5 ps (run 19). The top's registers are balanced to the tiles'
+       flops' mean in the flat view, 588.7 against 582.5 ps (runs 18 and
+       19). Sign-off's clocks check passes (runs 10, 12, 18 and 19).
    * - R14
      - minor
      - A 44 um pitch is 814.8 sites and a 105 um height 388.9 rows, so pins
@@ -151,12 +160,14 @@ First review
      - The result bus from slice 0 to the east edge is about 726 ps in one
        cycle.
      - Pipeline registers near the spine and at the east interface.
-     - Timing at SS: the result bus into the east port register was the
-       worst sign-off path, -44.1 ps (run 10); with LVT flops in both
-       stages the top meets setup at sign-off (runs 12, 18). The spine
-       register of the slices west of the spine lies between their SRAMs
-       and the spine, and of those east of it beside their SRAMs (plan,
-       Result path).
+     - Timing at SS. The result bus into the east port register was the
+       worst sign-off path, -44.1 ps (run 10). The flow makes the 1,024
+       registers of both stages LVT at the scan swap, and timing repair
+       after placement may return those with slack to RVT. In run 19, 439
+       of them are LVT and 585 RVT, and the top meets setup at sign-off.
+       The spine register of slices 0 to 2 lies between their SRAMs and the
+       spine, and that of slice 3 and of the slices east of the spine
+       beside their SRAMs (plan, Result path, run 19).
 
 Second review
 -------------
@@ -196,7 +207,7 @@ Each is now a rule of the interface specification and a bench case.
    * - S3
      - serious
      - A clear starting one edge after a drain meets that vector on the write
-       port; either the row keeps its old sum or the update is lost.
+       port. Either the row keeps its old sum or the update is lost.
      - On a clear, readies fall and the engine waits until the tree, the bank
        pipelines and result reads are empty before it writes.
      - ``test=ordering``
@@ -206,8 +217,8 @@ Each is now a rule of the interface specification and a bench case.
        power-up, or a core reset stops a clear at row 60. Busy either clears
        with rows unknown or never clears.
      - The request is a level held in the register block until the core
-       reports completion; after a core reset a pending clear restarts at row
-       0, and a running clear finishes through a register reset.
+       reports completion. After a core reset a pending clear restarts at
+       row 0, and a running clear finishes through a register reset.
      - ``test=ordering``
    * - S5
      - serious
@@ -225,3 +236,75 @@ Each is now a rule of the interface specification and a bench case.
        port closes one edge after the drain ports. A read is ordered against
        drains by the rule of the interface specification.
      - ``test=ordering`` (reads on the edges around a core reset)
+
+Changes of run 10
+-----------------
+
+Run 10 changed the architecture in three places, each for a failing path or
+check of runs 05 and 09 (T1, T2 and T4). This review of those changes works
+from the run records and the RTL. T3 is a fault of the interface
+specification in the timing that T2 rests on, found by reading the register
+block's RTL and not by a simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 33 28 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - serious
+     - The spine's decision paths were the worst placed paths of run 05.
+       Its slot logic took 20 levels in one cycle and read -89 ps on routed
+       wires, and the leaf merge compared rows after the base adder.
+     - The leaf merge compares the bank and ``tag[8:2]``, which is exact
+       because a row adds the bank's base to ``tag[8:2]`` modulo 128. The
+       middle and root nodes compute the second pick for each possible
+       first pick in parallel from registered four-way compares, and count
+       slots up and down instead of adding.
+     - Assertion ``a_merge_dest`` (merge equals the destination compare),
+       the node assertions ``a_outputs_apart`` and ``a_banks_apart``,
+       ``test=window``, ``test=workload`` and ``test=distinct``. With T2,
+       placed setup at SS in the flow went from -74.9 ps (run 09) to +12 ps
+       (run 10).
+   * - T2
+     - serious
+     - Setup paths from the AXI ports failed in run 09. The inputs leave
+       677 ps of the register cycle inside the block, and the register
+       block sits 350 um from the east pins.
+     - The AXI address, write byte 0 and strobe are registered at every
+       register edge and decoded from those copies. A ready rises one
+       register edge after its valids, so the copies equal the pins on the
+       handshake edge.
+     - Assertions ``a_write_held`` and ``a_read_held``, ``test=registers``,
+       and setup at sign-off (runs 12 and 19)
+   * - T3
+     - minor
+     - The AXI readies come from registers loaded from the valids, so the
+       earliest handshake is on the second register edge with the valids
+       high, and the first after a register reset is on the second register
+       edge after ``cfg_rst_n`` is first seen high. The interface
+       specification gave no ready timing and put that first transfer on the
+       next register edge. A master or bench built from it expects each of
+       these transfers one register edge early.
+     - The interface specification now gives both edges (AXI4-Lite timing,
+       Resets).
+     - None. The edges are read from the register block's RTL. No bench
+       run judges them, and ``test=resets`` only reports the first
+       handshake after both resets.
+   * - T4
+     - serious
+     - Sign-off's port-skew item of the ``clocks`` check failed in run 09.
+       The divider sampled ``clk_reg_phase`` at the pin, so it was a port
+       register and could be clocked only 250 ps ahead of the core
+       registers.
+     - A port register takes the phase like any other input, and the
+       divider takes its complement one edge later, which is the same value
+       while the phase alternates. The divider is clocked about 460 ps
+       ahead of the core registers.
+     - Sign-off's ``clocks`` check (runs 10, 12 and 19), the four-state
+       reset check and ``test=resets`` (phase check against the bench's own
+       register clock)

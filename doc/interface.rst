@@ -281,12 +281,22 @@ AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
 
 The slave accepts a write when ``awvalid`` and ``wvalid`` are both high and
-no write response is waiting; ``awready`` and ``wready`` rise together for
-that one register cycle. The response follows one register cycle later and is
-held until ``bready``. A read is accepted when ``arvalid`` is high and no read
-data is waiting, and its data follows one register cycle later, held until
-``rready``. A read and a write of the same register accepted on one register
-edge return the value from before the write.
+no write response is waiting. The readies come from registers that are loaded
+from the valids. When register edge V sees ``awvalid`` and ``wvalid`` high,
+``bvalid`` low and ``awready`` low, ``awready`` and ``wready`` rise together
+after edge V, the write takes place on register edge V+1, and both readies
+fall after it. A write is therefore accepted on the second register edge with
+its valids high, at the earliest. ``bvalid`` and ``bresp`` are set on the
+handshake edge and held until ``bready``.
+
+Reads work the same way. When register edge V sees ``arvalid`` high and
+``rvalid`` and ``arready`` low, ``arready`` rises after edge V, the read takes
+place on register edge V+1, and ``rvalid``, ``rdata`` and ``rresp`` are set on
+that edge and held until ``rready``. A read and a write of the same register
+accepted on one register edge return the value from before the write.
+
+These edges are read from the register block's RTL. No bench run checks
+them.
 
 Resets
 ------
@@ -338,9 +348,11 @@ seen low is still taken, and then discarded.
 
 After ``rst_n`` is first seen high at edge k, drain readies can rise from edge
 k+1 and ``res_ready`` from edge k+2, each subject to its other conditions.
-After ``cfg_rst_n`` is first seen high, the AXI port accepts from the next
-register edge. A core reset does not stop the AXI port, and a register reset
-does not stop the drain or result ports beyond the enables that it clears.
+After ``cfg_rst_n`` is first seen high at register edge k, the AXI readies
+can rise after edge k+1, so the first AXI transfer takes place on register
+edge k+2 at the earliest. A core reset does not stop the AXI port, and a
+register reset does not stop the drain or result ports beyond the enables
+that it clears.
 
 Test mode
 ---------

@@ -9,7 +9,8 @@ four SRAM banks. The block runs at 1.485 GHz in ASAP7 and is built in two
 levels: ``psc_tile``, one 32-bit lane of the whole datapath, hardened once and
 placed 16 times, and ``psc_top``, which holds the control spine, the 32 SRAMs,
 the register block and the port logic. What is seen at the pins is specified
-in the interface document (PSC interface); this page covers how it is built.
+in the interface document (PSC interface), and this page covers how it is
+built.
 
 The datapath lives in the tiles and every decision lives in the spine. A tile
 has no reset and no state that it decides itself: it follows a control word
@@ -48,27 +49,34 @@ content of a register loaded on edge a+n.
      - bank issue registers (read address, kind)
      - middle add: two outputs per middle node; root controls registered
    * - a+6
-     - SRAM read address channel register; L8 bank controls registered
+     - SRAM read enable and row registered; ``bank_steer``, ``bank_load``
+       and ``bank_forward_*`` registered
      - root slot writes and operand registers
    * - a+7
-     - SRAM read edge; L9 bank controls registered
-     - root add: two outputs; L8 controls registered
+     - SRAM read edge; ``bank_add``, ``bank_chain`` and ``bank_zero``
+       registered
+     - root add: two outputs; ``bank_steer``, ``bank_load`` and
+       ``bank_forward_*`` registered at the tile
    * - a+8
-     - L10 bank controls registered; SRAM write address channel register
-     - bank lane and operand registers; L9 controls registered
+     - ``bank_retire`` registered; retire stage (``stage3_row``)
+     - bank lane and operand registers; ``bank_add``, ``bank_chain`` and
+       ``bank_zero`` registered at the tile
    * - a+9
-     - SRAM write address and enable at the pins
-     - ``sum`` register; L10 controls registered
+     - SRAM write enable and row registered (``sram_write``,
+       ``sram_write_row``)
+     - ``sum`` register; ``bank_retire`` registered at the tile
    * - a+10
      - SRAM write edge
      - history register ``hist <= sum``
 
 A vector is written to its bank on edge a+10, 11 cycles counting the accepting
-one, against the 14 that the sequencer allows. The three spare cycles are kept
-for a second broadcast stage should the broadcast not meet timing. Each middle
-and root stage is split into a select stage and an add stage, because a head
+one, against the 14 that the sequencer allows. The broadcast meets timing in
+one stage (run 19), and the other three cycles are spare. Each middle and root
+stage is split into a select stage and an add stage, because a head
 multiplexer, a 4:2 compressor and a 32-bit adder in one cycle need about 13
-logic levels, which miss 673.4 ps at SS even in LVT.
+logic levels. That is about 666 ps at SS even in LVT, against about 605 ps
+left of the 673.4 ps cycle after clock to output, setup and uncertainty. Both
+figures are estimates of the plan.
 
 Tile
 ----
@@ -118,8 +126,8 @@ is never written while full, and that the head it names holds a vector.
 
 Incoming vectors are those in the link registers for the middle nodes, and in
 the middle output registers for the root. Field layouts of the control ports
-are given in ``psc_pkg``; middle node m takes the m-th field of each ``mid_*``
-port.
+are given in ``psc_pkg``. Middle node m takes the m-th field of each
+``mid_*`` port.
 
 Bank pipelines
 ~~~~~~~~~~~~~~
@@ -188,10 +196,10 @@ the slot is empty. It picks at most two distinct destinations by rotating
 priority: the first valid candidate counting from the node's pointer gives
 the first destination, and the next candidate with another destination gives
 the second. After each send the pointer moves to the position after the first
-one served, so a waiting head is served within four sends. (A pointer that
-stepped every cycle, as first built, fell into step with the ready logic and
-starved half the ports of a busy bank.) The root also requires the second
-to be in another bank. Every candidate with a picked destination is added into
+one served, so a waiting head is served within four sends. (A shared pointer
+that stepped every cycle would fall into step with the ready logic and starve
+half the ports of a busy bank, as run 07 showed.) The root also requires the
+second to be in another bank. Every candidate with a picked destination is added into
 that output. Heads that are taken leave their slot. An incoming vector that is
 not taken, or whose slot is not empty, is written at the slot's tail.
 
@@ -203,7 +211,7 @@ Credits
 
 Middle node m output k feeds root position 2m+k. The spine keeps a credit
 count for each root slot, starting at ``BUFFER_DEPTH``. A middle node uses an
-output only while its credit is above zero; sending takes one credit, and the
+output only while its credit is above zero. Sending takes one credit, and the
 credit returns when the vector leaves the root, from its slot or by bypass.
 With the credit returned on the edge of the root decision, three credits are
 in flight in steady traffic, so a depth of 3 still sustains a vector per
@@ -213,8 +221,9 @@ banks, which never stall, so the tree cannot deadlock.
 Drain ready
 ~~~~~~~~~~~
 
-``drain<p>_ready`` is a register, loaded each edge. For the middle slot that
-port p feeds (position ``p mod 4`` of middle node ``p / 4``), the spine counts
+``drain<p>_ready`` is the AND of a ready register, loaded each edge, and the
+registered core reset. For the middle slot that port p feeds (position
+``p mod 4`` of middle node ``p / 4``), the spine counts
 the entries stored after the decision made in the current cycle, plus the
 vector in the port register, plus one if the ready register is high, since a
 transfer may take place on the coming edge. Ready is set while that count is
@@ -255,10 +264,12 @@ same bank is clearing returns zero, applied at the spine register.
 
 The spine register of a slice is placed where the timing-driven placement
 balances its two stages, the SRAM read with the multiplexer and the run on
-to the east port. For the slices west of the spine it lies between the
-slice's SRAMs and the spine, and for those east of it beside the SRAMs,
-since a register at the spine would send their data back west and then east
-again. In run 15 the mean x of each slice's 64 registers was:
+to the east port. For slices 0 to 2 it lies between the slice's SRAMs and
+the spine. For slice 3, whose SRAMs end 22 um short of the spine, and for
+the slices east of the spine it lies beside the SRAMs, within 20 um of their
+centre. A register at the spine would send the data of an east slice back
+west and then east again. In run 19 the mean x of each slice's 64 registers
+was:
 
 .. list-table::
    :header-rows: 1
@@ -270,39 +281,43 @@ again. In run 15 the mean x of each slice's 64 registers was:
    * - 0
      - 48
      - 238
-     - 572
+     - 568
    * - 1
      - 145
      - 305
-     - 505
+     - 501
    * - 2
      - 242
      - 324
-     - 486
+     - 483
    * - 3
      - 339
      - 336
-     - 474
+     - 471
    * - 4
      - 465
      - 485
-     - 325
+     - 322
    * - 5
      - 562
      - 569
-     - 241
+     - 237
    * - 6
      - 658
      - 668
-     - 142
+     - 139
    * - 7
      - 755
      - 764
-     - 46
+     - 42
 
-The spine starts at x = 385 um and the east port registers stand at about
-810 um. Both stages use LVT scan flops (``lvt_registers`` in the top's
-settings), because with RVT flops they missed setup by 3 to 13 ps (run 11).
+The spine starts at x = 385 um and the east port registers stand at a mean
+x of 806 um. The flow makes the registers of both stages LVT scan flops at
+the scan swap (``lvt_registers`` in the top's settings), because with RVT
+flops they missed setup by 3 to 13 ps (run 11). Timing repair after
+placement may then return registers that have slack to RVT, and nothing in
+the flow keeps them LVT. In run 19 the routed top has 439 of the 1,024
+registers in LVT and 585 in RVT, and setup passes at sign-off.
 
 Registers and clocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -320,13 +335,14 @@ write address, the write data's low byte and its strobe are registered on
 every register edge and decoded from those copies. A ready rises one edge
 after its valids, and the master holds a transfer's address and data until
 the handshake, so the copies equal the pins on the handshake edge, which the
-RTL asserts. The responses come on the same edges as before.
+RTL asserts. The write response and the read data are set on the handshake
+edge.
 
 Note that ``clk_reg`` comes out of a register on ``clk``, so in a zero-delay
 simulation the register domain sees the core values of the shared edge,
 one register cycle earlier than the hardware, whose clock tree makes it take
 the old ones. Only the clear handshake's levels and the counters cross in
-that direction, and both work either way; the interface allows counter reads
+that direction, and both work either way. The interface allows counter reads
 that much latitude.
 
 Module boundaries
@@ -396,10 +412,10 @@ accepting edge e at the east port register.
      - registered event counts of one edge
    * - ``clear_request``, ``clear_done``, ``clear_active``
      - register block, bank control
-     - level handshake: the request stays set until ``clear_done`` is seen;
-       ``clear_done`` stays set until the request falls; ``clear_active`` is
-       high from the start of the wait for an empty tree until the last row is
-       written
+     - level handshake. The request stays set until ``clear_done`` is seen,
+       and ``clear_done`` stays set until the request falls. ``clear_active``
+       is high from the start of the wait for an empty tree until the last
+       row is written
 
 The SRAM wrapper ``psc_sram_2p`` ties both clock pins to ``clk`` and the write
 mask to ones. Its read data holds until the next read.
@@ -412,7 +428,7 @@ accepted from 3 to 10. The plan put a tile at about 19,000 cells and the top's
 own logic at about 25,000, as placed. At the planned depth of 8 the tile's
 first synthesis gave 12,869 cells, because the slot heads map to AND-OR
 selects and the adders to few large cells, so we set the depth to 10, the top
-of the range (run 01). The corrected planned sizes are then:
+of the range (run 01). The planning figures of run 01 at depth 10 were:
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +452,32 @@ of the range (run 01). The corrected planned sizes are then:
 The top's placed count includes 4,797 port buffers and 2,048 tie cells for
 the SRAM write masks. Figures are from run 01.
 
+As built in run 19 the sizes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - as placed
+     - as routed
+     - flops
+   * - ``psc_tile`` (each of 16)
+     - 14,312
+     - 16,513
+     - 17,886
+     - 6,156
+   * - ``psc_top``, own logic
+     - 12,773
+     - 26,873
+     - 39,346
+     - 3,347
+
+The tile's placed and routed counts include its 1,043 tap cells, as the
+utilization check counts them, and its routed cell area is 3,433.8 um2 with
+the taps. The top's counts leave out its 7,600 tap cells and the fill. The
+flops are those of the scan chains.
+
 Floorplan
 ---------
 
@@ -455,15 +497,15 @@ spine in the middle and the register and result ports at the east end.
 Tile
 ~~~~
 
-The tile is 44.928 x 112.59 um. Its width is the 48.384 um lane pitch, 28 times
-1.728 um, less a 3.456 um plain channel, so that its pins and its 832 sites
-stay on the grid of every routing layer. The height came from the routed
-design: synthesis gave 2,659 um2, the scan flops raise it to 3,108 um2, and
-port buffers, the clock tree and about 1,000 hold buffers bring the routed
-tile to 3,430 um2. At 68% with the taps that takes 417 rows of 0.27 um. The
-drain lanes enter on the south edge, port 0 bit 0 at the west end. The north
-edge carries, west to east, banks 0 and 1, the leaf and middle controls, the
-clock and scan pins with the root controls, and banks 2 and 3. Data flows
+The tile is 44.928 x 112.59 um. Its width is the 48.384 um lane pitch, 28
+times 1.728 um, less a 3.456 um plain channel, so that its pins and its 832
+sites stay on the grid of every routing layer. The height came from the routed
+design. In run 19 synthesis gave 2,659 um2, the scan flops raise it to 3,108
+um2, and port buffers, the clock tree and about 1,000 hold buffers bring the
+routed tile to 3,434 um2 with its taps. At 68% that takes 417 rows of 0.27 um.
+The drain lanes enter on the south edge, port 0 bit 0 at the west end. The
+north edge carries, west to east, banks 0 and 1, the leaf and middle controls,
+the clock and scan pins with the root controls, and banks 2 and 3. Data flows
 north: leaves at the south, middle nodes in the middle, the root and the bank
 pipelines at the north edge beside the SRAM data pins.
 
@@ -472,59 +514,68 @@ Top
 
 The die is 822.528 x 193.05 um (4.26 to 1):
 
-* width: half a channel (1.728 um) at each end, 16 tiles at a 48.384 um
-  pitch, a 32.832 um spine, and a 20.736 um east strip;
-* height: a 5.94 um south strip for the drain port buffers, the 112.59 um
-  tiles, a 40.23 um channel, and the 33.6 um SRAM row, whose bottom edge sits
-  on the M4 track pitch.
+* Width, west to east: half a channel (1.728 um), tiles 0 to 7, a
+  32.832 um spine, tiles 8 to 15 and a 20.736 um east strip. The 16 tiles
+  are 44.928 um wide, and within each half of eight a 3.456 um channel
+  separates neighbours, 14 channels in all. The sum is
+  1.728 + 16 x 44.928 + 14 x 3.456 + 32.832 + 20.736 = 822.528 um.
+* Height, south to north: a 5.94 um south strip for the drain port buffers,
+  the 112.59 um tiles, a 40.23 um channel, and the 33.6 um SRAM row, whose
+  bottom edge sits on the M4 track pitch.
 
 The SRAMs stand at R0 with their pins facing west, four per slice, centred
-over the channel between tiles 2s and 2s+1, each with a 4.032 um escape gap.
-The tiles use M1 to M6, so the top crosses them on M7 alone; horizontal top
-wiring runs in the channel, the south strip and on M6 over the SRAM row.
+over the channel between tiles 2s and 2s+1, each with an escape gap of
+4.024 um on its west side (run 19). The tiles use M1 to M6, so the top
+crosses them on M7 alone. Horizontal top wiring runs in the channel, the
+south strip and on M6 over the SRAM row.
 The plain channels between tiles carry supply straps only, and are blocked
 to signal wires on M2 to M6 like the tiles.
-The east strip holds the result and register port registers in a region of
-their own.
+The east strip holds the result port registers in a region of their own.
+The register block's AXI port registers stand with the rest of the register
+block in a region over the spine (run 19).
 
 Clocks
 ------
 
 ``clk`` enters at the middle of the south edge. The budget from the pin to any
-flop or SRAM is 640 ps for ``clk`` and 760 ps for ``clk_reg``, with at most 380
-ps of it inside a tile, and skew is held to 120 ps across the block and 60 ps
-within a tile. The farthest tile clock pin is about 500 um of trunk from the
-clock pin, so we hold a tile's own tree to 300 ps and leave about 340 ps for
-the trunk. The trunk runs up the spine and along the channel from strong
-LVT buffers on M7 and M6, and taps each tile's clock pin. With RVT buffers
-the tiles' flops saw ``clk`` about 655 ps after the pin (run 11), and with
-LVT 578 ps at most (run 12). The top's own registers
-are balanced to the mean arrival at the tiles' flops, because the port
-budgets count from the mean of all registers, which in a flat view is the
-tiles' flops' mean. The tile's timing view gives only its shortest and
-longest clock paths, so the tile's flow also writes the flops' mean
-insertion (206.8 ps at SS, 17.7 ps above the paths' midpoint), and the top
-adds the difference. The balance is made in two steps: latency buffers on
-the global routes, and a trim on the extracted detailed routes that brings
-the registers to 5 ps after the flops (588.7 against 582.5 ps at SS in run
-18). The SRAM clock pins are tapped about 50 ps ahead of the register
-leaves, so that the SRAMs' 50 ps input hold needs few buffers and their
-read data gains the same time. ``clk_reg`` is a divide-by-2 clock defined
-on the output of the register clock select.
+flop or SRAM is 640 ps for ``clk`` and 760 ps for ``clk_reg``, with at most
+380 ps of it inside a tile, and skew is held to 120 ps across the block and 60
+ps within a tile. The farthest tile clock pin is about 500 um of trunk from
+the clock pin, so we hold a tile's own tree to 300 ps and leave about 340 ps
+for the trunk. The trunk runs up the spine and along the channel from strong
+LVT buffers on M7 and M6, and taps each tile's clock pin. With RVT buffers the
+tiles' flops saw ``clk`` about 655 ps after the pin (run 11), and with LVT 578
+ps at most (run 12). After closure the registers, the tiles' flops included,
+see ``clk`` 510.8 to 589.3 ps after the pin at SS (run 19). The top's own
+registers are balanced to the mean arrival at the tiles' flops, because the
+port budgets count from the mean of all registers, which in a flat view is the
+tiles' flops' mean. The tile's timing view gives only its shortest and longest
+clock paths, so the tile's flow also writes the flops' mean insertion (206.8
+ps at SS, 17.7 ps above the paths' midpoint, run 19), and the top adds the
+difference. The balance is made in two steps: latency buffers on the global
+routes, and a trim on the extracted detailed routes that brings the registers
+to 5 ps after the flops (588.7 against 582.5 ps at SS in run 19). The SRAM
+clock pins are tapped about 50 ps ahead of the register leaves, so that the
+SRAMs' 50 ps input hold needs few buffers and their read data gains the same
+time. ``clk_reg`` is a divide-by-2 clock defined on the output of the register
+clock select.
 
 The divider does not take ``clk_reg_phase`` straight from the pin. A port
 register takes the phase at the core registers' mean arrival, like every other
 input, and the divider takes that register's complement one edge later, which
 is the same value while the SoC alternates the phase. The divider is then no
-port register, and we clock it about 460 ps ahead of the core registers. Its
-clock to output, the register clock select and the register clock's own tree
-take 400 to 440 ps, so the register clock's leaves can be brought to the core
+port register, and we clock it about 460 ps ahead of the core registers (the
+flow's ``divider_advance``). Its clock to output, the register clock select
+and the register clock's own tree take about 425 to 445 ps on the global
+routes (run 19), so the register clock's leaves can be brought to the core
 registers' mean, inside their 760 ps budget. In scan shift the register
 block takes ``clk`` through the select and skips the divider, so its leaves
-lead the core's by about 80 ps at FF, and its paths into the spine carry
-hold buffers on their branches for that mode. With the divider sampling the pin
-itself, as first built, it could lead by only 250 ps (the 270 ps phase budget
-left no more), and the leaves came to 766 to 808 ps after routing.
+lead the core's by about 80 ps at FF (run 18), and its paths into the spine
+carry hold buffers on their branches for that mode. A divider that samples
+the pin itself can be clocked only 250 ps ahead, because the 270 ps phase
+budget leaves no more. In run 05 that left the register clock's leaves at
+735.8 ps on the global routes, close to their budget, and in run 09
+sign-off's clock check failed on the divider's port skew.
 
 Tile port budgets
 -----------------
@@ -577,18 +628,22 @@ Scan and Vt
 Flops are swapped to scan flops after the floorplan and stitched by location
 after global placement, in chains of at most 1,200 flops inside one
 partition: six in each tile and four in the top, 100 in all. The kit's scan
-flop has only an inverted output, so chains invert. Clock gates take
+flop has only an inverted output, so a chain inverts when it holds an odd
+number of inversions, flops and inverters together. In run 19 the top's
+chains 96 to 98 invert and the other 97 chains do not. Clock gates take
 ``scan_en`` as their test enable.
 
 Synthesis maps with RVT first, so that flops and clock buffers are RVT, and
 uses LVT and SLVT only where timing asks for them. The tile's flops stay
-RVT. At the top the trunk buffers and the 1,024 result bus registers are
-LVT, and the repair may choose LVT scan flops, because the top's registers
-drive wires of up to 650 um and LVT takes about 30 ps off their clock to
-output at SS. Each partition must stay at or below 32% SLVT cells and at or
-above 35% RVT cells with every timing and clock target met. The routed tile
-has 4.6% SLVT and 85.0% RVT (run 10), and the routed top 17.9% SLVT, 13.3%
-LVT and 68.8% RVT (run 12).
+RVT. At the top the trunk buffers are LVT, the flow makes the 1,024 result
+bus registers LVT, and the repair may choose LVT scan flops, because the
+top's registers drive wires of up to 650 um and LVT takes about 30 ps off
+their clock to output at SS (run 12). The repair may also return result bus
+registers to RVT, and 585 of them are RVT in run 19 (see Result path). Each
+partition must stay at or below 32% SLVT cells and at or above 35% RVT cells
+with every timing and clock target met. The routed tile has 4.6% SLVT, 10.3%
+LVT and 85.1% RVT, and the top's own routed cells 20.0% SLVT, 12.7% LVT and
+67.3% RVT (run 19).
 
 RTL freeze
 ----------
@@ -611,11 +666,12 @@ The outlines at freeze:
    * - ``psc_tile``
      - 44.928 x 112.59
      - 44.928 x 112.59 (the core is the die)
-     - 417 rows of 0.27 um at 832 sites of 0.054 um; routed cell area
-       3,433.4 um2 in 5,058.4 um2 is 67.9%, against 68%
+     - 417 rows of 0.27 um at 832 sites of 0.054 um. Routed cell area
+       3,433.8 um2 in 5,058.4 um2 is 67.9%, against 68% (run 19)
    * - ``psc_top``
      - 822.528 x 193.05
      - 821.988 x 192.51 (0.27 um inset on each side)
-     - 16 tiles at the 48.384 um lane pitch, the 32.832 um spine, the
-       20.736 um east strip and two half channels across; the south strip,
-       the tiles, the channel and the SRAM row up (see Floorplan)
+     - half a channel, 16 tiles of 44.928 um with 14 channels of
+       3.456 um, the 32.832 um spine and the 20.736 um east strip across.
+       The south strip, the tiles, the channel and the SRAM row up (see
+       Floorplan)

@@ -16,6 +16,22 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - overflow
      - DRC count
      - area
+   * - r01 psc_tile
+     - synthesis at depths 3, 8 and 10, then routed at depth 10
+     - met at synthesis
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r01 psc_top
+     - placement at depth 10
+     - not recorded
+     - not recorded
+     - not recorded
+     - -
+     - not routed
+     - not recorded
    * - r02 psc_tile
      - sign-off, all but the testbench checks
      - 21.8
@@ -48,6 +64,22 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 157 edges after repair (201 tracks first)
      - not routed
      - 95413 (with the macros)
+   * - r06 psc_top
+     - RTL only: sign-off's bench, coverage and mutants checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r07 psc_top
+     - RTL only: bench probe of a busy bank, pointer per node
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r08 psc_tile
      - sign-off, SIGNOFF PASS
      - 18.9

@@ -1,4 +1,4 @@
-// Stimulus helpers of psc_tb
+// Stimulus functions of psc_tb
 package psc_tb_pkg;
 
   import psc_pkg::*;
