@@ -208,3 +208,66 @@ handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views)) tests/cas
 	  rm $(TILE).func.slow.sdc && cat $(CURDIR)/$(HANDOFF_DIR)/$(TILE).func.slow.sdc \
 	  $(CURDIR)/tests/cases/handoff/missing_port.sdc > $(TILE).func.slow.sdc)
 	$(call negative_case,spef_missing,$(TILE).spef is missing,rm $(TILE).spef)
+
+# Timing views against the netlists
+# Each level's view at SS and FF is timed as one cell in a wrapper, under its
+# hand-off functional constraints, and every port's worst setup and hold
+# slack must come within COMPARE_TOLERANCE ps of the netlist's with its
+# parasitics. The top's register port is timed on clk_reg, which the view
+# does not have, so its budgets are left out.
+COMPARE_DIR := $(HANDOFF_WORK)/compare
+COMPARE_CORNERS := slow fast
+COMPARE_TOLERANCE := 2.0
+compare_internal.$(TILE) :=
+compare_internal.$(TOP) := \yclk_reg\y reg_clock_root \ysram\y \$$axi_
+compare_not_compared.$(TILE) :=
+compare_not_compared.$(TOP) := s_axi_*
+
+# $(call handoff_compare,LEVEL,CORNER,SIDE,FOLDER,OUT,LOG)
+handoff_compare = DESIGN=$(1) CORNER=$(2) SIDE=$(3) HANDOFF=$(4) WORK_DIR=$(COMPARE_DIR) \
+  MACRO_LEFS="$(handoff_kit_lefs.$(1))" MACRO_LIBS="$(handoff_kit_libs.$(1))" PARTITIONS="$(handoff_partitions.$(1))" \
+  LIB_FILES="$(call corner_lib_files,$(2))" INTERNAL_NAMES='$(compare_internal.$(1))' \
+  NOT_COMPARED='$(compare_not_compared.$(1))' TOLERANCE=$(COMPARE_TOLERANCE) \
+  OUT=$(5) REFERENCE=$(COMPARE_DIR)/$(1).netlist.$(2).slacks \
+  $(CHECK_TOOL) flow/handoff/compare.tcl > $(6) 2>&1; status=$$?; \
+  if grep -E '\[(WARNING|ERROR) |^Error' $(6); then status=1; fi; \
+  grep -E '^(PASS|FAIL) ' $(6); grep -q '^PASS $(1) $(2) $(3)' $(6) || status=1
+
+define handoff_compare_netlist
+$(COMPARE_DIR)/$(1).netlist.$(2).slacks: $(HANDOFF_DIR)/SHA256SUMS flow/handoff/compare.tcl
+	@mkdir -p $(COMPARE_DIR)
+	@$$(call handoff_compare,$(1),$(2),netlist,$(HANDOFF_DIR),$$@.new,$$@.log); \
+	  test $$$$status -eq 0 && mv $$@.new $$@
+endef
+
+COMPARE_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(COMPARE_CORNERS),handoff-compare-$(level)-$(corner)))
+.PHONY: handoff-compare $(COMPARE_CHECKS)
+handoff-compare: $(COMPARE_CHECKS)
+
+define handoff_compare_view
+handoff-compare-$(1)-$(2): $(COMPARE_DIR)/$(1).netlist.$(2).slacks
+	@$$(call handoff_compare,$(1),$(2),view,$(HANDOFF_DIR),$(COMPARE_DIR)/$(1).$(2).differences,$(COMPARE_DIR)/$(1).view.$(2).log); \
+	  test $$$$status -eq 0
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(COMPARE_CORNERS),\
+  $(eval $(call handoff_compare_netlist,$(level),$(corner)))\
+  $(eval $(call handoff_compare_view,$(level),$(corner)))))
+
+# Negative test of the comparison: a tile view whose hold checks on one
+# input are zero reads that input's hold slack too high, and must fail.
+COMPARE_NEGATIVE_PIN := drain_lane[0]
+compare_negative_views := $(TILE).lef $(TILE).v $(TILE).spef $(TILE).func.fast.sdc
+
+.PHONY: handoff-compare-negative
+handoff-compare-negative: $(COMPARE_DIR)/$(TILE).netlist.fast.slacks tests/cases/handoff/zero_hold.awk
+	@rm -rf $(COMPARE_DIR)/negative && mkdir -p $(COMPARE_DIR)/negative
+	@for view in $(compare_negative_views); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(COMPARE_DIR)/negative/$$view; done
+	@awk -v pin='("$(COMPARE_NEGATIVE_PIN)")' -f tests/cases/handoff/zero_hold.awk \
+	  $(HANDOFF_DIR)/$(TILE).fast.lib > $(COMPARE_DIR)/negative/$(TILE).fast.lib
+	@{ $(call handoff_compare,$(TILE),fast,view,$(COMPARE_DIR)/negative,$(COMPARE_DIR)/negative.differences,$(COMPARE_DIR)/negative.log); } > /dev/null; \
+	  if [ $$status -eq 0 ]; then echo "FAIL negative zero_hold: the comparison passed"; exit 1; fi; \
+	  grep -q -F 'read more than $(COMPARE_TOLERANCE) ps over the netlist;' $(COMPARE_DIR)/negative.log \
+	    || { echo "FAIL negative zero_hold: no verdict on the view in $(COMPARE_DIR)/negative.log"; exit 1; }; \
+	  grep -q -F '$(COMPARE_NEGATIVE_PIN) hold' $(COMPARE_DIR)/negative.differences \
+	    || { echo "FAIL negative zero_hold: $(COMPARE_NEGATIVE_PIN) was not compared"; exit 1; }; \
+	  echo "PASS negative zero_hold: $$(grep -F '$(COMPARE_NEGATIVE_PIN) hold' $(COMPARE_DIR)/negative.differences)"
