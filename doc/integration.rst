@@ -98,18 +98,34 @@ must apply its own, as sign-off does on the tile's views. The shift mode has
 no view, so scan timing at the chip uses the netlist, its parasitics and the
 shift constraints.
 
-We compared the top's view with its netlist once, on run 12's layout, and
-have not repeated it on run 19's. A
-wrapper holding ``psc_top`` as one cell was timed by OpenSTA at SS and at FF
-with the budgets of the hand-off constraints, ``BUFx2_ASAP7_75t_R`` on every
-input, 10 fF on every port (``clk`` included, as the constraints have it)
-and 5% derates. The worst setup and hold slack of the drain, ready and
-result ports then came within 0.9 ps of the netlist's with its parasitics,
-for example 10.9 ps against 10.0 ps of setup on the drain data at SS, and
-76.6 ps against 76.6 ps on ``res_data``. Without the 10 fF on ``clk`` the
-outputs read about 42 ps more setup slack at SS, and without the derates the
-view read up to 39 ps optimistic. This comparison is not part of
-``make handoff-check``.
+``make handoff-compare`` times each level's view against its netlist at SS
+and FF. A wrapper holds the level as one Liberty cell and is timed under the
+hand-off functional constraints, driving cells, loads and derates included.
+The netlist is timed with its parasitics under the same constraints, and the
+worst setup and hold slack of every port must not read more than 2 ps higher
+in the view than in the netlist, since a view that reads high would hide a
+miss at the chip. A view that reads low only costs margin, and such ports are
+counted. The clock port is left out, because in the netlist it carries every
+internal path, and so are the top's AXI ports, whose budgets are on
+``clk_reg``, a clock inside the top that the view does not have.
+
+On run 19's views the tile passes at both corners (1,398 slacks each) and
+reads at most 1.2 ps high. One input reads more than 2 ps low:
+``sram_rdata[63]``, whose hold slack is 16.1 ps lower in the view at SS. The
+top passes at FF and fails at SS on one port of 9,626 slacks: ``cfg_rst_n``
+reads 50.0 ps of hold slack in the view and 47.5 ps in the netlist, 2.6 ps
+high. The lowest reading is ``res_req`` hold, 4.9 ps low. Traced at SS, the
+view's clock side of the ``cfg_rst_n`` check is 8.0 ps shorter than the
+netlist's, and the driving cell's delay into the input is 5.4 ps shorter
+(52.5 against 57.9 ps, into the view's lumped pin capacitance instead of the
+routed net). We have not found why the clock side differs. The chip team
+should take 2.6 ps off the view's hold slack on ``cfg_rst_n``, or time that
+input from the netlist.
+
+The comparison is not part of ``make handoff-check``.
+``make handoff-compare-negative`` sets the hold checks of one tile input to
+zero in a copy of the fast view, and passes only if the comparison then fails
+on that input.
 
 Parasitics
 ~~~~~~~~~~

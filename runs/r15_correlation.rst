@@ -166,7 +166,10 @@ sign-off's does (214.1 against 225.4 ps mean), to the top's registers
 7.3 ps earlier and to the SRAMs 10.3 ps earlier. The flow extracts with its
 router's own engine and sign-off with OpenROAD's, from the same rules file
 and now the same via resistances; we did not find the rest of the
-difference.
+difference. It is not the way the parasitics are read: on run 19's routed
+top, reading the SPEF once for both corners and once per corner
+(``read_spef -corner``) gave the same worst setup and hold slack at SS and
+FF, to 0.01 ps.
 
 Margins
 -------
@@ -178,7 +181,7 @@ which covers the 9 to 10 ps mean hold optimism into the tiles and SRAMs,
 and 5 ps above setup, where the flow is pessimistic on average. Sign-off of
 run 15 gave 7.0 ps of setup at SS and 4.6 ps of hold at FF in the
 functional mode, and its one miss (0.5 ps, shift mode) was on a path that
-the shift repair had left out (see ``runs/r18_top_closure.rst``). A single
+the shift repair had left out (see "Runs 13 to 18", Shift-mode hold). A single
 endpoint can still be up to 15 ps optimistic, so the margins are no
 guarantee; each layout is judged by sign-off itself.
 

@@ -25,7 +25,7 @@ every output that much hold against the flat mean. Three causes added up:
   The tile's view session now writes the mean (``psc_tile.slow.insertion``)
   and the top adds the 17.7 ps difference.
 * The flow's extraction gave the vias no resistance and so read the top's
-  clock early against sign-off (``runs/r15_correlation.rst``).
+  clock early against sign-off (record "Runs 12 to 15: flow timing against sign-off").
 * On the detailed routes the top's registers came out 8 to 11 ps earlier
   against the tiles' flops than on the global routes. The routed repair
   stage now measures both on the extracted clock and trims the registers,

@@ -92,7 +92,7 @@ nothing else on the machine. They rebuilt no layout. The hand-off build wrote
 30 files and ``SHA256SUMS`` into ``build/handoff``, the GDS, LEF, Liberty at
 SS, TT and FF, netlist, scan chain list, SPEF, the SDC of each mode at each
 corner and the Vt mix of both levels, and the read-back passed all 15 of its
-sessions (``doc/integration.rst`` lists the files).
+sessions (the Integration notes list the files).
 
 Release bars
 ------------
@@ -116,6 +116,19 @@ written run 19's figures into that checkout's ``runs/signoff.csv``; the copy
 was then reset to the committed file, which still held run 12's figures,
 before the checkout was updated, and the release run compared against it.
 The committed ``runs/signoff.csv`` now holds run 19's figures (cell area
-5,062.1 um2). The top's ``--release`` run against it is open, and release
-1.0 is not tagged until it passes.
+5,062.1 um2).
+
+Both levels' ``--release`` runs were then repeated in a fresh clone of
+commit cca8c03, on the same layouts (the flow's inputs are unchanged since
+76e17f8, so make rebuilt nothing), the top with ``-j 8`` and the tile beside
+it with ``-j 4``. Both passed, the top's ``record`` included
+(``runs/excerpts/r19_release_cca8c03.txt``)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS psc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS psc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's run took about 52 minutes and the tile's about 33.
 

@@ -18,7 +18,7 @@ in both modes at SS and FF, clock insertion and skew, utilization, Vt mix,
 and the floorplan and scan targets. `signoff` is the installed sign-off
 command that the project needs; only its SIGNOFF PASS counts as signed off.
 The table gives the specification's targets against the measured figures;
-each names the run in [runs/](runs/runs.rst) that made it.
+each names the run that made it, as listed in the [table of runs](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,22 +44,22 @@ run column names an earlier run. Closed: every check above. Still open or
 thin: the margins are small (8.2 ps of setup and 2.5 ps of hold at sign-off,
 5.3 ps of flat setup at the outputs), and single endpoints can read up to
 15 ps better in the flow's extraction than in sign-off's
-([runs/r15_correlation.rst](runs/r15_correlation.rst)). The SRAM timing is
-an estimate from a typical-only view, and the power leaves out glitches.
+([Runs 12 to 15: flow timing against sign-off](runs/r15_correlation.rst)).
+The SRAM timing is an estimate from a typical-only view, and the power
+leaves out glitches. The top's timing view reads the hold slack of
+`cfg_rst_n` 2.6 ps above its netlist at SS, so `make handoff-compare`
+fails there (Integration notes, Timing views).
 
 ## Release 1.0
 
-Release 1.0 is prepared but not yet tagged. Its layouts are those of commit
-76e17f8, which `make signoff` signed off at both levels from a clean
-checkout (run 19); the release commit adds documents, run records and the
-hand-off scripts, and changes no input of either level's flow or sign-off.
-`signoff run --release` passed on the tile (28 checks). On the top it passed
-29 checks and failed `record`, which compares the run's figures with
-`runs/signoff.csv`: that checkout's copy had been reset to the run 12
-figures before the run, so the top's cell area of 5,062.1 um2 was compared
-with 5,334 um2. The committed `runs/signoff.csv` holds run 19's figures. The
-tag `v1.0` waits for the top's `--release` run against it, which takes
-about an hour. The release contains:
+Release 1.0 is prepared. Its layouts are those of commit 76e17f8, which
+`make signoff` signed off at both levels from a clean checkout (run 19).
+Later commits add documents, run records, the hand-off scripts and their
+checks, and change no input of either level's flow. `signoff run
+--release` passed at both levels on commit cca8c03: `psc_tile` with 28
+checks and `psc_top` with 30, its `record` of run 19's figures included
+([Run 19](runs/r19_signoff.rst), Release bars). The tag `v1.0` goes on the
+commit that records the same runs repeated on the final sources. The release contains:
 
 * the RTL, the testbench and reference model, and the constraints;
 * the flow of both levels from RTL to GDS, with its settings and the routed
@@ -67,19 +67,23 @@ about an hour. The release contains:
 * the sign-off configurations with the specification's locked limits, and
   an empty `signoff/pending`;
 * the hand-off views of both levels, built by `make handoff` and read back
-  by `make handoff-check` ([doc/integration.rst](doc/integration.rst));
-* the run records in [runs/](runs/runs.rst), the release run being
-  [run 19](runs/r19_signoff.rst).
+  by `make handoff-check` ([Integration notes](doc/integration.rst));
+* the hand-off views' timing compared with the netlists by
+  `make handoff-compare`, which fails at SS on one port of the top
+  (`cfg_rst_n` hold reads 2.6 ps high in the view);
+* the run records in the [table of runs](runs/runs.rst), the release run
+  being [Run 19](runs/r19_signoff.rst).
 
 Known limits of the release: the timing margins above, the SRAM's
-typical-only view, power without glitches, and a top timing view without
-on-chip-variation derates, which the chip's timer must apply itself.
+typical-only view, power without glitches, a top timing view without
+on-chip-variation derates, which the chip's timer must apply itself, and
+that view's hold on `cfg_rst_n`, 2.6 ps above the netlist's at SS.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
 (die and core), 67.9% utilized routed against 68%; the top's die is
 822.528 x 193.05 um with a core of 821.988 x 192.51 um. From freeze on an
 RTL change needs a reason from a report, a review or a failing test (see
-the specification, RTL freeze).
+the PSC design plan, RTL freeze).
 
 ## Layout
 
@@ -91,7 +95,7 @@ the specification, RTL freeze).
 | `flow/` | one Tcl script per stage, level settings, make includes, the hand-off scripts (`flow/handoff/`) |
 | `tools/` | tool command lines, synthesis script, equivalence set-up, tool versions |
 | `scripts/` | the project's own checks (utilization, Vt mix, floorplan and scan targets, clock tree, scan shift, flat timing, hand-off GDS) and the GDS merge |
-| `tests/cases/` | inputs of the hand-off read-back's negative test |
+| `tests/cases/` | inputs of the negative tests of the hand-off read-back and view comparison |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
@@ -100,7 +104,7 @@ the specification, RTL freeze).
 
 The flow needs the machine's tools: the `signoff` command, the team's
 synthesis, place-and-route, simulation and equivalence tools (see
-[tools/README.rst](tools/README.rst)), OpenROAD, Verilator, Yosys, KLayout
+[tools/](tools/README.rst)), OpenROAD, Verilator, Yosys, KLayout
 and its Python module for `python3`, with the ASAP7 platform under
 `$FLOW_HOME`.
 
@@ -112,6 +116,7 @@ make signoff           # every level from a clean checkout, then sign-off
                        # (SIGNOFF_FLAGS="-j 8 --record" for a recorded run)
 make handoff           # hand-off views of both levels in build/handoff
 make handoff-check     # every hand-off view read back in a fresh session
+make handoff-compare   # each level's timing view against its netlist
 ```
 
 `build/` holds every result and can be deleted at any time. Stages are redone
@@ -129,7 +134,7 @@ level is merged by KLayout (`scripts/gds_merge.py`).
 
 The hand-off views (GDS, LEF, Liberty, netlists, scan chain lists, SPEF,
 SDC by mode and corner, Vt mix) are written from the routed layouts of both
-levels and listed in [doc/integration.rst](doc/integration.rst). Their
+levels and listed in the [Integration notes](doc/integration.rst). Their
 timing sessions are single-threaded, so `make -j 4 NUM_CORES=1 handoff`
 keeps to four threads. `make handoff-check-negative` shows the read-back
 failing on broken copies of the tile's views.
