@@ -81,7 +81,8 @@ records, the routed picture's size and the hand-off scripts only; no input
 of either level's flow or sign-off changed (``git diff --stat 76e17f8`` over
 ``flow/scripts``, ``flow/tile``, ``flow/top``, the level make files,
 ``constraints``, ``rtl``, ``tb``, ``model``, ``signoff`` and the tool set-up
-lists only ``flow/top/picture_routed.tcl``).
+lists only ``flow/top/picture_routed.tcl`` and the first-line comment of
+``tb/psc_tb_pkg.sv``).
 
 Hand-off
 --------
@@ -93,6 +94,36 @@ nothing else on the machine. They rebuilt no layout. The hand-off build wrote
 SS, TT and FF, netlist, scan chain list, SPEF, the SDC of each mode at each
 corner and the Vt mix of both levels, and the read-back passed all 15 of its
 sessions (the Integration notes list the files).
+
+Timing views against netlists
+-----------------------------
+
+``make -j 3 handoff-compare handoff-compare-negative`` ran later in a fresh
+clone of b462d56, where it first rebuilt the hand-off views from the same
+layouts. Each level's view, timed as one cell under the hand-off functional
+constraints, must not read any port's slack more than 2 ps above the
+netlist's with its parasitics (``runs/excerpts/r19_view_comparison.txt``)::
+
+   PASS psc_tile slow view: 1398 port slacks compared, 0 ports not compared; the view reads from -16.1 ps (sram_rdata[63] hold) to +1.0 ps (scan_out[0] hold) against the netlist, 1 more than 2.0 ps under it
+   FAIL psc_top slow view: 1 read more than 2.0 ps over the netlist; 9626 port slacks compared, 75 ports not compared; the view reads from -4.9 ps (res_req hold) to +2.6 ps (cfg_rst_n hold) against the netlist, 1 more than 2.0 ps under it
+   PASS psc_top fast view: 9626 port slacks compared, 75 ports not compared; the view reads from -2.4 ps (res_req hold) to +1.3 ps (cfg_rst_n hold) against the netlist, 1 more than 2.0 ps under it
+   PASS negative zero_hold: drain_lane[0] hold 99.35 19.02 +80.33
+
+The tile passes at both corners. The top fails at SS on ``cfg_rst_n`` hold,
+which reads 50.0 ps in the view and 47.5 ps in the netlist. Traced, the
+view's clock side of that check is 8.0 ps shorter than the netlist's and the
+driving cell's delay into the input 5.4 ps shorter, and we have not found
+why the clock side differs. The miss stays listed, and the Integration notes
+tell the chip team to take 2.6 ps off that input's hold in the view. The
+75 ports not compared are the top's AXI ports, whose budgets are on
+``clk_reg``. Another 71 ports are left out because the netlist does not
+connect them: drain tag bits 9 to 13, AXI write data above bit 7, strobe
+bits 1 to 3 and address bits 1 and 0. The
+tolerance of 2 ps was set from the earlier one-off comparison (within
+0.9 ps), before this run. The first version of the check also failed on
+views that read low, and ``sram_rdata[63]`` of the tile reads 16.1 ps low on
+hold at SS. Such ports are now counted, not failed, since they cost the
+chip margin and hide nothing.
 
 Release bars
 ------------

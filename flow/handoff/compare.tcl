@@ -123,8 +123,8 @@ foreach clock [all_clocks] {
     }
   }
 }
-# A port that the netlist leaves unconnected (drain tag bits above the row
-# address) has no path, though the timer still reads its budget as a slack.
+# A port that the netlist leaves unconnected (drain tag bits 9 to 13, for
+# example) has no path, though the timer still reads its budget as a slack.
 set slacks {}
 set unconnected 0
 foreach port [concat [all_inputs] [all_outputs]] {
