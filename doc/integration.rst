@@ -92,9 +92,15 @@ the routed database and its parasitics, under the hand-off functional
 constraints of that corner without their ``set_driving_cell`` lines. A
 driving cell on ``clk`` would otherwise be counted into every arc. Every
 output has an arc from ``clk``, and the drain, result, phase and reset
-inputs have setup and hold checks against it. The top's view carries no
-derate for on-chip variation (see the comparison below), so the chip's timer
-must apply its own, as sign-off does on the tile's views. The shift mode has
+inputs have setup and hold checks against it. The constraints that the
+views are written from hold the 5% derates for on-chip variation, and the
+views keep them in part. The setup and hold checks at the inputs include
+them, while the clock-to-output arcs do not. The chip's timer must therefore
+apply ``set_timing_derate -cell_delay`` of 5% to the view, as sign-off does
+on the tile's views, and no ``-cell_check`` derate. With the derates taken
+out at both sides, the top's view of run 19 at SS reads the same output
+slacks as the netlist, and 17 to 35 ps less slack at the inputs (for example
+``drain3_data[100]`` setup, 24.7 against 42.2 ps). The shift mode has
 no view, so scan timing at the chip uses the netlist, its parasitics and the
 shift constraints.
 

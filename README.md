@@ -76,7 +76,8 @@ commit that records the same runs repeated on the final sources. The release con
 
 Known limits of the release: the timing margins above, the SRAM's
 typical-only view, power without glitches, a top timing view without
-on-chip-variation derates, which the chip's timer must apply itself, and
+on-chip-variation derates on its clock-to-output arcs, which the chip's
+timer must apply itself (its input checks already hold them), and
 that view's hold on `cfg_rst_n`, 2.6 ps above the netlist's at SS.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
