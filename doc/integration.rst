@@ -127,8 +127,9 @@ netlist's, and the driving cell's delay into the input is 5.4 ps shorter
 routed net). We have not found why the clock side differs. The chip team
 should take 2.6 ps off the view's hold slack on ``cfg_rst_n``, or time that
 input from the netlist. ``cfg_rst_n`` is the only compared input that a
-``clk_reg`` register captures, and every input on ``clk`` agrees within
-1 ps, so the fault may lie in how the view carries the register clock. The
+``clk_reg`` register captures, and every input on ``clk`` but ``res_req``
+agrees within 1.2 ps, so the fault may lie in how the view carries the
+register clock. The
 AXI ports, which are not compared, could then read high by a similar amount,
 and their hold is best timed from the netlist too.
 
