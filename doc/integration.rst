@@ -83,6 +83,9 @@ On this machine ``make -j 4 NUM_CORES=1 handoff`` took 5 minutes from an
 empty folder (10 minutes while other runs shared the machine), most of it in
 the six timing sessions of the top's constraints. ``make -j 4 handoff-check``
 took 2.5 to 3 minutes and ``make handoff-check-negative`` 1 minute.
+``make -j 3 handoff-compare handoff-compare-negative`` took about 1.5
+minutes on built views, and 6 minutes when it first rebuilt them (run 19,
+beside a sign-off run).
 
 Timing views
 ~~~~~~~~~~~~
