@@ -127,7 +127,10 @@ high. The lowest reading is ``res_req`` hold, 4.9 ps low. Traced at SS, the
 view's clock side of the ``cfg_rst_n`` check is 8.0 ps shorter than the
 netlist's, and the driving cell's delay into the input is 5.4 ps shorter
 (52.5 against 57.9 ps, into the view's lumped pin capacitance instead of the
-routed net). We have not found why the clock side differs. The chip team
+routed net). Timed with neither derates nor driving cells at either side,
+from a view written without derates, the view still reads that hold 1.5 ps
+high, so most of the difference lies in the view's check itself. We have
+not found why its clock side differs. The chip team
 should take 2.6 ps off the view's hold slack on ``cfg_rst_n``, or time that
 input from the netlist. ``cfg_rst_n`` is the only compared input that a
 ``clk_reg`` register captures, and every input on ``clk`` but ``res_req``
