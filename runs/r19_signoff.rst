@@ -163,3 +163,14 @@ it with ``-j 4``. Both passed, the top's ``record`` included
 
 The top's run took about 52 minutes and the tile's about 33.
 
+The same runs were repeated on commit b462d56, which adds the view
+comparison and the document fixes, again in a fresh clone on the same
+layouts, and both passed (``runs/excerpts/r19_release_b462d56.txt``)::
+
+   SIGNOFF PASS psc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS psc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tag ``v1.0`` is on the commit that records them. Between b462d56 and that
+commit only documents, run records, ``tools/README.rst``, a log excerpt in
+``tools/logs`` and a comment in ``flow/handoff/compare.tcl`` changed.
+

@@ -52,14 +52,15 @@ fails there (Integration notes, Timing views).
 
 ## Release 1.0
 
-Release 1.0 is prepared. Its layouts are those of commit 76e17f8, which
-`make signoff` signed off at both levels from a clean checkout (run 19).
-Later commits add documents, run records, the hand-off scripts and their
-checks, and change no input of either level's flow. `signoff run
---release` passed at both levels on commit cca8c03: `psc_tile` with 28
-checks and `psc_top` with 30, its `record` of run 19's figures included
-([Run 19](runs/r19_signoff.rst), Release bars). The tag `v1.0` goes on the
-commit that records the same runs repeated on the final sources. The release contains:
+Release 1.0 is tagged `v1.0`. Its layouts are those of commit 76e17f8,
+which `make signoff` signed off at both levels from a clean checkout
+(run 19). Later commits add documents, run records, the hand-off scripts
+and their checks, and change no input of either level's flow.
+`signoff run --release` passed at both levels on commit b462d56, as it had
+on cca8c03: `psc_tile` with 28 checks and `psc_top` with 30, its `record`
+of run 19's figures included ([Run 19](runs/r19_signoff.rst), Release
+bars). The tagged commit differs from b462d56 only in documents, run
+records and tool notes. The release contains:
 
 * the RTL, the testbench and reference model, and the constraints;
 * the flow of both levels from RTL to GDS, with its settings and the routed
