@@ -50,7 +50,9 @@ set scan_flops {
 }
 # The result bus crosses the die in two register stages, from the SRAMs to
 # the spine register and on to the east port register. Both stages and the
-# port budget behind them missed setup by 3 to 13 ps with RVT flops.
+# port budget behind them missed setup by 3 to 13 ps with RVT flops, so the
+# scan swap makes them LVT. Timing repair after placement may swap one back
+# to RVT where its setup allows: 585 of the 1,024 ended RVT in run 19.
 set lvt_registers {u_result_path.result_data* u_result_port.res_data*}
 
 # Clock tree
