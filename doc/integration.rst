@@ -11,8 +11,9 @@ it.
 
 The views come from the routed layouts of commit 76e17f8, which one
 ``make signoff`` from a clean checkout signed off at both levels (run 19).
-``make handoff`` and ``make handoff-check`` were run on those layouts in the
-same checkout, and every read-back passed.
+``make handoff``, ``make handoff-check`` and ``make handoff-compare`` were
+run on those layouts for release 1.0.1, and every read-back and comparison
+passed.
 
 Hand-off views
 --------------
@@ -94,8 +95,8 @@ Each view is written in a session of its own with one corner loaded, from
 the routed database and its parasitics, under the hand-off functional
 constraints of that corner without their ``set_driving_cell`` lines. A
 driving cell on ``clk`` would otherwise be counted into every arc. Every
-output has an arc from ``clk``, and the drain, result, phase and reset
-inputs have setup and hold checks against it. The constraints that the
+output has an arc from ``clk``, and every input with a budget has setup and
+hold checks against it, the AXI ports through the register clock. The constraints that the
 views are written from hold the 5% derates for on-chip variation, and the
 views keep them in part. The setup and hold checks at the inputs include
 them, while the clock-to-output arcs do not. The chip's timer must therefore
@@ -107,42 +108,49 @@ slacks as the netlist, and 17 to 35 ps less slack at the inputs (for example
 no view, so scan timing at the chip uses the netlist, its parasitics and the
 shift constraints.
 
+The top's register clock ``clk_reg`` starts at the output of its clock
+select, inside the block, and its view holds every register clock arc on
+``clk``. The timer that writes the views gave that output a rising slew of
+25.5 ps at SS, where sign-off's timer gives 32.5 ps, so the view's register
+clock came out 1.6 ps early and read hold on ``cfg_rst_n`` 2.6 ps above the
+netlist in run 19's first views. The view session now takes the slews at
+the select's output from sign-off's timer (``flow/handoff/clock_slews.tcl``)
+and assigns them before the view is written. A divided clock's source slew
+follows its divider, not the ``clk`` slew that the view is characterised
+over, so the fixed slews hold across the view's tables.
+
 ``make handoff-compare`` times each level's view against its netlist at SS
 and FF. A wrapper holds the level as one Liberty cell and is timed under the
 hand-off functional constraints, driving cells, loads and derates included.
 The netlist is timed with its parasitics under the same constraints, and the
-worst setup and hold slack of every port must not read more than 2 ps higher
-in the view than in the netlist, since a view that reads high would hide a
-miss at the chip. A view that reads low only costs margin, and such ports are
-counted. The clock port is left out, because in the netlist it carries every
-internal path, and so are the top's AXI ports, whose budgets are on
-``clk_reg``, a clock inside the top that the view does not have.
+worst setup and hold slack of every port with a budget must not read more
+than 2 ps higher in the view than in the netlist, since a view that reads
+high would hide a miss at the chip. A view that reads low only costs margin,
+and such ports are counted. The clock port is left out, because in the
+netlist it carries every internal path. The AXI budgets on ``clk_reg`` are
+moved onto ``clk`` in the wrapper, with a two-cycle setup and a same-edge
+hold, and with the source latency of ``clk_reg`` that the hand-off
+constraints give (263.4 ps late and 224.9 ps early at SS). Which of the two
+is added follows from the netlist's timing, where the port and the register
+share the path to the clock's source and the timer takes its spread back:
+inputs get the early latency at ``-max`` and the late one at ``-min``, and
+outputs the other way round. A chip that times the view this way reads the
+AXI ports as the netlist does.
 
-On run 19's views the tile passes at both corners (1,398 slacks each) and
-reads at most 1.2 ps high. One input reads more than 2 ps low:
-``sram_rdata[63]``, whose hold slack is 16.1 ps lower in the view at SS. The
-top passes at FF and fails at SS on one port of 9,626 slacks: ``cfg_rst_n``
-reads 50.0 ps of hold slack in the view and 47.5 ps in the netlist, 2.6 ps
-high. The lowest reading is ``res_req`` hold, 4.9 ps low. Traced at SS, the
-view's clock side of the ``cfg_rst_n`` check is 8.0 ps shorter than the
-netlist's, and the driving cell's delay into the input is 5.4 ps shorter
-(52.5 against 57.9 ps, into the view's lumped pin capacitance instead of the
-routed net). Timed with neither derates nor driving cells at either side,
-from a view written without derates, the view still reads that hold 1.5 ps
-high, so most of the difference lies in the view's check itself. We have
-not found why its clock side differs. The chip team
-should take 2.6 ps off the view's hold slack on ``cfg_rst_n``, or time that
-input from the netlist. ``cfg_rst_n`` is the only compared input that a
-``clk_reg`` register captures, and every input on ``clk`` but ``res_req``
-agrees within 1.2 ps, so the fault may lie in how the view carries the
-register clock. The
-AXI ports, which are not compared, could then read high by a similar amount,
-and their hold is best timed from the netlist too.
+On the views of the run 19 layouts, written with the sign-off timer's slews,
+both levels pass at both corners. The tile reads at most 1.2 ps high
+(1,398 slacks each); one input reads more than 2 ps low, ``sram_rdata[63]``,
+whose hold slack is 16.1 ps lower in the view at SS. The top compares 9,776
+slacks, the 150 of the AXI ports included, and reads at most 1.2 ps high
+(``s_axi_awvalid`` hold at SS); ``cfg_rst_n`` hold reads 0.9 ps high at SS,
+where it read 2.6 ps high before. The lowest reading is ``res_req`` hold,
+4.9 ps low at SS. The shift mode has no view, so it is not compared.
 
 The comparison is not part of ``make handoff-check``.
-``make handoff-compare-negative`` sets the hold checks of one tile input to
-zero in a copy of the fast view, and passes only if the comparison then fails
-on that input.
+``make handoff-compare-negative`` sets the hold checks of one input to zero
+in a copy of a fast view, a tile input on ``clk`` (``drain_lane[0]``) and a
+top AXI input on ``clk_reg`` (``s_axi_awvalid``), and passes only if the
+comparison then fails on that input.
 
 Parasitics
 ~~~~~~~~~~
@@ -345,7 +353,40 @@ block. Below them the block's own grid reaches the cell rails, the SRAMs'
 M4 supply stripes and the tiles' M6 supply pins.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
-because their drops add. Each SRAM is counted at 1.5 mW.
+because their drops add.
+
+The specification counts each SRAM at 1.5 mW. Sign-off adds that figure to
+the power that the SRAM's own timing view gives on the workload, about
+8.2 mW an instance, so it counts every SRAM twice over. The table gives the
+block's power on the workload both ways, from sign-off's power tables of
+run 19 (``make power-breakdown``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - part
+     - sign-off, mW
+     - specification, mW
+   * - top's own cells: clock tree 6.8, registers 5.4, hold buffers 3.3,
+       repair buffers 7.7, port buffers 1.5, logic 2.1
+     - 26.7
+     - 26.7
+   * - 32 SRAMs
+     - 310.1 (262.1 from the view, 48.0 added)
+     - 48.0
+   * - 16 tiles at 10.34 mW (clock tree 2.3, registers 5.8, buffers 0.6,
+       logic 1.7)
+     - 165.4
+     - 165.4
+   * - block
+     - 502.2
+     - 240.2
+
+The chip's power budget should take 240 mW for the block at 1.485 GHz on
+this workload. The top's own logic draws about 27 mW of it and the tiles
+165 mW. Sign-off's IR drop in the table below is computed at 502 mW, so it
+is pessimistic, most of all at the SRAM row.
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +452,10 @@ These figures rest on models rather than on the layout alone:
 * The SRAM has a typical view only, so every path that touches it is an
   estimate. Sign-off and the constraints give its arcs 10% derates, and the
   top's timing views rest on the same typical view.
-* The power at sign-off, 502.2 mW on the workload (run 19), leaves out glitch
-  power, because its activity comes from a simulation without cell delays.
-  The SRAMs count at 1.5 mW each. The IR-drop figures rest on the same
-  power.
+* The power on the workload, 240.2 mW by the specification's SRAM figure
+  and 502.2 mW as sign-off counts it (run 19, Power above), leaves out
+  glitch power, because its activity comes from a simulation without cell
+  delays. The IR-drop figures rest on sign-off's higher figure.
 * The top's sign-off timed the tile by its timing views, not flat. The
   project's flat timing of the top with every tile's netlist passes
   separately (run 19).

@@ -91,13 +91,28 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # Timing views of the top, one corner a session
+# The register clock's source slews come from the sign-off timer's session
+# on the netlist (flow/handoff/clock_slews.tcl), and the view's from the
+# routed database.
 define handoff_view
+$(HANDOFF_WORK)/$(TOP).$(1).clock_slews: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(TOP_RESULTS)/6_final.v \
+  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) flow/handoff/clock_slews.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@DESIGN=$(TOP) NETLIST=$(TOP_RESULTS)/6_final.v SPEF=$(TOP_RESULTS)/6_final.spef \
+	  SDC_FILE=$(HANDOFF_DIR)/$(TOP).func.$(1).sdc MACRO_LEFS="$(call handoff_flow_lefs,$(TOP))" OUT=$$@.new \
+	  LIB_FILES="$(call corner_lib_files,$(1)) $(call handoff_flow_libs,$(TOP),$(1))" \
+	  $(CHECK_TOOL) flow/handoff/clock_slews.tcl > $$@.log 2>&1 \
+	  || { grep -v 'STA-1212' $$@.log | tail -20; exit 1; }
+	@mv $$@.new $$@
+
 $(HANDOFF_DIR)/$(TOP).$(1).lib: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(TOP_RESULTS)/6_final.odb \
-  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) flow/handoff/views.tcl
+  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) $(HANDOFF_WORK)/$(TOP).$(1).clock_slews \
+  flow/handoff/views.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "$(TOP): timing view at $(1)"
 	@DESIGN=$(TOP) CORNER=$(1) ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
 	  SDC_FILE=$(HANDOFF_DIR)/$(TOP).func.$(1).sdc WORK_DIR=$(HANDOFF_WORK) OUT=$$@ \
+	  CLOCK_SLEWS=$(HANDOFF_WORK)/$(TOP).$(1).clock_slews \
 	  LIB_FILES="$(call corner_lib_files,$(1)) $(call handoff_flow_libs,$(TOP),$(1))" \
 	  $(PNR) flow/handoff/views.tcl > $(HANDOFF_WORK)/$(TOP).$(1).lib.log 2>&1 \
 	  || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$(TOP).$(1).lib.log; exit 1; }
@@ -211,17 +226,17 @@ handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views)) tests/cas
 
 # Timing views against the netlists
 # Each level's view at SS and FF is timed as one cell in a wrapper, under its
-# hand-off functional constraints, and every port's worst setup and hold
-# slack must come within COMPARE_TOLERANCE ps of the netlist's with its
-# parasitics. The top's register port is timed on clk_reg, which the view
-# does not have, so its budgets are left out.
+# hand-off functional constraints, and no port's worst setup or hold slack
+# may read more than COMPARE_TOLERANCE ps above the netlist's with its
+# parasitics. The top's register port budgets are on clk_reg, which the view
+# does not have, so the wrapper times them on clk (flow/handoff/compare.tcl).
 COMPARE_DIR := $(HANDOFF_WORK)/compare
 COMPARE_CORNERS := slow fast
 COMPARE_TOLERANCE := 2.0
 compare_internal.$(TILE) :=
-compare_internal.$(TOP) := \yclk_reg\y reg_clock_root \ysram\y \$$axi_
+compare_internal.$(TOP) := \yclk_reg\y reg_clock_root \ysram\y
 compare_not_compared.$(TILE) :=
-compare_not_compared.$(TOP) := s_axi_*
+compare_not_compared.$(TOP) :=
 
 # $(call handoff_compare,LEVEL,CORNER,SIDE,FOLDER,OUT,LOG)
 handoff_compare = DESIGN=$(1) CORNER=$(2) SIDE=$(3) HANDOFF=$(4) WORK_DIR=$(COMPARE_DIR) \
@@ -253,21 +268,30 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(COMPARE_CORNERS),\
   $(eval $(call handoff_compare_netlist,$(level),$(corner)))\
   $(eval $(call handoff_compare_view,$(level),$(corner)))))
 
-# Negative test of the comparison: a tile view whose hold checks on one
-# input are zero reads that input's hold slack too high, and must fail.
-COMPARE_NEGATIVE_PIN := drain_lane[0]
-compare_negative_views := $(TILE).lef $(TILE).v $(TILE).spef $(TILE).func.fast.sdc
+# Negative tests of the comparison: a view whose hold checks on one input
+# are zero reads that input's hold slack too high, and must fail. One case
+# takes a tile input on clk, the other a top AXI input on clk_reg.
+compare_negative_views.$(TILE) := $(TILE).lef $(TILE).v $(TILE).spef $(TILE).func.fast.sdc
+compare_negative_views.$(TOP) := $(TOP).lef $(TOP).v $(TOP).spef $(TOP).func.fast.sdc $(TILE).lef $(TILE).fast.lib
 
-.PHONY: handoff-compare-negative
-handoff-compare-negative: $(COMPARE_DIR)/$(TILE).netlist.fast.slacks tests/cases/handoff/zero_hold.awk
-	@rm -rf $(COMPARE_DIR)/negative && mkdir -p $(COMPARE_DIR)/negative
-	@for view in $(compare_negative_views); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(COMPARE_DIR)/negative/$$view; done
-	@awk -v pin='("$(COMPARE_NEGATIVE_PIN)")' -f tests/cases/handoff/zero_hold.awk \
-	  $(HANDOFF_DIR)/$(TILE).fast.lib > $(COMPARE_DIR)/negative/$(TILE).fast.lib
-	@{ $(call handoff_compare,$(TILE),fast,view,$(COMPARE_DIR)/negative,$(COMPARE_DIR)/negative.differences,$(COMPARE_DIR)/negative.log); } > /dev/null; \
-	  if [ $$status -eq 0 ]; then echo "FAIL negative zero_hold: the comparison passed"; exit 1; fi; \
-	  grep -q -F 'read more than $(COMPARE_TOLERANCE) ps over the netlist;' $(COMPARE_DIR)/negative.log \
-	    || { echo "FAIL negative zero_hold: no verdict on the view in $(COMPARE_DIR)/negative.log"; exit 1; }; \
-	  grep -q -F '$(COMPARE_NEGATIVE_PIN) hold' $(COMPARE_DIR)/negative.differences \
-	    || { echo "FAIL negative zero_hold: $(COMPARE_NEGATIVE_PIN) was not compared"; exit 1; }; \
-	  echo "PASS negative zero_hold: $$(grep -F '$(COMPARE_NEGATIVE_PIN) hold' $(COMPARE_DIR)/negative.differences)"
+# $(call compare_negative,LEVEL,PIN)
+define compare_negative
+	@rm -rf $(COMPARE_DIR)/negative.$(1) && mkdir -p $(COMPARE_DIR)/negative.$(1)
+	@for view in $(compare_negative_views.$(1)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(COMPARE_DIR)/negative.$(1)/$$view; done
+	@awk -v pin='("$(2)")' -f tests/cases/handoff/zero_hold.awk \
+	  $(HANDOFF_DIR)/$(1).fast.lib > $(COMPARE_DIR)/negative.$(1)/$(1).fast.lib
+	@{ $(call handoff_compare,$(1),fast,view,$(COMPARE_DIR)/negative.$(1),$(COMPARE_DIR)/negative.$(1).differences,$(COMPARE_DIR)/negative.$(1).log); } > /dev/null; \
+	  if [ $$status -eq 0 ]; then echo "FAIL negative zero_hold $(1): the comparison passed"; exit 1; fi; \
+	  grep -q -F 'read more than $(COMPARE_TOLERANCE) ps over the netlist;' $(COMPARE_DIR)/negative.$(1).log \
+	    || { echo "FAIL negative zero_hold $(1): no verdict on the view in $(COMPARE_DIR)/negative.$(1).log"; exit 1; }; \
+	  grep -q -F '$(2) hold' $(COMPARE_DIR)/negative.$(1).differences \
+	    || { echo "FAIL negative zero_hold $(1): $(2) was not compared"; exit 1; }; \
+	  echo "PASS negative zero_hold $(1): $$(grep -F '$(2) hold' $(COMPARE_DIR)/negative.$(1).differences)"
+endef
+
+.PHONY: handoff-compare-negative handoff-compare-negative-$(TILE) handoff-compare-negative-$(TOP)
+handoff-compare-negative: handoff-compare-negative-$(TILE) handoff-compare-negative-$(TOP)
+handoff-compare-negative-$(TILE): $(COMPARE_DIR)/$(TILE).netlist.fast.slacks tests/cases/handoff/zero_hold.awk
+	$(call compare_negative,$(TILE),drain_lane[0])
+handoff-compare-negative-$(TOP): $(COMPARE_DIR)/$(TOP).netlist.fast.slacks tests/cases/handoff/zero_hold.awk
+	$(call compare_negative,$(TOP),s_axi_awvalid)

@@ -83,13 +83,61 @@ if {$side eq "view"} {
 
 # Constraints
 # The view has no inside, so its copy leaves out each line that names one of
-# INTERNAL_NAMES, and the ports whose budgets go with it are not compared.
+# INTERNAL_NAMES. A clock generated inside the level is not in the view
+# either: its arcs hang on the master's port. Port budgets on such a clock
+# are moved onto the master, with the source latency that the timer adds to
+# them in the netlist written in, and with its division as a multicycle.
 set sdc [require $handoff/$design.func.$corner.sdc]
 if {$side eq "view"} {
   set source [open $sdc]
+  set lines [split [read $source] \n]
+  close $source
+
+  set masters {}
+  set generated {}
+  foreach line $lines {
+    if {[regexp {^\s*create_clock\s+-name\s+(\S+)\s.*\[get_ports\s+(\S+)\]\s*$} $line -> name port]} {
+      dict set masters $port $name
+    } elseif {[regexp {^\s*create_generated_clock\s+-name\s+(\S+)\s+-source\s+\[get_ports\s+(\S+)\]\s+-divide_by\s+(\d+)\s} $line -> name port ratio]} {
+      dict set generated $name [dict create port $port ratio $ratio]
+    } elseif {[regexp {^# (\S+) leaves its source ([-\d.]+) ps late and ([-\d.]+) ps early$} $line -> name late early]} {
+      dict set latencies $name [dict create max $late min $early]
+    }
+  }
+  dict for {name clock} $generated {
+    if {![dict exists $masters [dict get $clock port]] || ![info exists latencies] || ![dict exists $latencies $name]} {
+      fail "$design.func.$corner.sdc gives no master or source latency for $name"
+    }
+  }
+
   set kept {}
   set dropped 0
-  foreach line [split [read $source] \n] {
+  set moved 0
+  foreach line $lines {
+    if {[regexp {^(\s*set_(input|output)_delay)\s+-clock\s+(\S+)\s+-(max|min)\s+(\S+)\s+(.+)$} $line \
+        -> command direction name side delay objects] && [dict exists $generated $name]} {
+      # In the netlist the port's launch or capture and the register's clock
+      # share the path up to the clock's source, and the timer takes the
+      # spread of that path back. The view's arcs hold that path at its
+      # other extreme, so the source latency added is the one that cancels
+      # it: early at -max on inputs, late at -min, and the other way round on
+      # outputs.
+      set clock [dict get $generated $name]
+      set late [dict get $latencies $name max]
+      set early [dict get $latencies $name min]
+      if {$direction eq "input"} {
+        set delay [expr {$delay + ($side eq "max" ? $early : $late)}]
+        set path "-from $objects"
+      } else {
+        set delay [expr {$delay - ($side eq "max" ? $late : $early)}]
+        set path "-to $objects"
+      }
+      lappend kept [format "%s -clock %s -%s %.3f %s" $command [dict get $masters [dict get $clock port]] $side $delay $objects]
+      lappend kept "set_multicycle_path [dict get $clock ratio] -setup $path"
+      lappend kept "set_multicycle_path [expr {[dict get $clock ratio] - 1}] -hold $path"
+      incr moved
+      continue
+    }
     set internal 0
     foreach pattern [regexp -all -inline {\S+} $::env(INTERNAL_NAMES)] {
       if {[regexp -- $pattern $line]} {
@@ -102,12 +150,11 @@ if {$side eq "view"} {
       lappend kept $line
     }
   }
-  close $source
   set sdc $work/$design.view.$corner.sdc
   set copy [open $sdc w]
   puts $copy [join $kept \n]
   close $copy
-  puts "$dropped lines of the constraints left out"
+  puts "$dropped lines of the constraints left out, $moved budgets moved onto a master clock"
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]

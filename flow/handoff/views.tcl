@@ -22,6 +22,37 @@ close $copy
 read_sdc $copy_file
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# Generated clock sources
+# The timer that writes the views gave the register clock select's output a rising slew of 25.5 ps
+# at SS where the sign-off timer gives 32.5 ps, so every register clock arc
+# of the view came out 1.6 ps early and the view read hold on cfg_rst_n high.
+# The sign-off timer's slews, measured by flow/handoff/clock_slews.tcl, are
+# assigned here. A divided clock's source follows its divider, not the clk
+# slew that the view is characterised over, so a fixed slew serves.
+if {[info exists ::env(CLOCK_SLEWS)] && $::env(CLOCK_SLEWS) ne ""} {
+  set source [open $::env(CLOCK_SLEWS)]
+  set assigned 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "$::env(CLOCK_SLEWS): can't read '$line'"
+    }
+    lassign $line name rise_min rise_max fall_min fall_max
+    set pin [get_pins $name]
+    set_assigned_transition -rise -min $rise_min $pin
+    set_assigned_transition -rise -max $rise_max $pin
+    set_assigned_transition -fall -min $fall_min $pin
+    set_assigned_transition -fall -max $fall_max $pin
+    incr assigned
+  }
+  close $source
+  if {!$assigned} {
+    error "$::env(CLOCK_SLEWS) gives no slew"
+  }
+}
 write_timing_model -scene $corner -library_name $::env(DESIGN)_$corner $::env(OUT)
 
 # Say where the view came from
