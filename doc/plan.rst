@@ -619,8 +619,12 @@ The tile's grid is M1 and M2 rails with M5 and M6 straps and pins on M6. The
 top adds M5 straps over the SRAMs, whose supply pins are M4 stripes, M7 straps
 over everything, and M8 and M9 for the chip grid, with the block's pins on M9.
 The static IR-drop limit of 3% per rail is split 1.0% to the tile and 2.0% to
-the top, because the drops of the two levels add. Each SRAM is counted at
-1.5 mW.
+the top, because the drops of the two levels add. The specification counts
+each SRAM at 1.5 mW. Sign-off adds that to the SRAM view's own power on the
+workload (about 8.2 mW an instance), so its drop is computed at 502 mW where
+the specification's count gives 240 mW (run 19). Of the 240 mW the tiles draw
+165 mW, the SRAMs 48 mW and the top's own cells 27 mW, so the top's power is
+not in its own logic but in the SRAM row and the tiles below it.
 
 Scan and Vt
 -----------

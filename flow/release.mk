@@ -47,3 +47,13 @@ signoff:
 	  $(MAKE) -k --no-print-directory $$target || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Power by part, from sign-off's power tables of both levels. Sign-off adds
+# the specification's SRAM figure to the SRAM view's own power; the last line
+# counts each SRAM at that figure alone, as the specification does.
+SRAM_SPEC_MW := 1.5
+.PHONY: power-breakdown
+power-breakdown:
+	@python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/$(TILE)
+	@python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/$(TOP) --block $(TILE)=$(SIGNOFF_DIR)/$(TILE) \
+	  --limits signoff/$(TOP).limits.toml --spec-mw fakeregfile_128x64=$(SRAM_SPEC_MW)

@@ -102,6 +102,13 @@ spine strip. The worst drop is at the SRAM row (y = 176 um), 27.7 mV; the
 worst standard cells, at the north edge, drop about 20 mV. The grid from M5
 to M8 over that strip is the bottleneck. Run 11 halves those pitches.
 
+Note added on 2026-12-23: the 337 mW did not lie in the top's own cells.
+Run 19's power tables put the top's own cells at 26.7 mW and the 32 SRAMs at
+310.1 mW as sign-off counts them, 262.1 mW from the SRAM view's power on the
+workload and 1.5 mW added to each instance. By the specification's 1.5 mW
+an SRAM, the SRAMs draw 48 mW (Run 19, Power by part). The drop was highest
+at the SRAM row because the SRAMs carried most of the current.
+
 Flow timing against sign-off
 ----------------------------
 

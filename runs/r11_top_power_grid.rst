@@ -10,6 +10,13 @@ apart. Run 11 halves three pitches in ``flow/top/pdn.tcl``: M5 and M6 from
 10.8 to 5.4 um (they stop at the tiles), and M8 from 21.6 to 10.8 um. M7 and
 M9 are unchanged. Every other input is that of run 10.
 
+Note added on 2026-12-23: most of the 337 mW was in the 32 SRAMs as sign-off
+counts them (their view's power plus 1.5 mW each), not in the top's own
+cells, which draw about 27 mW (Run 19, Power by part). The denser grid is
+still what brought the drop under the share, but at 337 mW where the
+specification's count gives the top's own cells and SRAMs about 75 mW (the
+tiles' power was not counted at the top then).
+
 Commands: the top flow from the power-grid stage on (``make psc_top-final``),
 then ``signoff run signoff/psc_top.toml --only ir`` and ``--only slack``,
 each with an output folder of its own (``so-ir``, ``so-slack``). The whole
