@@ -174,3 +174,136 @@ The tag ``v1.0`` is on the commit that records them. Between b462d56 and that
 commit only documents, run records, ``tools/README.rst``, a log excerpt in
 ``tools/logs`` and a comment in ``flow/handoff/compare.tcl`` changed.
 
+Note added on 2026-12-23: a fresh clone of the repository shows no tag.
+Release 1.0 is commit 865191d, as the README's table of releases gives it.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects the hand-off on the same layouts. Nothing that
+sign-off reads has changed, so the sign-off above stands for it.
+
+**Flow comment.** ``flow/top/settings.tcl`` said that the result-bus
+registers are LVT; the comment now says that the scan swap makes them LVT
+and repair may swap them back (585 of 1,024 are RVT). The settings file is
+an input of every top stage, so ``make psc_top-final NUM_CORES=4`` in a
+fresh clone of commit 308123f, with the tile's results and the top's
+synthesis copied in, ran the top again from the floorplan (about 7 minutes).
+``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``,
+``5_2_route.odb`` and ``3_3_place.def`` came out byte for byte equal to run
+19's (SHA-256), and the GDS, whose inputs were unchanged, was not rebuilt.
+
+**Power by part.** ``make power-breakdown`` reads sign-off's
+``power/instances.tsv`` and figures of both levels. Run 19, on the workload
+at TT, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``psc_top``
+     - ``psc_tile``
+   * - clock tree (sign-off's clock group)
+     - 6.78
+     - 2.33
+   * - registers (sequential group)
+     - 5.43
+     - 5.80
+   * - hold buffers
+     - 3.26 (11,631 cells)
+     - 0.19 (994)
+   * - repair buffers
+     - 7.67 (7,570)
+     - 0.13 (502)
+   * - port buffers
+     - 1.49 (4,763)
+     - 0.24 (701)
+   * - logic
+     - 2.07
+     - 1.65
+   * - own cells
+     - 26.70
+     - 10.34
+   * - 32 SRAMs: view 262.05, added 48.00
+     - 310.05
+     -
+   * - 16 tiles at their own run's 10.34
+     - 165.45
+     -
+   * - sign-off's ``power_mw``
+     - 502.20
+     - 10.34
+   * - with each SRAM at 1.5 mW alone
+     - 240.15
+     - 10.34
+
+The SRAM view's internal power gives 8.2 mW an instance on the workload,
+and sign-off adds the specification's 1.5 mW to it (``[power] macro_mw`` in
+the locked limits), so the block draws about 240 mW by the specification,
+not 502 mW. The top's own cells draw 27 mW, most of it in the clock tree and
+the repair buffers of the long result-bus and spine wires; the runs 10 and
+11 records, which put the power in those cells, have dated notes. Sign-off's
+IR drop is computed at 502 mW and is pessimistic. The only way in the
+project's own configuration to count the SRAMs at 1.5 mW alone would be a
+timing view of the SRAM without its power, which is a copy of a kit file,
+so it was not done; the locked limit stays, since the higher figure errs on
+the safe side for the drop. ``scripts/power_breakdown.py`` fails when its
+parts do not add up to sign-off's totals or a named macro is not in the
+table; it was seen to fail on a made-up macro name.
+
+**Timing views.** The top's view read ``cfg_rst_n`` hold 2.6 ps above the
+netlist at SS. Traced at SS with no driving cells, in the view writer's own
+timer, the view's hold table equals the netlist's timing at the grid points
+tried (clock and data slews of 0, 80 and 160 ps at the pins, exactly) and at
+run 19's own slews (136 and 120 ps, within 0.2 ps), and the clock reaches
+the capturing register at 516.42 ps whether the netlist is read from the
+database or from Verilog. The sign-off timer gives 518.00 ps. Along the
+``clk_reg`` path the two timers agree within 0.1 ps on every slew but one,
+the rising slew at the register clock select's output, the clock's source
+(25.45 ps against 32.49 ps); with that slew assigned in the view writer's
+session, it gave 518.05 ps. The rest of the 2.6 ps, about 0.9 ps, comes from
+the driving cells, which the wrapper drives into the view's lumped pin
+capacitance and the netlist into the routed net. The view session now takes
+the sign-off timer's slews at each generated clock's source
+(``flow/handoff/clock_slews.tcl``). Neither open timer could write the view
+instead: both leave every ``clk_reg`` check and arc out of it.
+
+``make handoff-compare`` now also compares the AXI ports, with their
+``clk_reg`` budgets moved onto ``clk`` in the wrapper (Integration notes,
+Timing views). A first version added the late source latency at ``-max``,
+which left every AXI slack 38.5 ps low in the view at SS (18 ps at FF), the
+spread of the source path that the netlist's timer takes back; with the
+early latency at ``-max`` and the late one at ``-min`` the AXI slacks agree
+within 1.2 ps. Results on the new views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - slacks compared
+     - view against netlist
+     - more than 2 ps low
+   * - ``psc_tile`` SS
+     - 1,398
+     - -16.1 (``sram_rdata[63]`` hold) to +1.0 ps
+     - 1
+   * - ``psc_tile`` FF
+     - 1,398
+     - -8.8 to +1.2 ps
+     - 1
+   * - ``psc_top`` SS
+     - 9,776
+     - -4.9 (``res_req`` hold) to +1.2 ps (``s_axi_awvalid`` hold)
+     - 1
+   * - ``psc_top`` FF
+     - 9,776
+     - -2.4 to +1.0 ps
+     - 1
+
+``cfg_rst_n`` hold now reads +0.9 ps at SS (was +2.6 ps). The negative test
+fails both cases as it should: zeroing ``drain_lane[0]``'s hold checks in
+the tile's fast view reads +80.3 ps, and ``s_axi_awvalid``'s in the top's
+reads +113.1 ps. ``make handoff-check`` passed on the new views at every
+level, corner and mode. The views carry the functional mode only, so the
+shift mode is not compared.
+

@@ -36,7 +36,7 @@ each names the run that made it, as listed in the [table of runs](runs/runs.rst)
 | all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r19 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
 | scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r19 |
-| power on the workload | reported | tile 10.34 mW; top 502.2 mW with the tiles and SRAMs | r19 |
+| power on the workload | reported | tile 10.34 mW; block 240.2 mW with each SRAM at the specification's 1.5 mW, of which the top's own cells 26.7 mW; sign-off's count 502.2 mW (below) | r19 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | r19 |
 
 Figures are from the layouts of commit 76e17f8 (runs 18 and 19) unless the
@@ -46,40 +46,43 @@ thin: the margins are small (8.2 ps of setup and 2.5 ps of hold at sign-off,
 15 ps better in the flow's extraction than in sign-off's
 ([Runs 12 to 15: flow timing against sign-off](runs/r15_correlation.rst)).
 The SRAM timing is an estimate from a typical-only view, and the power
-leaves out glitches. The top's timing view reads the hold slack of
-`cfg_rst_n` 2.6 ps above its netlist at SS, so `make handoff-compare`
-fails there (Integration notes, Timing views).
+leaves out glitches. `make handoff-compare` passes at both levels and
+corners with every budgeted port compared, the top's AXI ports included;
+the views read at most 1.2 ps above the netlists (Integration notes,
+Timing views).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its layouts are those of commit 76e17f8,
-which `make signoff` signed off at both levels from a clean checkout
-(run 19). Later commits add documents, run records, the hand-off scripts
-and their checks, and change no input of either level's flow.
-`signoff run --release` passed at both levels on commit b462d56, as it had
-on cca8c03: `psc_tile` with 28 checks and `psc_top` with 30, its `record`
-of run 19's figures included ([Run 19](runs/r19_signoff.rst), Release
-bars). The tagged commit differs from b462d56 only in documents, run
-records and tool notes. The release contains:
+| release | commit | layouts | sign-off | what changed |
+|---|---|---|---|---|
+| 1.0 | 865191d | commit 76e17f8, run 19 | run 19 (`make signoff` from a clean checkout); `signoff run --release` passed at both levels on cca8c03 and on b462d56 | first release |
+| 1.0.1 | recorded in the next commit | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level; a flow comment corrected |
+
+Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
+input, a comment in `flow/top/settings.tcl`, made the top's stages run
+again, and the rebuilt database, DEF, netlist and parasitics came out
+byte for byte equal to run 19's ([Run 19](runs/r19_signoff.rst), Release
+1.0.1). Each release contains:
 
 * the RTL, the testbench and reference model, and the constraints;
 * the flow of both levels from RTL to GDS, with its settings and the routed
   repair stages, rebuilt by `make` from committed files;
 * the sign-off configurations with the specification's locked limits, and
   an empty `signoff/pending`;
-* the hand-off views of both levels, built by `make handoff` and read back
-  by `make handoff-check` ([Integration notes](doc/integration.rst));
-* the hand-off views' timing compared with the netlists by
-  `make handoff-compare`, which fails at SS on one port of the top
-  (`cfg_rst_n` hold reads 2.6 ps high in the view);
+* the hand-off views of both levels, built by `make handoff`, read back
+  by `make handoff-check` and compared with the netlists by
+  `make handoff-compare` ([Integration notes](doc/integration.rst));
 * the run records in the [table of runs](runs/runs.rst), the release run
   being [Run 19](runs/r19_signoff.rst).
 
-Known limits of the release: the timing margins above, the SRAM's
-typical-only view, power without glitches, a top timing view without
-on-chip-variation derates on its clock-to-output arcs, which the chip's
-timer must apply itself (its input checks already hold them), and
-that view's hold on `cfg_rst_n`, 2.6 ps above the netlist's at SS.
+Known limits: the timing margins above, the SRAM's typical-only view, power
+without glitches, and a top timing view without on-chip-variation derates
+on its clock-to-output arcs, which the chip's timer must apply itself (its
+input checks already hold them). The views carry the functional mode only,
+so scan shift is timed at the chip from the netlists. Sign-off counts each
+SRAM's view power and the specification's 1.5 mW on top of it, so its
+power (502.2 mW) and IR drop are pessimistic against the specification's
+count of 240.2 mW.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
 (die and core), 67.9% utilized routed against 68%; the top's die is
@@ -119,6 +122,7 @@ make signoff           # every level from a clean checkout, then sign-off
 make handoff           # hand-off views of both levels in build/handoff
 make handoff-check     # every hand-off view read back in a fresh session
 make handoff-compare   # each level's timing view against its netlist
+make power-breakdown   # sign-off's power of each level by part
 ```
 
 `build/` holds every result and can be deleted at any time. Stages are redone
