@@ -307,3 +307,54 @@ reads +113.1 ps. ``make handoff-check`` passed on the new views at every
 level, corner and mode. The views carry the functional mode only, so the
 shift mode is not compared.
 
+**DRC samples.** Sign-off's DRC runs the deck on a sample of windows: 36 of
+the tile's 60 and 332 of the top's 1,660. ``signoff run signoff/NAME.toml
+--only drc --seed N`` drew two more samples on each level's release layout,
+each with its own output folder and at most two at a time
+(``runs/excerpts/r19_drc_seeds.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows
+     - verdict
+     - time
+   * - ``psc_tile``
+     - default (run 19)
+     - 36 of 60
+     - pass, 0 violations
+     -
+   * - ``psc_tile``
+     - seed 2
+     - 36 of 60
+     - pass, 0 violations
+     - 951 s
+   * - ``psc_tile``
+     - seed 3
+     - 36 of 60
+     - pass, 0 violations
+     - 878 s
+   * - ``psc_top``
+     - default (run 19)
+     - 332 of 1,660
+     - pass, 0 violations
+     - 3,842 s
+   * - ``psc_top``
+     - seed 2
+     - 332 of 1,660
+     - pass, 0 violations
+     - 3,393 s
+   * - ``psc_top``
+     - seed 3
+     - 332 of 1,660
+     - pass, 0 violations
+     - 2,812 s
+
+Sign-off does not say which windows a draw took, so the windows that the
+three draws cover together were not counted. If the draws are independent,
+about 6% of the tile's windows and about half of the top's were in none of
+them. The first tile draw with seed 3 stopped without a verdict when the
+session's runs were interrupted, and was run again from the start.
+
