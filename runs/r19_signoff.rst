@@ -358,3 +358,11 @@ about 6% of the tile's windows and about half of the top's were in none of
 them. The first tile draw with seed 3 stopped without a verdict when the
 session's runs were interrupted, and was run again from the start.
 
+**From a clean checkout.** In a fresh clone of commit 9e3a1bb with an empty
+build folder, ``make psc_tile-all psc_top-final NUM_CORES=4`` rebuilt both
+levels, and their ``6_final.odb``, ``6_final.def`` and ``6_final.gds`` equal
+run 19's byte for byte. ``make -j 3 NUM_CORES=1`` of ``handoff``,
+``handoff-check``, ``handoff-compare`` and ``handoff-compare-negative`` then
+passed with the figures above, in about 50 minutes in all beside other
+runs.
+
