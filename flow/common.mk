@@ -13,6 +13,7 @@ export NUM_CORES := 4
 UTILIZATION_TARGET := 68
 SLVT_MAX := 32
 RVT_MIN := 35
+SPARE_SHARE := 1
 CHECK_TOOL := openroad -exit -no_splash -threads 1
 
 # Kit views

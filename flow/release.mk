@@ -43,7 +43,7 @@ signoff:
 	signoff run signoff/psc_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/psc_top || failed=1; \
 	for target in psc_tile-checks psc_tile-scan-shift psc_tile-clock-tree psc_tile-equiv \
 	  psc_top-checks psc_top-reset-check psc_top-scan-shift psc_top-clock-tree psc_top-equiv \
-	  $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
+	  psc_top-spares $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
 	  $(MAKE) -k --no-print-directory $$target || failed=1; \
 	done; \
 	test $$failed -eq 0

@@ -47,7 +47,7 @@ $(TILE_RESULTS)/1_synth.v: $(TILE_STAMPS)/1_synth
 $(eval $(call tile_stage,2_1_floorplan,floorplan.tcl,$(TILE_RESULTS)/1_synth.v,$(TILE_RESULTS)/2_1_floorplan.odb))
 $(eval $(call tile_stage,2_2_pdn,pdn.tcl,$(TILE_RESULTS)/2_1_floorplan.odb,$(TILE_RESULTS)/2_2_pdn.odb))
 $(eval $(call tile_stage,2_3_scan_swap,scan_swap.tcl,$(TILE_RESULTS)/2_2_pdn.odb,$(TILE_RESULTS)/2_3_scan_swap.odb))
-$(eval $(call tile_stage,3_1_global_place,global_place.tcl,$(TILE_RESULTS)/2_3_scan_swap.odb,$(TILE_RESULTS)/3_1_global_place.odb))
+$(eval $(call tile_stage,3_1_global_place,global_place.tcl,$(TILE_RESULTS)/2_3_scan_swap.odb $(SCRIPTS_DIR)/spares.tcl,$(TILE_RESULTS)/3_1_global_place.odb))
 $(eval $(call tile_stage,3_2_scan_stitch,scan_stitch.tcl,$(TILE_RESULTS)/3_1_global_place.odb,$(TILE_RESULTS)/3_2_scan_stitch.odb))
 $(eval $(call tile_stage,3_3_place,detail_place.tcl,$(TILE_RESULTS)/3_2_scan_stitch.odb,$(TILE_RESULTS)/3_3_place.odb))
 $(eval $(call tile_stage,4_1_cts,cts.tcl,$(TILE_RESULTS)/3_3_place.odb,$(TILE_RESULTS)/4_1_cts.odb))
@@ -107,8 +107,13 @@ $(TILE_REPORTS)/vt_mix.txt: $(TILE_CHECKED) scripts/vt_mix.tcl
 	  tail -1 $@.log | tee -a $@; \
 	done
 
+$(TILE_REPORTS)/spares_check.txt: $(TILE_RESULTS)/6_final.def scripts/spares_check.tcl $(TILE_SETTINGS)
+	@DEF=$< LEVEL_SETTINGS=$(TILE_SETTINGS) SPARE_SHARE=$(SPARE_SHARE) $(CHECK_TOOL) scripts/spares_check.tcl > $@.log 2>&1 \
+	  || { grep -v '^\[' $@.log; exit 1; }
+	@grep -v '^\[' $@.log | tail -1 | tee $@
+
 .PHONY: $(TILE)-checks
-$(TILE)-checks: $(TILE_REPORTS)/utilization.txt $(TILE_REPORTS)/vt_mix.txt
+$(TILE)-checks: $(TILE_REPORTS)/utilization.txt $(TILE_REPORTS)/vt_mix.txt $(TILE_REPORTS)/spares_check.txt
 
 .PHONY: $(TILE)-all $(TILE)-clean $(TILE)-views $(TILE)-synth $(TILE)-floorplan $(TILE)-pdn $(TILE)-abstract-early $(TILE)-place $(TILE)-cts $(TILE)-route $(TILE)-final
 $(TILE)-synth: $(TILE_RESULTS)/1_synth.v

@@ -60,7 +60,7 @@ $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/1_synth
 $(eval $(call top_stage,2_1_floorplan,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_RESULTS)/1_synth.v $(TOP_SCRIPTS)/pins.tcl,$(TOP_RESULTS)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_2_pdn,$(TOP_SCRIPTS)/pdn.tcl,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/2_2_pdn.odb))
 $(eval $(call top_stage,2_3_scan_swap,$(SCRIPTS_DIR)/scan_swap.tcl,$(TOP_RESULTS)/2_2_pdn.odb,$(TOP_RESULTS)/2_3_scan_swap.odb))
-$(eval $(call top_stage,3_1_global_place,$(SCRIPTS_DIR)/global_place.tcl,$(TOP_RESULTS)/2_3_scan_swap.odb,$(TOP_RESULTS)/3_1_global_place.odb))
+$(eval $(call top_stage,3_1_global_place,$(SCRIPTS_DIR)/global_place.tcl,$(TOP_RESULTS)/2_3_scan_swap.odb $(SCRIPTS_DIR)/spares.tcl,$(TOP_RESULTS)/3_1_global_place.odb))
 $(eval $(call top_stage,3_2_scan_stitch,$(TOP_SCRIPTS)/scan_stitch.tcl,$(TOP_RESULTS)/3_1_global_place.odb,$(TOP_RESULTS)/3_2_scan_stitch.odb))
 $(eval $(call top_stage,3_3_place,$(SCRIPTS_DIR)/detail_place.tcl,$(TOP_RESULTS)/3_2_scan_stitch.odb,$(TOP_RESULTS)/3_3_place.odb))
 $(eval $(call top_stage,3_4_congestion,$(TOP_SCRIPTS)/congestion.tcl,$(TOP_RESULTS)/3_3_place.odb,$(TOP_RESULTS)/3_4_congestion.odb))
@@ -131,6 +131,16 @@ $(TOP_REPORTS)/floorplan_check.txt: $(TOP_RESULTS)/3_3_place.odb scripts/top_flo
 .PHONY: $(TOP)-checks
 $(TOP)-checks: $(TOP_REPORTS)/floorplan_check.txt
 
+# Spare cells of the routed top
+$(TOP_REPORTS)/spares_check.txt: $(TOP_RESULTS)/6_final.def scripts/spares_check.tcl $(TOP_SETTINGS)
+	@echo "$(TOP): spares check"
+	@DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" LEVEL_SETTINGS=$(TOP_SETTINGS) SPARE_SHARE=$(SPARE_SHARE) \
+	  $(CHECK_TOOL) scripts/spares_check.tcl > $@.log 2>&1 || { grep -v '^\[' $@.log; exit 1; }
+	@grep -v '^\[' $@.log | tail -1 | tee $@
+
+.PHONY: $(TOP)-spares
+$(TOP)-spares: $(TOP_REPORTS)/spares_check.txt
+
 # Equivalence of the routed top with its RTL
 # The tiles and SRAMs are compared at their pins; the tile is proved at its own
 # level. The register clock is derived from clk, which is the only input that
@@ -147,7 +157,7 @@ $(TOP)-equiv: $(TOP_EQUIV)/equiv.pass
 # Tile t holds chains 6t to 6t+5 as the tile's trace gives them, and the top
 # adds no inversion between them and its pins. The top's chains are as the
 # stitcher reported them, each flop inverting once, and between them they must
-# hold every scan flop of the top.
+# hold every scan flop of the top but the spares.
 TOP_SCAN := $(TOP_DIR)/scan
 $(TOP_REPORTS)/scan_chains.txt: $(TOP_RESULTS)/3_2_scan_stitch.odb
 	@test -f $@
@@ -162,7 +172,7 @@ $(TOP_SCAN)/chains.f: $(TOP_RESULTS)/6_final.v $(TOP_REPORTS)/scan_chains.txt $(
 	  done > $@.new
 	@awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { print "+length" $$2 "=" $$5 " +invert" $$2 "=" $$5 % 2 }' \
 	  $(TOP_REPORTS)/scan_chains.txt >> $@.new
-	@flops=$$(grep -c '^ SDF' $<); \
+	@flops=$$(grep '^ SDF' $< | grep -vc ' spare_'); \
 	  chained=$$(awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { sum += $$5 } END { print sum + 0 }' $(TOP_REPORTS)/scan_chains.txt); \
 	  test $$flops -eq $$chained || { echo "$(TOP): $$chained of $$flops scan flops are on the reported chains"; exit 1; }
 	@mv $@.new $@

@@ -66,7 +66,11 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
   } else {
     set kind gates
   }
+  # A spare clock gate's CLK stays tied low until a fix uses the gate
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [regexp {(^|/)spare_[^/]*$} [get_full_name $cell]]} {
+    continue
+  }
   if {[llength $clocks] == 0} {
     error "[get_full_name $pin] has no clock"
   }

@@ -33,9 +33,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
+# Spare flops hold SI at a tie cell and are on no chain
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -5,10 +5,10 @@ load_checkpoint 3_1_global_place
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Scan flops at their global places
+# Scan flops at their global places, spares aside
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

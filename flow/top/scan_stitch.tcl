@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # The top's scan flops at their global places; the tiles' flops are inside
-# their blocks and have chains of their own
+# their blocks and have chains of their own. Spare flops join no chain.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
