@@ -9,7 +9,11 @@ recount_port_budgets
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+set hold_options [list -hold_margin $hold_margin]
+if {[info exists hold_padding_limit]} {
+  lappend hold_options -max_utilization $hold_padding_limit
+}
+repair_timing -hold {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 check_placement

@@ -52,6 +52,45 @@ set clock_layers M4-M6
 # Placement
 set place_density 0.72
 
+# Spares
+# Each cluster stands at the mean place of its stage's registers: the leaves,
+# each middle node, the root, and the bank pipelines in two pairs under their
+# pins. Six clusters leave no row farther than spare_reach from one. The
+# third column of a mix is the level that its inputs are tied to.
+set spare_mixes {
+  control {
+    NAND2x1_ASAP7_75t_R 5 low
+    NOR2x1_ASAP7_75t_R  5 high
+    INVx1_ASAP7_75t_R   4 high
+    INVx2_ASAP7_75t_R   1 high
+    BUFx2_ASAP7_75t_R   2 low
+    AO21x1_ASAP7_75t_R  2 high
+    OA21x2_ASAP7_75t_R  2 low
+    AO22x1_ASAP7_75t_R  1 high
+    XOR2x2_ASAP7_75t_R  2 high
+    SDFHx1_ASAP7_75t_R  2 low
+    ICGx1_ASAP7_75t_R   1 low
+  }
+  cover {
+    NAND2x1_ASAP7_75t_R 2 low
+    NOR2x1_ASAP7_75t_R  2 high
+    INVx1_ASAP7_75t_R   2 high
+    BUFx2_ASAP7_75t_R   1 low
+    AO21x1_ASAP7_75t_R  1 high
+    OA21x2_ASAP7_75t_R  1 low
+  }
+}
+set spare_clusters {
+  leaf      control clk 1 {link*}
+  middle0   control clk 1 {g_middle[0].*}
+  middle1   control clk 1 {g_middle[1].*}
+  root      control clk 1 {u_root.*}
+  bank_west control clk 1 {g_bank[0].* g_bank[1].*}
+  bank_east control clk 1 {g_bank[2].* g_bank[3].*}
+}
+set spare_cover_mix cover
+set spare_reach 40
+
 # Scan
 # One chain for each scan_in port, in bands of four rows.
 set scan_chain_limit 1200
@@ -75,6 +114,11 @@ set max_skew 40
 # Repair
 # Hold is padded by 5 ps, for the change from estimated to extracted wires.
 set hold_margin 5
+# On the global routes the hold repair also pads ends that meet the margin
+# narrowly, for coupling and variation, up to 0.6% of the area. In run 19 that
+# took 217 buffers, about the area of the spares, so the padding stops at
+# this utilization and leaves the spares their room under the 68% target.
+set hold_padding_limit 67.9
 
 # Fill
 # Each Vt needs fill of its own, since the fill next to a cell continues its
