@@ -3,8 +3,11 @@ source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 3_3_place
 
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  {*}[clock_tree_bounds $max_skew]
+set tree_options [clock_tree_bounds $max_skew]
+if {[info exists sink_cluster_size]} {
+  lappend tree_options -sink_clustering_size $sink_cluster_size
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 detailed_placement
 
 # The port budgets now count from the tree's mean arrival

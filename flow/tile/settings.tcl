@@ -110,6 +110,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 # The tree aims 20 ps inside the tile's 60 ps skew limit, for what routing
 # and repair add.
 set max_skew 40
+# Leaf clusters of at most 20 registers. Left to itself, on the placement
+# with the spares the builder drove 32 registers from most leaves, and the
+# tile's flops saw the clock 27 ps later on average and over a spread of 54
+# ps, against 35 (run 20).
+set sink_cluster_size 20
 
 # Repair
 # Hold is padded by 5 ps, for the change from estimated to extracted wires.
