@@ -38,6 +38,49 @@ set clock_layers M4-M7
 # pins and macros.
 set place_density 0.55
 
+# Spares
+# The control mix goes where the control logic is: the spine's port and
+# lookup registers, its two middle nodes and its root, the bank control, the
+# register block, and the result path and port, the last three cut along x.
+# The register block's spare flops are on the register clock. Cover clusters
+# of the small mix then fill the south strip, the channel and the SRAM row
+# until no row is farther than spare_reach from a cluster.
+set spare_mixes {
+  control {
+    NAND2x1_ASAP7_75t_R 6 low
+    NOR2x1_ASAP7_75t_R  6 high
+    INVx1_ASAP7_75t_R   4 high
+    INVx2_ASAP7_75t_R   2 high
+    BUFx2_ASAP7_75t_R   3 low
+    AO21x1_ASAP7_75t_R  3 high
+    OA21x2_ASAP7_75t_R  3 low
+    AO22x1_ASAP7_75t_R  2 high
+    XOR2x2_ASAP7_75t_R  3 high
+    SDFHx1_ASAP7_75t_R  4 low
+    ICGx1_ASAP7_75t_R   1 low
+  }
+  cover {
+    NAND2x1_ASAP7_75t_R 2 low
+    NOR2x1_ASAP7_75t_R  2 high
+    INVx1_ASAP7_75t_R   2 high
+    BUFx2_ASAP7_75t_R   1 low
+    AO21x1_ASAP7_75t_R  1 high
+    OA21x2_ASAP7_75t_R  1 low
+  }
+}
+set spare_clusters {
+  spine_port    control clk     1 {u_spine.port_* u_spine.lookup_* u_spine.ready_q* u_spine.bank_map_d* u_spine.bank_base_d*}
+  spine_middle0 control clk     1 {u_spine.g_middle[0].*}
+  spine_middle1 control clk     1 {u_spine.g_middle[1].*}
+  spine_root    control clk     1 {u_spine.u_root.* u_spine.g_credit* u_spine.sum_*}
+  bank          control clk     2 {u_bank_ctl.*}
+  regs          control clk_reg 1 {u_regs.*}
+  result_path   control clk     4 {u_result_path.*}
+  result_port   control clk     2 {u_result_port.*}
+}
+set spare_cover_mix cover
+set spare_reach 40
+
 # Scan
 # The top's own flops make the chains whose ports reach no tile, stitched by
 # location after global placement.
