@@ -649,6 +649,154 @@ with every timing and clock target met. The routed tile has 4.6% SLVT, 10.3%
 LVT and 85.1% RVT, and the top's own routed cells 20.0% SLVT, 12.7% LVT and
 67.3% RVT (run 19).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix of the control logic can
+be made in metal and vias alone. A fix in the tile is most likely a change to
+a select or a mask behind a registered control, or one more register stage on
+a control. In the spine it is most likely a tag or row compare (14-bit tags,
+7-bit rows), a slot pointer or credit count that steps and wraps, a ready
+term, or a register field with its enable. These need two-input NAND and NOR
+gates, inverters and buffers, AND-OR and OR-AND cells for selects, exclusive
+ORs for compares and counters, scan flops and a clock gate. The weakest sizes
+are barred by the flow, so every spare is x1 or larger, and every spare is RVT
+so that the Vt mix and the leakage stay where they were.
+
+Spares stand in clusters. A control cluster sits at the mean place of the
+registers of one stage, and cover clusters of a small mix fill in until no
+placeable row is more than 40 um from a cluster (``spare_reach``). Each
+cluster has its own two tie cells, and every input is tied to the level at
+which the cell leaks least in the kit's tables. For example a NAND2x1 leaks
+54 pW at TT with both inputs low and 101 pW with one high, and a NOR2x1 31 pW
+with both high and 107 pW with both low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - tile control
+     - top control
+     - cover
+     - inputs tied
+   * - NAND2x1
+     - 5
+     - 6
+     - 2
+     - low
+   * - NOR2x1
+     - 5
+     - 6
+     - 2
+     - high
+   * - INVx1, INVx2
+     - 4, 1
+     - 4, 2
+     - 2, 0
+     - high
+   * - BUFx2
+     - 2
+     - 3
+     - 1
+     - low
+   * - AO21x1
+     - 2
+     - 3
+     - 1
+     - high
+   * - OA21x2
+     - 2
+     - 3
+     - 1
+     - low
+   * - AO22x1
+     - 1
+     - 2
+     - 0
+     - high
+   * - XOR2x2
+     - 2
+     - 3
+     - 0
+     - high
+   * - SDFHx1
+     - 2
+     - 4
+     - 0
+     - low (D, SI, SE)
+   * - ICGx1
+     - 1
+     - 1
+     - 0
+     - low (CLK, ENA, SE)
+   * - TIELOx1, TIEHIx1
+     - 1, 1
+     - 1, 1
+     - 1, 1
+     -
+   * - cells a cluster
+     - 29
+     - 39
+     - 11
+     -
+
+The tile has six control clusters: the leaves, each middle node, the root,
+and the bank pipelines of banks 0 and 1 and of banks 2 and 3 under their
+pins. That is 174 cells, 1.0% of the routed tile's other cells, and no cell
+of the tile lies more than 28.4 um from a cluster (run 20). The top has 13
+control clusters: the spine's port and lookup registers, its two middle nodes
+and its root, the bank control in two parts along x, the register block, the
+result path in four parts and the result port in two. The 54 cover clusters
+lie in the south strip, the channel, the SRAM row and the east strip. That is
+1,101 cells, 2.6% of the top's own other cells, and no cell of the top lies
+more than 38.2 um from a cluster (run 20).
+
+The clusters are made in the global placement step (``spares.tcl``) and
+legalized with the rest. They are named ``spare_CLUSTER_CELL_N``, with tie
+cells ``spare_CLUSTER_tielow`` and ``spare_CLUSTER_tiehigh`` driving the nets
+``spare_CLUSTER_low`` and ``spare_CLUSTER_high``. A cluster whose spot lies in
+a placement region joins it, because the legalizer keeps other cells out.
+The gates, the tie cells and the tie nets are dont_touch, so repair leaves
+them. The flops are not, because the tree builder stops at a register that it
+may not touch.
+
+Spare flops and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop takes the cluster's clock (``clk``, or ``clk_reg`` in the
+register block's cluster) and the tree builder gives it a leaf like any
+register, so it is balanced with the rest when it is used. This costs the
+trees 12 sinks in the tile (6,168 against 6,156) and 52 in the top. Its D,
+SI and SE are tied low, its QN is open, and it is on no scan chain. In a fix,
+D and QN are rewired and the clock stays as it is.
+
+To put a used spare flop on a scan chain, the fix cuts the link between two
+neighbouring flops of a chain in the same partition. The spare's SI takes the
+first one's QN, its QN goes to the second one's SI, and SE moves from the tie
+net to the nearest ``scan_en`` branch. The chain grows by one flop (1,027 in
+a tile chain, under the 1,200 limit), its inversion flips, and the scan
+shift test must be given the new length and inversion. A spare flop that is
+left off the chains is not tested by scan.
+
+The spare clock gate's CLK is tied low, so it is not in a tree. To use it,
+the fix moves CLK to the nearest leaf net of the tree and ENA and SE to their
+drivers, and moves the spare flops that it gates from their leaf to its
+GCLK. That adds one sink to a leaf and takes one or more off another, which
+moves those leaves' arrival by a few picoseconds, so the fix is timed again
+with the clock check.
+
+Area
+~~~~
+
+The spares take 19.0 um2 in the tile, which was at 67.9% routed before. The
+hold repair on the global routes pads ends that already meet the 5 ps margin,
+which took 217 buffers in run 19, and the flow now stops that padding at
+67.9% (``hold_padding_limit``). With the spares the builder also drove 32
+registers from most leaves, which left the tile's flops 27 ps later and 54 ps
+apart, so the tree's leaf clusters are held to 20 registers
+(``sink_cluster_size``). The routed tile is at 67.95% (run 20). The top's own
+cells fill about a tenth of its rows, so its spares need no room made.
+
 RTL freeze
 ----------
 
