@@ -179,3 +179,21 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - not recorded
      - 0
      - 3403.4
+   * - r20 psc_tile
+     - spares; routed, views, own checks; sign-off timing, structure and
+       placement
+     - 19.6
+     - 0
+     - 5.2
+     - not recorded
+     - 0 router
+     - 3407.1
+   * - r20 psc_top
+     - spares; routed and ECO stages, own checks; sign-off timing, structure
+       and placement; flat setup at SS fails by 24.5 ps
+     - 5.9
+     - 0
+     - 1.4
+     - 207 tracks on 203 edges after repair
+     - 0 router
+     - 95478 (with the macros)

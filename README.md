@@ -10,7 +10,7 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 18)](runs/r18_top_routed.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit
+**Status: release 1.0 signed off; the head with spare cells is not (see Spare cells below).** One `make signoff` from a clean checkout of commit
 76e17f8 (run 19) gave SIGNOFF PASS for `psc_tile` (27 checks) and for
 `psc_top` (29 checks), and every one of the project's own checks passed:
 scan shift through all 100 chains, the four-state reset check, flat timing
@@ -89,6 +89,19 @@ count of 240.2 mW.
 822.528 x 193.05 um with a core of 821.988 x 192.51 um. From freeze on an
 RTL change needs a reason from a report, a review or a failing test (see
 the PSC design plan, RTL freeze).
+
+## Spare cells (run 20)
+
+After the release both levels were given spare cells for metal-only fixes:
+174 in the tile and 1,101 in the top, in clusters at the control logic
+(PSC design plan, Spare cells; [Run 20](runs/r20_spares.rst)). The routed
+tile is at 67.95% against 68%. Sign-off's timing, structure and placement
+checks pass at both levels, with setup +19.6 ps and hold +5.2 ps in the tile
+and +5.9 ps and +1.4 ps at the top, as do equivalence, scan shift, clock
+tree, Vt mix and the floorplan checks. Flat timing misses setup at SS on
+four result data outputs by up to 24.5 ps, which `signoff/pending` lists,
+and no full `make signoff` has been run on these layouts, so the head of
+the repository is not signed off. Release 1.0 stays as tagged.
 
 ## Layout
 
