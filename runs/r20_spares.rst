@@ -89,8 +89,12 @@ Results
 -------
 
 Sign-off was run with ``--only timing,structure,placement`` at each level
-(build/signoff/tile-try2 and top-try2). The project's own checks were run on
-the same layouts.
+(build/signoff/tile-try2 and top-try2). In the tile every item of these
+checks passed. In the top, structure, placement, parasitics, electrical,
+slack and corners passed, and the run was stopped after 60 minutes with its
+exceptions, constrained, clocks and sdc items still in progress, so those
+are unchecked at the top. The project's own checks were run on the same
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +133,7 @@ the same layouts.
      - 39,346
      - 42,961 with the spares
 
-Both levels pass sign-off's timing, structure and placement checks, the
+Both levels pass sign-off's slack, structure and placement checks, the
 equivalence proof, the scan shift through all 100 chains, the clock tree
 check, the Vt mix, the utilization check, the top's floorplan and scan
 check and the spares check. The structure check needs no entry for the
@@ -161,7 +165,8 @@ Not run or open
 * The full ``make signoff`` was not run, so run 20 is not signed off: DRC,
   LVS, antenna, IR drop, power, the benches and the rest of sign-off's checks
   are unchecked on these layouts. Only ``--only timing,structure,placement``
-  was run.
+  was run, and at the top its exceptions, constrained, clocks and sdc items
+  did not finish.
 * The flat setup miss above.
 * Hold margins are thinner: 5.2 ps in the tile, 1.4 ps at the top's sign-off
   and 1.7 ps in flat timing.

@@ -95,8 +95,9 @@ the PSC design plan, RTL freeze).
 After the release both levels were given spare cells for metal-only fixes:
 174 in the tile and 1,101 in the top, in clusters at the control logic
 (PSC design plan, Spare cells; [Run 20](runs/r20_spares.rst)). The routed
-tile is at 67.95% against 68%. Sign-off's timing, structure and placement
-checks pass at both levels, with setup +19.6 ps and hold +5.2 ps in the tile
+tile is at 67.95% against 68%. Sign-off's slack, structure and placement
+checks pass at both levels (the top's clock and constraint audit did not
+finish), with setup +19.6 ps and hold +5.2 ps in the tile
 and +5.9 ps and +1.4 ps at the top, as do equivalence, scan shift, clock
 tree, Vt mix and the floorplan checks. Flat timing misses setup at SS on
 four result data outputs by up to 24.5 ps, which `signoff/pending` lists,
