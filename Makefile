@@ -9,6 +9,7 @@ include flow/tile.mk
 include $(wildcard flow/top.mk)
 include flow/release.mk
 include flow/handoff.mk
+include flow/eco.mk
 include flow/ci.mk
 
 .DELETE_ON_ERROR:

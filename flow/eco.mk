@@ -1,0 +1,69 @@
+# Metal-only ECOs on the signed-off layout of each level
+# make LEVEL-metal-eco ECO=NAME applies eco/NAME/LEVEL.edits to the level's
+# final database and writes the new final files to build/LEVEL/eco/NAME/.
+# The base is the level's own 6_final.odb, which make rebuilds from the
+# release's scripts as they are.
+
+ECO ?=
+ECO_SCRIPT := $(SCRIPTS_DIR)/spare_eco.tcl
+TILE_ECO_BASE ?= $(TILE_RESULTS)/6_final.odb
+TOP_ECO_BASE ?= $(TOP_RESULTS)/6_final.odb
+
+# Source copy with the change's patches
+# A change that needs new RTL or tests carries them as eco/NAME/*.patch, for
+# patch -p1 on a copy of rtl/, tb/ and model/. The release's sources stay as
+# they are.
+ECO_SOURCE := $(BUILD_DIR)/eco/$(ECO)/source
+$(ECO_SOURCE)/applied: $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv tb/* model/*)
+	@test -n "$(ECO)" || { echo "ECO=NAME is needed"; exit 1; }
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -a rtl tb model $(@D)/
+	@for patch in $(wildcard eco/$(ECO)/*.patch); do \
+	  patch -d $(@D) -p1 --forward --quiet < $$patch || exit 1; \
+	done
+	@ls $(wildcard eco/$(ECO)/*.patch) /dev/null > $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied
+
+ifneq ($(ECO),)
+
+# $(call metal_eco,LEVEL,BASE,CHECKPOINT,ENV)
+# LEVEL is the prefix of the level's make variables (TILE, TOP). The change
+# is written as the checkpoint that the level's finish step reads, and a
+# second make runs that step and the GDS merge on it, with the level's own
+# rules pointed at the change's folder.
+define metal_eco
+$(eval $(1)_ECO_DIR := $($(1)_DIR)/eco/$(ECO))
+$(eval $(1)_ECO_EDITS := eco/$(ECO)/$($(1)).edits)
+$(eval $(call content_stamp,$($(1)_ECO_DIR)/stamps/eco,$(2) $($(1)_ECO_EDITS) $(ECO_SCRIPT) $($(1)_COMMON),$(TOOL_VERSIONS)))
+$($(1)_ECO_DIR)/results/$(3).odb: $($(1)_ECO_DIR)/stamps/eco
+	@mkdir -p $$(@D) $($(1)_ECO_DIR)/reports $($(1)_ECO_DIR)/logs
+	@ln -sfn $(abspath $(2)) $$(@D)/6_0_base.odb
+	@echo "$($(1)): metal ECO $(ECO)"
+	@$(4) RESULTS_DIR=$(CURDIR)/$$(@D) REPORTS_DIR=$(CURDIR)/$($(1)_ECO_DIR)/reports \
+	  LOG_DIR=$(CURDIR)/$($(1)_ECO_DIR)/logs ECO_EDITS=$(CURDIR)/$($(1)_ECO_EDITS) ECO_CHECKPOINT=$(3) \
+	  ECO_BASE_SPEF=$(abspath $(basename $(2)).spef) \
+	  /usr/bin/time -f '%e s, %M KB' -o $($(1)_ECO_DIR)/logs/eco.time \
+	  $(PNR) $(ECO_SCRIPT) > $($(1)_ECO_DIR)/logs/eco.log 2>&1 \
+	  || { tail -20 $($(1)_ECO_DIR)/logs/eco.log; exit 1; }
+
+.PHONY: $($(1))-metal-eco
+$($(1))-metal-eco: $($(1)_ECO_DIR)/results/$(3).odb
+	@$(MAKE) --no-print-directory $(1)_DIR=$($(1)_ECO_DIR) -o $($(1)_ECO_DIR)/results/$(3).odb \
+	  $($(1)_ECO_DIR)/results/6_final.gds $($(1)_ECO_DIR)/results/6_final.v $($(1)_ECO_DIR)/results/6_final.spef
+endef
+
+$(eval $(call metal_eco,TILE,$(TILE_ECO_BASE),5_2_route,$(tile_env)))
+$(eval $(call metal_eco,TOP,$(TOP_ECO_BASE),5_5_hold_eco,$(top_env)))
+
+else
+
+.PHONY: $(TILE)-metal-eco $(TOP)-metal-eco
+$(TILE)-metal-eco $(TOP)-metal-eco:
+	@echo "$@ needs ECO=NAME, the name of a folder in eco/"
+	@exit 1
+
+endif
+
