@@ -67,3 +67,23 @@ $(TILE)-metal-eco $(TOP)-metal-eco:
 
 endif
 
+# Negative test of the ECO's sign-off on the tile
+# Each case moves or adds a cell in a copy of the tile's ECO layout, and the
+# frozen check must then fail on the base layers.
+ECO_NEGATIVE_CASES := moved_cell added_cell
+
+.PHONY: $(TILE)-metal-eco-negative
+$(TILE)-metal-eco-negative: $(TILE)-metal-eco
+	@for case in $(ECO_NEGATIVE_CASES); do \
+	  folder=$(TILE_DIR)/eco/$(ECO)/negative/$$case; \
+	  mkdir -p $$folder/results; \
+	  LAYOUT=$(TILE_DIR)/eco/$(ECO)/results/6_final.odb OUT_DEF=$$folder/results/6_final.def \
+	    $(PNR) tests/cases/eco/$$case.tcl > $$folder/edit.log 2>&1 || { tail -5 $$folder/edit.log; exit 1; }; \
+	  signoff run signoff/$(TILE)_eco.toml -D eco=$(ECO)/negative/$$case -D base=$(patsubst %/,%,$(dir $(TILE_ECO_BASE))) \
+	    --only frozen -v \
+	    --out $(BUILD_DIR)/signoff/$(TILE)_eco-negative-$$case > $$folder/signoff.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL negative $$case: frozen passed"; exit 1; fi; \
+	  grep -q '^ *fail base_layers:' $$folder/signoff.log \
+	    || { echo "FAIL negative $$case: base_layers did not fail"; tail -5 $$folder/signoff.log; exit 1; }; \
+	  echo "PASS negative $$case: $$(grep -m1 '^ *fail base_layers:' $$folder/signoff.log | sed 's/^ *//')"; \
+	done
