@@ -114,7 +114,8 @@ the repository is not signed off. Release 1.0 stays as tagged.
 | `flow/` | one Tcl script per stage, level settings, make includes, the hand-off scripts (`flow/handoff/`) |
 | `tools/` | tool command lines, synthesis script, equivalence set-up, tool versions |
 | `scripts/` | the project's own checks (utilization, Vt mix, floorplan and scan targets, clock tree, scan shift, flat timing, hand-off GDS) and the GDS merge |
-| `tests/cases/` | inputs of the negative tests of the hand-off read-back and view comparison |
+| `tests/cases/` | inputs of the negative tests of the hand-off read-back, the view comparison and the metal-only ECO |
+| `eco/` | metal-only changes after tape-out, one folder each, with an edit list per level |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
@@ -158,6 +159,59 @@ levels and listed in the [Integration notes](doc/integration.rst). Their
 timing sessions are single-threaded, so `make -j 4 NUM_CORES=1 handoff`
 keeps to four threads. `make handoff-check-negative` shows the read-back
 failing on broken copies of the tile's views.
+
+## Metal-only ECOs
+
+A change after tape-out is made with the spare cells (`spare_*`), which are
+placed at both levels with their inputs tied and their outputs open. Only
+metal changes: pins move between nets, and no cell is added, moved or
+removed. Each change is a folder `eco/NAME/` with an edit list for each
+level it touches (`psc_tile.edits`, `psc_top.edits`):
+
+```
+make psc_tile-metal-eco ECO=NAME    # build/psc_tile/eco/NAME/results/6_final.*
+make psc_top-metal-eco ECO=NAME     # build/psc_top/eco/NAME/results/6_final.*
+```
+
+The stage (`flow/scripts/spare_eco.tcl`) reads the level's signed-off
+`6_final.odb`, which make rebuilds from the release's own scripts, applies
+the edits, removes the wires of every net they touch and routes those nets
+again with an incremental global route and the detailed router. The result
+goes through the level's own finish step and GDS merge, pointed at the
+change's folder, which gives the new database, DEF, netlist, SPEF and GDS.
+The fill step finds no gap and places nothing. Every other wire stays as it
+was. An edit list has one edit a line, and `#` starts a comment:
+
+| edit | effect |
+|---|---|
+| `use INSTANCE CELL` | claims a spare cell, which must be a CELL and drive nothing yet |
+| `net NAME` | creates a net |
+| `disconnect INSTANCE PIN` | takes the pin off its net |
+| `connect INSTANCE PIN NET` | puts a free pin on the net |
+| `reroute NET` | routes a net again that no edit touched |
+
+A spare must be claimed with `use` before its pins can change, because it
+is dont_touch, and every input that an edit touches must end on a net with
+one driver. `reroute` is for the router's stop on a pin without an access
+point (DRT-1231) on a net next to the change. The stage reports the touched
+nets (`reports/eco_nets.txt`), the router's DRC markers, and the setup and
+hold of every edited base pin before and after (`reports/eco_timing.rpt`).
+
+Each level's change is signed off by its own configuration,
+`signoff/psc_tile_eco.toml` or `signoff/psc_top_eco.toml`, with the same
+locked limits as the level itself and `-D eco=NAME`. Its `[frozen]` table
+compares the change with the base's final DEF: the base layers (every cell
+and fill cell in its place), pins, pin order and outline must be unchanged,
+and the logic the same up to buffers and inverter pairs. Its goals allow no
+cell added, moved or removed. `make psc_tile-metal-eco-negative ECO=NAME`
+moves one cell, and adds another, in copies of the change's layout, and
+passes only if `frozen` then fails on the base layers
+(`tests/cases/eco/`).
+
+A change that needs new RTL or tests carries them as `eco/NAME/*.patch`.
+`make eco-source ECO=NAME` applies them to a copy of `rtl/`, `tb/` and
+`model/` in `build/eco/NAME/source`, and the release's sources stay as they
+are. Synthesis and the testbench are not yet run on that copy.
 
 ## Test
 
