@@ -31,6 +31,26 @@ proc find_pin {line name pin} {
   return $iterm
 }
 
+# The spares' tie nets are dont_touch as well. A claimed spare's pin may
+# leave or join one, and the net is held again afterwards.
+proc change_pin {line iterm net} {
+  set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+  if {$held && [$iterm getInst] ni $::spares} {
+    edit_error $line "[$net getName] is dont_touch, and [[$iterm getInst] getName] is no claimed spare"
+  }
+  if {$held} {
+    $net setDoNotTouch 0
+  }
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect $net
+  } else {
+    $iterm disconnect
+  }
+  if {$held} {
+    $net setDoNotTouch 1
+  }
+}
+
 set edits {}
 set source [open $edits_file]
 set line 0
@@ -133,7 +153,7 @@ foreach edit $edits {
       }
       lappend touched [$net getName]
       lappend pins $iterm
-      $iterm disconnect
+      change_pin $line $iterm $net
     }
     connect {
       if {[llength $words] != 4} {
@@ -152,7 +172,7 @@ foreach edit $edits {
       }
       lappend touched [$net getName]
       lappend pins $iterm
-      $iterm connect $net
+      change_pin $line $iterm $net
     }
     reroute {
       if {[llength $words] != 2} {
