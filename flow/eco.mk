@@ -27,6 +27,22 @@ $(ECO_SOURCE)/applied: $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv tb/* m
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
 
+# Sign-off of every committed change, at each level it has edits for
+ECO_CHANGES := $(notdir $(wildcard eco/*))
+
+.PHONY: metal-eco-signoff
+metal-eco-signoff:
+	@failed=0; \
+	for change in $(ECO_CHANGES); do \
+	  for level in $(TILE) $(TOP); do \
+	    test -f eco/$$change/$$level.edits || continue; \
+	    $(MAKE) --no-print-directory $$level-metal-eco ECO=$$change || { failed=1; continue; }; \
+	    signoff run signoff/$${level}_eco.toml -D eco=$$change $(SIGNOFF_FLAGS) \
+	      --out $(SIGNOFF_DIR)/$${level}_eco-$$change || failed=1; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
 ifneq ($(ECO),)
 
 # $(call metal_eco,LEVEL,BASE,CHECKPOINT,ENV)

@@ -29,9 +29,9 @@ $(TOP_REPORTS)/vt_mix.txt: $(TOP_RESULTS)/6_final.def scripts/vt_mix.tcl
 	  || { cat $@.log; exit 1; }
 	@tail -1 $@.log | tee $@
 
-# Full sign-off, one level at a time, then the project's own checks; every
-# part runs and the target fails if any did. A recorded run takes
-# SIGNOFF_FLAGS="-j 8 --record".
+# Full sign-off, one level at a time, then each committed metal-only ECO and
+# the project's own checks; every part runs and the target fails if any did.
+# A recorded run takes SIGNOFF_FLAGS="-j 8 --record".
 SIGNOFF_FLAGS ?= -j 8
 .PHONY: signoff
 signoff:
@@ -41,6 +41,7 @@ signoff:
 	done; \
 	signoff run signoff/psc_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/psc_tile || failed=1; \
 	signoff run signoff/psc_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/psc_top || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-signoff || failed=1; \
 	for target in psc_tile-checks psc_tile-scan-shift psc_tile-clock-tree psc_tile-equiv \
 	  psc_top-checks psc_top-reset-check psc_top-scan-shift psc_top-clock-tree psc_top-equiv \
 	  psc_top-spares $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
