@@ -197,3 +197,12 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 207 tracks on 203 edges after repair
      - 0 router
      - 95478 (with the macros)
+   * - r21 psc_tile
+     - metal-only ECO ``scan_link_hold`` on the tile with spares (5e4a6e4);
+       sign-off's frozen, layout, timing, equivalence, DRC and LVS checks
+     - 19.2
+     - 0
+     - 7.6
+     - incremental, 6 nets
+     - 0 router and sign-off
+     - 3401
