@@ -208,6 +208,15 @@ moves one cell, and adds another, in copies of the change's layout, and
 passes only if `frozen` then fails on the base layers
 (`tests/cases/eco/`).
 
+`make signoff` builds every committed change after the two levels and runs
+its configuration in full. The first change, `eco/scan_link_hold`, puts
+two spare buffers of the tile on its two worst hold endpoints, both scan
+links. Its `frozen` check passed with 6 nets rerouted and no cell added or
+moved, and sign-off's hold at FF went from +7.1 to +7.6 ps with setup
+unchanged at +19.2 ps; its whole sign-off has not been run yet
+([Run 21](runs/r21_eco_stage.rst)). The top has no committed change, and
+its stage was tried only on a scratch copy with spares.
+
 A change that needs new RTL or tests carries them as `eco/NAME/*.patch`.
 `make eco-source ECO=NAME` applies them to a copy of `rtl/`, `tb/` and
 `model/` in `build/eco/NAME/source`, and the release's sources stay as they
