@@ -39,6 +39,9 @@ metal-eco-signoff:
 	    $(MAKE) --no-print-directory $$level-metal-eco ECO=$$change || { failed=1; continue; }; \
 	    signoff run signoff/$${level}_eco.toml -D eco=$$change $(SIGNOFF_FLAGS) \
 	      --out $(SIGNOFF_DIR)/$${level}_eco-$$change || failed=1; \
+	    if [ $$level = $(TILE) ]; then \
+	      $(MAKE) --no-print-directory $(TILE)-metal-eco-scan-shift ECO=$$change || failed=1; \
+	    fi; \
 	  done; \
 	done; \
 	test $$failed -eq 0
@@ -72,6 +75,15 @@ $($(1))-metal-eco: $($(1)_ECO_DIR)/results/$(3).odb
 endef
 
 $(eval $(call metal_eco,TILE,$(TILE_ECO_BASE),5_2_route,$(tile_env)))
+
+# Scan shift through the changed tile's chains
+# The chains are the base's, as its stitcher reported them, and the tile's
+# own rule traces them through the change.
+.PHONY: $(TILE)-metal-eco-scan-shift
+$(TILE)-metal-eco-scan-shift: $(TILE)-metal-eco $(TILE_REPORTS)/scan_chains.txt
+	@cp -p $(TILE_REPORTS)/scan_chains.txt $(TILE_ECO_DIR)/reports/scan_chains.txt
+	@$(MAKE) --no-print-directory TILE_DIR=$(TILE_ECO_DIR) -o $(TILE_ECO_DIR)/results/3_2_scan_stitch.odb \
+	  -o $(TILE_ECO_DIR)/results/5_2_route.odb $(TILE)-scan-shift
 $(eval $(call metal_eco,TOP,$(TOP_ECO_BASE),5_5_hold_eco,$(top_env)))
 
 else

@@ -128,9 +128,10 @@ Not run or open
   coverage, mutants, gate-level simulation, power, IR drop and the goals of
   the locked limits other than die area were left out. ``make signoff`` now
   runs every committed change's whole sign-off after the two levels.
-* The project's own checks (scan shift through the chains, clock insertion,
-  flat timing of the top) were not run on the changed tile. The change adds
-  a buffer inside two chains, so a scan shift run is the next check.
+* Of the project's own checks only the scan shift ran on the changed tile
+  (``make psc_tile-metal-eco-scan-shift``), since the change puts a buffer
+  inside two chains. It passed on all six chains of 1,026 flops. Clock
+  insertion and the top's flat timing with the changed tile were not run.
 * The top's configuration takes the release's tile views. A change at both
   levels needs the changed tile's views in the top's run, which no target
   makes yet.

@@ -209,7 +209,8 @@ passes only if `frozen` then fails on the base layers
 (`tests/cases/eco/`).
 
 `make signoff` builds every committed change after the two levels and runs
-its configuration in full. The first change, `eco/scan_link_hold`, puts
+its configuration in full, and for a tile change the scan shift through the
+tile's chains (`make psc_tile-metal-eco-scan-shift ECO=NAME`). The first change, `eco/scan_link_hold`, puts
 two spare buffers of the tile on its two worst hold endpoints, both scan
 links. Its `frozen` check passed with 6 nets rerouted and no cell added or
 moved, and sign-off's hold at FF went from +7.1 to +7.6 ps with setup
