@@ -124,10 +124,15 @@ committed.
 Not run or open
 ---------------
 
-* The change was not run through the whole sign-off: the testbench,
-  coverage, mutants, gate-level simulation, power, IR drop and the goals of
-  the locked limits other than die area were left out. ``make signoff`` now
-  runs every committed change's whole sign-off after the two levels.
+* A whole sign-off run of the change (``signoff run
+  signoff/psc_tile_eco.toml -j 4``) was still going when this record was
+  written. After 32 minutes every check it had finished had passed: lock,
+  design, bench, coverage, rtl, size, structure, crossings, equiv, frozen,
+  placement, grid, routing, lvs, parasitics, corners, slack, electrical,
+  clocks, sdc, constrained, exceptions, power and ir. Mutants, gate-level
+  simulation, DRC, goals and the rest had not reported, so the change is not
+  signed off yet. ``make signoff`` now runs every committed change's whole
+  sign-off after the two levels.
 * Of the project's own checks only the scan shift ran on the changed tile
   (``make psc_tile-metal-eco-scan-shift``), since the change puts a buffer
   inside two chains. It passed on all six chains of 1,026 flops. Clock
