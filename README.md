@@ -102,7 +102,8 @@ and +5.9 ps and +1.4 ps at the top, as do equivalence, scan shift, clock
 tree, Vt mix and the floorplan checks. Flat timing misses setup at SS on
 four result data outputs by up to 24.5 ps, which `signoff/pending` lists,
 and no full `make signoff` has been run on these layouts, so the head of
-the repository is not signed off. Release 1.0 stays as tagged.
+the repository is not signed off. Releases 1.0 and 1.0.1 stay as the
+table of releases gives them.
 
 ## Layout
 
