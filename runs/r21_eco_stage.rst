@@ -142,3 +142,26 @@ Not run or open
   makes yet.
 * ``make eco-source`` patches a copy of the RTL and tests, but nothing yet
   synthesizes or simulates that copy.
+
+On the run 20 tile
+------------------
+
+The proof above ran on the tile of commit 5e4a6e4. The committed tile of run
+20 (clock tree leaves of at most 20 registers, commit 49b412b) is a
+different base. The same edit list applied to it unchanged
+(``make psc_tile-metal-eco ECO=scan_link_hold NUM_CORES=4``: 14 edits on 6
+nets, 2 spares used, no router violation after the last pass), and
+``signoff run signoff/psc_tile_eco.toml --only frozen,slack,goals -j 2``
+(``build/signoff/eco-r20-try``) gave::
+
+   PASS  frozen       5 of 5 items passed, 69 s
+   PASS  slack        30 of 30 items passed, 361 s
+   ERROR goals        3 of 4 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+   figures: period_ns=0.6734 setup_slack_ns=0.01964 hold_slack_ns=0.005172
+
+The goals item errs only because ``--only`` left out the layout group that
+measures the die area. Setup (+19.6 ps) and hold (+5.2 ps) equal run 20's
+own: on this base the two scan links that the change pads are not the worst
+hold endpoints, so the change leaves the worst hold where it was. The whole
+sign-off of the change on this base has not been run.

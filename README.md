@@ -10,8 +10,9 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 18)](runs/r18_top_routed.png)
 
-**Status: release 1.0 signed off; the head with spare cells is not (see Spare cells below).** One `make signoff` from a clean checkout of commit
-76e17f8 (run 19) gave SIGNOFF PASS for `psc_tile` (27 checks) and for
+**Status: releases 1.0 and 1.0.1 are signed off; the head, which adds
+spare cells, is not (Spare cells, below).** One `make signoff` from a clean
+checkout of commit 76e17f8 (run 19) gave SIGNOFF PASS for `psc_tile` (27 checks) and for
 `psc_top` (29 checks), and every one of the project's own checks passed:
 scan shift through all 100 chains, the four-state reset check, flat timing
 in both modes at SS and FF, clock insertion and skew, utilization, Vt mix,
@@ -211,7 +212,8 @@ passes only if `frozen` then fails on the base layers
 
 `make signoff` builds every committed change after the two levels and runs
 its configuration in full, and for a tile change the scan shift through the
-tile's chains (`make psc_tile-metal-eco-scan-shift ECO=NAME`). The first change, `eco/scan_link_hold`, puts
+tile's chains (`make psc_tile-metal-eco-scan-shift ECO=NAME`). The first
+change, `eco/scan_link_hold`, puts
 two spare buffers of the tile on its two worst hold endpoints, both scan
 links. Its `frozen` check passed with 6 nets rerouted and no cell added or
 moved, and sign-off's hold at FF went from +7.1 to +7.6 ps with setup
