@@ -60,7 +60,7 @@ $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/1_synth
 $(eval $(call top_stage,2_1_floorplan,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_RESULTS)/1_synth.v $(TOP_SCRIPTS)/pins.tcl,$(TOP_RESULTS)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_2_pdn,$(TOP_SCRIPTS)/pdn.tcl,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_RESULTS)/2_2_pdn.odb))
 $(eval $(call top_stage,2_3_scan_swap,$(SCRIPTS_DIR)/scan_swap.tcl,$(TOP_RESULTS)/2_2_pdn.odb,$(TOP_RESULTS)/2_3_scan_swap.odb))
-$(eval $(call top_stage,3_1_global_place,$(SCRIPTS_DIR)/global_place.tcl,$(TOP_RESULTS)/2_3_scan_swap.odb $(SCRIPTS_DIR)/spares.tcl,$(TOP_RESULTS)/3_1_global_place.odb))
+$(eval $(call top_stage,3_1_global_place,$(TOP_SCRIPTS)/global_place.tcl,$(TOP_RESULTS)/2_3_scan_swap.odb $(SCRIPTS_DIR)/spares.tcl,$(TOP_RESULTS)/3_1_global_place.odb))
 $(eval $(call top_stage,3_2_scan_stitch,$(TOP_SCRIPTS)/scan_stitch.tcl,$(TOP_RESULTS)/3_1_global_place.odb,$(TOP_RESULTS)/3_2_scan_stitch.odb))
 $(eval $(call top_stage,3_3_place,$(SCRIPTS_DIR)/detail_place.tcl,$(TOP_RESULTS)/3_2_scan_stitch.odb,$(TOP_RESULTS)/3_3_place.odb))
 $(eval $(call top_stage,3_4_congestion,$(TOP_SCRIPTS)/congestion.tcl,$(TOP_RESULTS)/3_3_place.odb,$(TOP_RESULTS)/3_4_congestion.odb))
