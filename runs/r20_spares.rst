@@ -159,6 +159,9 @@ timing reads the same outputs within their budget. The miss is listed in
 pin before global placement, since the strip's region keeps them in the
 strip but not near their own pins.
 
+Run 22 makes that fix right after global placement, and flat timing passes
+there (runs/r22_result_port_placement.rst).
+
 Not run or open
 ---------------
 

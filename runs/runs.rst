@@ -206,3 +206,13 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - incremental, 6 nets
      - 0 router and sign-off
      - 3401
+   * - r22 psc_top
+     - result port registers at their pins; routed and ECO stages, own
+       checks, flat timing passes; sign-off slack misses setup by 2.9 ps
+       and shift hold by 3.0 ps
+     - -2.9
+     - -2.9
+     - -3.0
+     - 120 tracks on 119 edges after repair
+     - 0 router
+     - 95201 (with the macros)

@@ -100,11 +100,16 @@ tile is at 67.95% against 68%. Sign-off's slack, structure and placement
 checks pass at both levels (the top's clock and constraint audit did not
 finish), with setup +19.6 ps and hold +5.2 ps in the tile
 and +5.9 ps and +1.4 ps at the top, as do equivalence, scan shift, clock
-tree, Vt mix and the floorplan checks. Flat timing misses setup at SS on
-four result data outputs by up to 24.5 ps, which `signoff/pending` lists,
-and no full `make signoff` has been run on these layouts, so the head of
-the repository is not signed off. Releases 1.0 and 1.0.1 stay as the
-table of releases gives them.
+tree, Vt mix and the floorplan checks. Flat timing then missed setup at SS
+on four result data outputs by up to 24.5 ps. In run 22 the top's global
+placement moves each result data register to its pin's row
+([Run 22](runs/r22_result_port_placement.rst)), and flat timing passes with
++4.2 ps setup at SS and +0.3 ps hold at FF. On that layout sign-off's slack
+item misses setup by 2.9 ps and shift hold by 3.0 ps on two single
+endpoints in the spine and bank control, which `signoff/pending` lists, and
+no full `make signoff` has been run, so the head of the repository is not
+signed off. Releases 1.0 and 1.0.1 stay as the table of releases gives
+them.
 
 ## Layout
 
