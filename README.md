@@ -111,6 +111,20 @@ no full `make signoff` has been run, so the head of the repository is not
 signed off. Releases 1.0 and 1.0.1 stay as the table of releases gives
 them.
 
+Release 1.1 (spares at both levels, signed off, with the metal-only ECO
+stage below) is not yet made. Still to do for it:
+
+* close the two 3 ps sign-off misses of run 22 and run `make signoff`
+  (which now also signs off the committed ECO) from a clean checkout, with
+  `--record`;
+* the top's timing audit items (clocks, sdc, constrained, exceptions) on a
+  layout with spares, which did not finish in run 20;
+* `make handoff`, `handoff-check` and `handoff-compare` on those layouts,
+  with the spares listed in the integration notes;
+* a whole sign-off of the tile ECO on the final base, and a committed top
+  ECO, whose stage was tried only on a scratch copy;
+* `signoff run --release` at both levels.
+
 ## Layout
 
 | path | contents |
