@@ -308,3 +308,49 @@ block's RTL and not by a simulation.
      - Sign-off's ``clocks`` check (runs 10, 12 and 19), the four-state
        reset check and ``test=resets`` (phase check against the bench's own
        register clock)
+
+Spare cells
+-----------
+
+Release 1.0 had no spare cells, so a functional fix after tape-out would
+have needed new base layers. Runs 20 and 21 add spares and the stage that
+uses them (PSC design plan, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - finding
+     - change
+     - test or run
+   * - U1
+     - serious
+     - No spare gates or registers at either level, so no logic change
+       could be made in metal and vias alone.
+     - Clusters of RVT spares (NAND2, NOR2, inverters, buffers, AO21,
+       OA21, XOR2, scan flops and a clock gate, with their own tie cells)
+       made after global placement: 174 in the tile and about 1,100 at the
+       top, weighted to the control logic, no cell more than about 40 um
+       from a cluster.
+     - ``scripts/spares_check.tcl`` in each level's checks (runs 20 and 22);
+       equivalence and the structure check with the spares in (run 20)
+   * - U2
+     - serious
+     - A metal-only change needs a stage that touches only the changed
+       nets and a check that the base layers did not move.
+     - ``flow/scripts/spare_eco.tcl`` applies an edit list to the routed
+       database and reroutes the touched nets; each level has an ECO
+       sign-off configuration with a ``[frozen]`` table on the base layers.
+     - ``eco/scan_link_hold`` passes ``frozen`` (run 21), and
+       ``make psc_tile-metal-eco-negative`` sees a moved and an added cell
+       fail it
+   * - U3
+     - minor
+     - The spares took the tile's last 0.1% of utilization and moved
+       placement at the top, where flat timing then missed by 24.5 ps.
+     - Hold padding on the global routes stops at 67.9%; the top's result
+       data registers are moved to their pins' rows after global placement.
+     - Tile at 67.95% (run 20); flat timing passes (run 22). Sign-off slack
+       at the top still misses by 3 ps (run 22, listed as open).
