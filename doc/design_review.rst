@@ -322,9 +322,9 @@ uses them (PSC design plan, Spare cells).
 
    * - id
      - severity
-     - finding
-     - change
-     - test or run
+     - failing case
+     - fix
+     - covered by
    * - U1
      - serious
      - No spare gates or registers at either level, so no logic change
