@@ -267,4 +267,5 @@ but a step that needs a flow that failed is counted as failed without
 running. Each step prints one line with its time, the logs are in
 `build/ci/`, and the run ends with the count of steps passed and failed; it
 fails unless every step of both lanes reported. In a fresh clone with an
-empty `HOME` the two lanes took about 23 minutes at commit db97912.
+empty `HOME` the two lanes took about 28 minutes at commit b44e255, with
+the spare cells in, and passed 15 of 15 steps.
