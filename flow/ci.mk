@@ -118,7 +118,7 @@ ci-top-early:
 ci-top-gate:
 	@mkdir -p $(CI_DIR)
 	@stage=$$(cat $(CI_DIR)/$(TOP).stage) || exit 1; \
-	  case $$stage in 5_2_route) drc=$(TOP_REPORTS)/5_2_route_drc.rpt ;; 6_final) drc=$(TOP_REPORTS)/5_5_hold_eco_drc.rpt ;; *) drc=none ;; esac; \
+	  case $$stage in 5_2_route) drc=$(TOP_REPORTS)/5_2_route_drc.rpt ;; 6_final) drc=$(TOP_REPORTS)/5_6_setup_eco_drc.rpt ;; *) drc=none ;; esac; \
 	  LEVEL=$(TOP) DEF=$(TOP_RESULTS)/$$stage.def SPEF=$(TOP_RESULTS)/$$stage.spef SDC_FILE=$(TOP_SDC) \
 	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS)" DRC_REPORT=$$drc PENDING=$(PENDING_FILE) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)" \

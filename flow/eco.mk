@@ -84,7 +84,7 @@ $(TILE)-metal-eco-scan-shift: $(TILE)-metal-eco $(TILE_REPORTS)/scan_chains.txt
 	@cp -p $(TILE_REPORTS)/scan_chains.txt $(TILE_ECO_DIR)/reports/scan_chains.txt
 	@$(MAKE) --no-print-directory TILE_DIR=$(TILE_ECO_DIR) -o $(TILE_ECO_DIR)/results/3_2_scan_stitch.odb \
 	  -o $(TILE_ECO_DIR)/results/5_2_route.odb $(TILE)-scan-shift
-$(eval $(call metal_eco,TOP,$(TOP_ECO_BASE),5_5_hold_eco,$(top_env)))
+$(eval $(call metal_eco,TOP,$(TOP_ECO_BASE),5_6_setup_eco,$(top_env)))
 
 else
 

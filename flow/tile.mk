@@ -12,7 +12,7 @@ TILE_SDC := constraints/$(TILE).func.sdc
 TILE_SETTINGS := flow/tile/settings.tcl
 
 # Stage scripts share the loader, the level's settings and the kit
-TILE_COMMON := $(SCRIPTS_DIR)/common.tcl tools/layout_hooks.tcl $(TILE_SETTINGS) $(TILE_SDC) $(KIT_STAMP) tools/tools.mk
+TILE_COMMON := $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/via_resistances.tcl tools/layout_hooks.tcl $(TILE_SETTINGS) $(TILE_SDC) $(KIT_STAMP) tools/tools.mk
 
 tile_env := DESIGN_NAME=$(TILE) LEVEL_SETTINGS=$(CURDIR)/$(TILE_SETTINGS) \
   SDC_FILE=$(CURDIR)/$(TILE_SDC) \

@@ -25,7 +25,7 @@ TILE_VIEW_INSERTION := $(basename $(TILE_VIEW_SLOW_LIB)).insertion
 TOP_MACRO_LEFS := $(SRAM_LEF) $(TILE_VIEW_LEF)
 TOP_MACRO_LIBS := $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)
 
-TOP_COMMON := $(SCRIPTS_DIR)/common.tcl tools/layout_hooks.tcl $(TOP_SETTINGS) $(TOP_SDC) $(KIT_STAMP) tools/tools.mk \
+TOP_COMMON := $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/via_resistances.tcl tools/layout_hooks.tcl $(TOP_SETTINGS) $(TOP_SDC) $(KIT_STAMP) tools/tools.mk \
   $(TOP_MACRO_LEFS) $(TILE_VIEW_SLOW_LIB) $(TILE_VIEW_FAST_LIB) $(TILE_VIEW_INSERTION)
 
 top_env := DESIGN_NAME=$(TOP) LEVEL_SETTINGS=$(CURDIR)/$(TOP_SETTINGS) \
@@ -71,11 +71,15 @@ $(eval $(call top_stage,4_2_repair,$(SCRIPTS_DIR)/repair.tcl,$(TOP_RESULTS)/4_1_
 $(eval $(call top_stage,5_1_global_route,$(TOP_SCRIPTS)/global_route.tcl,$(TOP_RESULTS)/4_2_repair.odb $(TOP_SCRIPTS)/latency.tcl $(TOP_SCRIPTS)/sram_access.tcl,$(TOP_RESULTS)/5_1_global_route.odb))
 $(eval $(call top_stage,5_2_route,$(SCRIPTS_DIR)/detail_route.tcl,$(TOP_RESULTS)/5_1_global_route.odb,$(TOP_RESULTS)/5_2_route.odb))
 $(eval $(call top_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/latency.tcl,$(TOP_RESULTS)/5_3_eco.odb))
-$(eval $(call top_stage,5_4_shift_eco,$(TOP_SCRIPTS)/shift_eco.tcl,$(TOP_RESULTS)/5_3_eco.odb $(TOP_SHIFT_SDC),$(TOP_RESULTS)/5_4_shift_eco.odb))
-$(eval $(call top_stage,5_5_hold_eco,$(TOP_SCRIPTS)/hold_eco.tcl,$(TOP_RESULTS)/5_4_shift_eco.odb,$(TOP_RESULTS)/5_5_hold_eco.odb))
+$(eval $(call top_stage,5_4_shift_eco,$(TOP_SCRIPTS)/shift_eco.tcl,$(TOP_RESULTS)/5_3_eco.odb $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/extract.tcl,$(TOP_RESULTS)/5_4_shift_eco.odb))
+# The shift stage also lists the branches that the hold stage pads
+$(TOP_RESULTS)/5_4_shift_hold_pins.txt: $(TOP_RESULTS)/5_4_shift_eco.odb
+	@test -f $@
+$(eval $(call top_stage,5_5_hold_eco,$(TOP_SCRIPTS)/hold_eco.tcl,$(TOP_RESULTS)/5_4_shift_eco.odb $(TOP_RESULTS)/5_4_shift_hold_pins.txt $(SCRIPTS_DIR)/extract.tcl,$(TOP_RESULTS)/5_5_hold_eco.odb))
+$(eval $(call top_stage,5_6_setup_eco,$(TOP_SCRIPTS)/setup_eco.tcl,$(TOP_RESULTS)/5_5_hold_eco.odb $(SCRIPTS_DIR)/extract.tcl,$(TOP_RESULTS)/5_6_setup_eco.odb))
 
 # Finish
-$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_5_hold_eco.odb,$(TOP_RESULTS)/6_final.odb))
+$(eval $(call top_stage,6_finish,$(TOP_SCRIPTS)/finish.tcl,$(TOP_RESULTS)/5_6_setup_eco.odb,$(TOP_RESULTS)/6_final.odb))
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.odb
 	@test -f $@
 
@@ -117,7 +121,7 @@ $(TOP)-cts: $(TOP_RESULTS)/4_1_cts.odb
 $(TOP)-repair: $(TOP_RESULTS)/4_2_repair.odb
 $(TOP)-global-route: $(TOP_RESULTS)/5_1_global_route.odb
 $(TOP)-route: $(TOP_RESULTS)/5_2_route.odb
-$(TOP)-eco: $(TOP_RESULTS)/5_5_hold_eco.odb
+$(TOP)-eco: $(TOP_RESULTS)/5_6_setup_eco.odb
 $(TOP)-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 $(TOP)-all: $(TOP)-final
 

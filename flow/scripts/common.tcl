@@ -40,24 +40,37 @@ proc read_constraints {{mode func}} {
   set_dont_use $::dont_use_cells
 }
 
-# Via resistance for extraction
-# The technology LEF gives the cuts no resistance, so extraction left every
-# via out: setup read up to 24 ps better and hold up to 17 ps better than at
-# sign-off, which extracts with the kit's values (run 12). The kit's values
-# are taken from its wire settings, in kilohms.
-proc set_via_resistances {} {
-  set source [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set found 0
-  foreach line [split [read $source] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
-      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-      incr found
-    }
+source $::env(SCRIPTS_DIR)/via_resistances.tcl
+
+# Parasitics as sign-off extracts them
+# The router's extraction and OpenROAD's take the same rules and cut
+# resistances, and come within a few percent on each net's total resistance
+# and capacitance, but they split a net into its resistors differently. On
+# the routed top of run 22 the long nets of the register block's clock tree
+# then came up to 9 ps slower a stage in OpenROAD's, and a shift hold path
+# read +13.9 ps on the router's parasitics against -2.9 ps on OpenROAD's,
+# which sign-off uses. With OpenROAD's SPEF read in, the router's timer gave
+# sign-off's slack within 0.2 ps on both of the run's misses. The stages that
+# pick cells by slack after routing therefore read these. NAME is the DEF's
+# and the SPEF's name in the results folder: a saved checkpoint's DEF, or
+# with CURRENT 1 the design as it stands, written under that name first.
+proc read_openroad_parasitics {name {current 0}} {
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.openroad.spef
+  if {$current} {
+    write_def $def
+  } elseif {![file exists $def]} {
+    error "no DEF $def to extract"
   }
-  close $source
-  if {$found == 0} {
-    error "no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+  set ::env(RCX_DEF) $def
+  set ::env(RCX_SPEF) $spef
+  file delete $spef
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(SCRIPTS_DIR)/extract.tcl > $::env(LOG_DIR)/$name.openroad.log 2>@1
+  if {![file exists $spef]} {
+    error "OpenROAD wrote no parasitics for $name (see $::env(LOG_DIR)/$name.openroad.log)"
   }
+  read_spef $spef
 }
 
 proc load_checkpoint {name {tree_built 0} {mode func}} {

@@ -1,6 +1,6 @@
 # psc_top fill, extraction and final reports
 source $::env(SCRIPTS_DIR)/common.tcl
-load_checkpoint 5_5_hold_eco 1
+load_checkpoint 5_6_setup_eco 1
 
 filler_placement $fill_cells
 global_connect

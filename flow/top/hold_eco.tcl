@@ -8,18 +8,17 @@
 source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 5_4_shift_eco 1
 
-# The router's timer reads extracted clock nets right only from a SPEF: with
-# the extraction alone, the tile clocks came out 110 ps early.
+# The pins are picked on OpenROAD's extraction, which sign-off uses
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS_DIR)/5_4_shift_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_shift_eco.spef
+read_openroad_parasitics 5_4_shift_eco
 recount_port_budgets
 report_worst_slack -max
 report_worst_slack -min
 
 # Pins to pad
-set hold_target 1.5
+# On sign-off's extraction the target needs only cover the padded nets'
+# new routes.
+set hold_target 3.0
 set setup_floor 31.0
 set block [ord::get_db_block]
 set pins {}

@@ -168,6 +168,9 @@ set hold_repair_after_latency 1
 set eco_rounds 6
 set eco_setup_margin 5
 set eco_hold_margin 10
+# The last setup repair reads OpenROAD's extraction, as sign-off does, and
+# needs only cover the resized cells' new routes.
+set signoff_setup_margin 3
 
 # Fill
 set fill_cells {}

@@ -16,9 +16,7 @@ load_checkpoint 5_3_eco 1 shift
 # a port but the chain outputs, and to a data pin other than a scan input,
 # is left out.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS_DIR)/5_4_shift_eco.in.spef
-read_spef $::env(RESULTS_DIR)/5_4_shift_eco.in.spef
+read_openroad_parasitics 5_3_eco
 recount_port_budgets shift
 
 set functional_ends {}
@@ -35,10 +33,12 @@ foreach pin [all_registers -data_pins] {
 # at their ends cost the spine's own paths into the same pins 140 ps of
 # setup (run 17). The first pin after the register block's output on each
 # such path is listed here, and the last stage pads it where the functional
-# setup there allows.
+# setup there allows. Every such path into an endpoint is listed, not only its
+# worst: in run 23 the padding of the worst left the next path from the
+# register block into the same flop 2.4 ps short at sign-off.
 set listing [open $::env(RESULTS_DIR)/5_4_shift_hold_pins.txt w]
 foreach path [find_timing_paths -path_delay min -to $functional_ends -slack_max $eco_hold_margin \
-    -group_path_count 1000 -endpoint_path_count 1] {
+    -group_path_count 5000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
   set points [get_property $path points]
   if {[llength $points] < 3 || ![string match */* [get_full_name [get_property $path startpoint]]]} {
     continue

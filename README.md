@@ -164,21 +164,27 @@ make power-breakdown   # sign-off's power of each level by part
 `build/` holds every result and can be deleted at any time. Stages are redone
 when the content of their inputs changes.
 
-The top has three scripted repair stages on its routed database, run by
+The top has four scripted repair stages on its routed database, run by
 `make psc_top-eco`: a trim of its registers' clock latency to the tiles'
 flops and timing repair in the functional mode (`flow/top/eco.tcl`), hold on
 the scan chain links and chain outputs in shift mode
-(`flow/top/shift_eco.tcl`), and one buffer at each pin still short of hold,
-and on each branch from the register block that is short of hold in shift
-(`flow/top/hold_eco.tcl`). The tile closed without one. The GDS of each
+(`flow/top/shift_eco.tcl`), one buffer at each pin still short of hold, and
+on each branch from the register block that is short of hold in shift
+(`flow/top/hold_eco.tcl`), and resizing alone on the ends still short of
+setup (`flow/top/setup_eco.tcl`). The last three pick their cells on
+OpenROAD's extraction of the routed DEF, which is sign-off's
+(`flow/scripts/extract.tcl`); the router's own extraction read single paths
+up to 17 ps better. The tile closed without one. The GDS of each
 level is merged by KLayout (`scripts/gds_merge.py`).
 `make psc_top-picture-routed` draws the routed top.
 
 The hand-off views (GDS, LEF, Liberty, netlists, scan chain lists, SPEF,
 SDC by mode and corner, Vt mix) are written from the routed layouts of both
 levels and listed in the [Integration notes](doc/integration.rst). Their
-timing sessions are single-threaded, so `make -j 4 NUM_CORES=1 handoff`
-keeps to four threads. `make handoff-check-negative` shows the read-back
+timing sessions are single-threaded, so once both layouts are built (at
+`NUM_CORES=4`, since a layout repeats only at its own thread count),
+`make -j 4 NUM_CORES=1 handoff` keeps to four threads; with a layout out of
+date it would rebuild it at one thread, and differently. `make handoff-check-negative` shows the read-back
 failing on broken copies of the tile's views.
 
 ## Metal-only ECOs
