@@ -39,9 +39,7 @@ metal-eco-signoff:
 	    $(MAKE) --no-print-directory $$level-metal-eco ECO=$$change || { failed=1; continue; }; \
 	    signoff run signoff/$${level}_eco.toml -D eco=$$change $(SIGNOFF_FLAGS) \
 	      --out $(SIGNOFF_DIR)/$${level}_eco-$$change || failed=1; \
-	    if [ $$level = $(TILE) ]; then \
-	      $(MAKE) --no-print-directory $(TILE)-metal-eco-scan-shift ECO=$$change || failed=1; \
-	    fi; \
+	    $(MAKE) --no-print-directory $$level-metal-eco-scan-shift ECO=$$change || failed=1; \
 	  done; \
 	done; \
 	test $$failed -eq 0
@@ -86,10 +84,17 @@ $(TILE)-metal-eco-scan-shift: $(TILE)-metal-eco $(TILE_REPORTS)/scan_chains.txt
 	  -o $(TILE_ECO_DIR)/results/5_2_route.odb $(TILE)-scan-shift
 $(eval $(call metal_eco,TOP,$(TOP_ECO_BASE),5_6_setup_eco,$(top_env)))
 
+# Scan shift through all 100 chains of the changed top, the same way
+.PHONY: $(TOP)-metal-eco-scan-shift
+$(TOP)-metal-eco-scan-shift: $(TOP)-metal-eco $(TOP_REPORTS)/scan_chains.txt
+	@cp -p $(TOP_REPORTS)/scan_chains.txt $(TOP_ECO_DIR)/reports/scan_chains.txt
+	@$(MAKE) --no-print-directory TOP_DIR=$(TOP_ECO_DIR) -o $(TOP_ECO_DIR)/results/3_2_scan_stitch.odb \
+	  -o $(TOP_ECO_DIR)/results/5_6_setup_eco.odb $(TOP)-scan-shift
+
 else
 
-.PHONY: $(TILE)-metal-eco $(TOP)-metal-eco
-$(TILE)-metal-eco $(TOP)-metal-eco:
+.PHONY: $(TILE)-metal-eco $(TOP)-metal-eco $(TILE)-metal-eco-scan-shift $(TOP)-metal-eco-scan-shift
+$(TILE)-metal-eco $(TOP)-metal-eco $(TILE)-metal-eco-scan-shift $(TOP)-metal-eco-scan-shift:
 	@echo "$@ needs ECO=NAME, the name of a folder in eco/"
 	@exit 1
 
