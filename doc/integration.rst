@@ -56,6 +56,9 @@ the flow's own results, copied unchanged.
        cells, which have no timing view.
    * - ``psc_top.scan_chains.txt``, ``psc_tile.scan_chains.txt``
      - every chain's scan input and output, length, inversion and partition
+   * - ``psc_top.spares.txt``, ``psc_tile.spares.txt``
+     - every spare cell of the level: cell, place, orientation and the net
+       on each pin, with a summary of each cluster (Spare cells, below)
    * - ``psc_top.spef``, ``psc_tile.spef``
      - parasitics of the routed level, for every corner
    * - ``psc_top.MODE.CORNER.sdc``, ``psc_tile.MODE.CORNER.sdc``
@@ -443,6 +446,49 @@ The kit's scan flop has only an inverted output, so a chain inverts when it
 holds an odd number of inversions, flops and inverters together. The value
 shifted out of such a chain is the complement of the value shifted in. A
 shift simulation through all 100 chains of the routed top passes (run 19).
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes after tape-out, in
+clusters beside the control logic and, at the top, cover clusters that
+leave no standard cell more than 40 um from one (PSC design plan, Spare
+cells). ``psc_tile.spares.txt`` and ``psc_top.spares.txt`` list every spare
+with its cell, its place and the net on each pin, and open with one line a
+cluster: its spares, the box they lie in, its tie nets and its cells.
+``make handoff-check`` reads each list back against the hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - level
+     - spares
+     - clusters
+   * - ``psc_tile``
+     - 174, each of the 16 instances
+     - six of 29 cells each: ``leaf``, ``middle0``, ``middle1``, ``root``
+       (one a node stage of the reduction tree), ``bank_west`` and
+       ``bank_east`` (the bank path); each has two-input NAND and NOR,
+       inverters, buffers, AND-OR and OR-AND cells, an exclusive-or, two
+       scan flops, a clock gate and one tie-high and one tie-low cell
+   * - ``psc_top``
+     - 1,090
+     - 13 control clusters of 37 cells (spine, bank control, register block,
+       result path and port) and 53 cover clusters of 11 logic cells and
+       their two ties, spread over the rows
+
+Every spare is RVT, has its inputs on its cluster's tie nets
+(``spare_CLUSTER_high`` and ``spare_CLUSTER_low``) and its outputs open, and
+is dont_touch in the flow. A spare flop's clock pin is already on the
+nearest leaf of the clock tree and its scan input and enable are tied low,
+so it takes part in no chain until an ECO links it; a spare clock gate has
+its clock tied low. An ECO that uses a spare takes its pins off the tie net
+and onto the nets of the change; ``eco/NAME/LEVEL.edits`` and ``make
+LEVEL-metal-eco ECO=NAME`` make that change on the signed-off database and
+route only the changed nets (README, Metal-only ECOs). The spare lists give
+the places in each level's own coordinates; a tile's spares lie at the same
+places in each of its 16 instances, moved and mirrored with the instance.
 
 Estimates
 ---------

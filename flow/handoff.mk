@@ -32,7 +32,7 @@ handoff_checked_inputs.$(TILE) := drain_lane* sram_rdata* leaf_merge* mid_* root
 handoff_checked_inputs.$(TOP) := drain*_valid drain*_data* res_req res_addr* clk_reg_phase rst_n cfg_rst_n
 
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),\
-  $(level).gds $(level).lef $(level).v $(level).spef $(level).scan_chains.txt $(level).vt_mix.txt \
+  $(level).gds $(level).lef $(level).v $(level).spef $(level).scan_chains.txt $(level).vt_mix.txt $(level).spares.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(level).$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc)))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
@@ -68,6 +68,14 @@ $(HANDOFF_DIR)/$(TILE).vt_mix.txt: $(TILE_REPORTS)/vt_mix.txt
 $(HANDOFF_DIR)/$(TOP).vt_mix.txt: $(TOP_REPORTS)/vt_mix.txt
 	@mkdir -p $(@D)
 	@{ echo "# Vt mix of the top's own cells, routed, from scripts/vt_mix.tcl. The tiles count at their own level."; cat $<; } > $@
+
+# Spare cells of each level: cell, place and the net on each pin
+define handoff_spares
+$(HANDOFF_DIR)/$(1).spares.txt: $(handoff_results.$(1))/6_final.def scripts/handoff_spares.py
+	@mkdir -p $$(@D)
+	@python3 scripts/handoff_spares.py write --design $(1) --def $$< --out $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 
 # Constraints by mode and corner
 # The constraints count port budgets from the registers' mean clock arrival,
@@ -163,7 +171,8 @@ handoff_check = DESIGN=$(1) CORNER=$(2) MODE=$(3) HANDOFF=$(4) \
   grep -q '^PASS $(1) $(2) $(3)$$' $(5) || status=1
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
-  handoff-check-$(level)-$(corner)-$(mode)))) $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level)-gds) handoff-check-lists
+  handoff-check-$(level)-$(corner)-$(mode)))) $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level)-gds handoff-check-$(level)-spares) \
+  handoff-check-lists
 
 .PHONY: handoff-check $(HANDOFF_CHECKS)
 handoff-check: $(HANDOFF_CHECKS)
@@ -184,6 +193,10 @@ handoff_gds_check = python3 scripts/handoff_gds.py --gds $(HANDOFF_DIR)/$(1).gds
   $(if $(filter $(TOP),$(1)),--allow-empty '^fakeregfile_128x64$$')
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-gds: ; @$$(call handoff_gds_check,$(level))))
+
+# Spare lists against the hand-off netlists
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-spares: ; \
+  @python3 scripts/handoff_spares.py check --design $(level) --list $(HANDOFF_DIR)/$(level).spares.txt --netlist $(HANDOFF_DIR)/$(level).v))
 
 # Checksums, and the Vt verdicts
 handoff-check-lists:
@@ -215,7 +228,7 @@ define negative_case
 endef
 
 .PHONY: handoff-check-negative
-handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views)) tests/cases/handoff/missing_port.sdc
+handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views) $(TILE).spares.txt) tests/cases/handoff/missing_port.sdc
 	$(call negative_case,liberty_pin,pin $(NEGATIVE_PIN) of $(TILE).lef is missing in $(TILE).slow.lib,\
 	  rm $(TILE).slow.lib && awk -v pin='("$(NEGATIVE_PIN)")' -f $(CURDIR)/tests/cases/handoff/drop_pin.awk \
 	  $(CURDIR)/$(HANDOFF_DIR)/$(TILE).slow.lib > $(TILE).slow.lib)
@@ -223,6 +236,14 @@ handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views)) tests/cas
 	  rm $(TILE).func.slow.sdc && cat $(CURDIR)/$(HANDOFF_DIR)/$(TILE).func.slow.sdc \
 	  $(CURDIR)/tests/cases/handoff/missing_port.sdc > $(TILE).func.slow.sdc)
 	$(call negative_case,spef_missing,$(TILE).spef is missing,rm $(TILE).spef)
+	@rm -rf $(NEGATIVE_DIR)/spares && mkdir -p $(NEGATIVE_DIR)/spares
+	@sed '0,/=spare_leaf_low/s//=spare_leaf_high/' $(HANDOFF_DIR)/$(TILE).spares.txt > $(NEGATIVE_DIR)/spares/$(TILE).spares.txt
+	@python3 scripts/handoff_spares.py check --design $(TILE) --list $(NEGATIVE_DIR)/spares/$(TILE).spares.txt \
+	  --netlist $(HANDOFF_DIR)/$(TILE).v > $(NEGATIVE_DIR)/spares.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL negative spares: the check passed"; exit 1; fi; \
+	  grep -q '^FAIL $(TILE) spares: 1 differences' $(NEGATIVE_DIR)/spares.log \
+	    || { echo "FAIL negative spares: no single difference in $(NEGATIVE_DIR)/spares.log"; exit 1; }; \
+	  echo "PASS negative spares: $$(head -1 $(NEGATIVE_DIR)/spares.log | sed 's/^ *//')"
 
 # Timing views against the netlists
 # Each level's view at SS and FF is timed as one cell in a wrapper, under its
