@@ -313,7 +313,7 @@ Spare cells
 -----------
 
 Release 1.0 had no spare cells, so a functional fix after tape-out would
-have needed new base layers. Runs 20 and 21 add spares and the stage that
+have needed new base layers. Runs 20 to 23 add spares and the stage that
 uses them (PSC design plan, Spare cells).
 
 .. list-table::
@@ -343,14 +343,24 @@ uses them (PSC design plan, Spare cells).
      - ``flow/scripts/spare_eco.tcl`` applies an edit list to the routed
        database and reroutes the touched nets; each level has an ECO
        sign-off configuration with a ``[frozen]`` table on the base layers.
-     - ``eco/scan_link_hold`` passes ``frozen`` (run 21), and
+     - ``eco/scan_link_hold`` in the tile passes ``frozen`` (run 21), and
        ``make psc_tile-metal-eco-negative`` sees a moved and an added cell
-       fail it
+       fail it; ``eco/regs_scan_link_hold`` at the top passes ``frozen``,
+       slack and the shift of all 100 chains (run 23)
    * - U3
      - minor
      - The spares took the tile's last 0.1% of utilization and moved
        placement at the top, where flat timing then missed by 24.5 ps.
      - Hold padding on the global routes stops at 67.9%; the top's result
        data registers are moved to their pins' rows after global placement.
-     - Tile at 67.95% (run 20); flat timing passes (run 22). Sign-off slack
-       at the top still misses by 3 ps (run 22, listed as open).
+     - Tile at 67.95% (run 20); flat timing passes (runs 22 and 23).
+   * - U4
+     - minor
+     - The flow's extraction reads single paths of the routed top up to
+       17 ps better than sign-off's, whose resistor networks differ, so the
+       routed repair closed two paths that sign-off then failed by 3 ps
+       (run 22).
+     - The top's last three routed stages pick their cells on OpenROAD's
+       extraction, which is sign-off's, and a last stage resizes cells on
+       ends under 3 ps of setup.
+     - Sign-off's slack item on the top (run 23)

@@ -746,10 +746,14 @@ pins. That is 174 cells, 1.0% of the routed tile's other cells, and no cell
 of the tile lies more than 28.4 um from a cluster (run 20). The top has 13
 control clusters: the spine's port and lookup registers, its two middle nodes
 and its root, the bank control in two parts along x, the register block, the
-result path in four parts and the result port in two. The 54 cover clusters
-lie in the south strip, the channel, the SRAM row and the east strip. That is
-1,101 cells, 2.6% of the top's own other cells, and no cell of the top lies
-more than 38.2 um from a cluster (run 20).
+result path in four parts and the result port in two. The cover clusters
+lie in the south strip, the channel, the SRAM row and the east strip. In run
+20 that was 54 cover clusters and 1,101 cells, 2.6% of the top's own other
+cells, with no cell of the top more than 38.2 um from a cluster. Since run
+22 the result port's two clusters stand at its registers' new mean beside
+their pins, and 53 cover clusters suffice: 1,090 cells in 66 clusters, 2.7%
+of the top's 40,260 other cells, no cell more than 38.5 um from a cluster
+(runs 22 and 23).
 
 The clusters are made in the global placement step (``spares.tcl``) and
 legalized with the rest. They are named ``spare_CLUSTER_CELL_N``, with tie
