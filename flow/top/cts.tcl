@@ -253,6 +253,57 @@ foreach root [list $register_root $sram_root $divider_root $register_clock_root]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr none {*}[clock_tree_bounds $max_skew 0] {*}$register_tree_options
+
+# Leaf buffers of registers in a placement region
+# The legalizer keeps a cell out of a region that it does not belong to. The
+# builder's leaf buffers for the result data registers, which stand in the
+# east interface strip on their pins' rows, were kept out of it and came to
+# rest about 60 um north of their sinks, and sign-off found 71 of those
+# clock pins over its 60 ps slew limit at TT (run 23). A leaf buffer whose
+# sinks all lie in one region joins that region at their mean place.
+set leaf_moves 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![llength $sinks] || [$driver getRegion] ne "NULL"} {
+    continue
+  }
+  set region [[lindex $sinks 0] getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set shared 1
+  foreach sink $sinks {
+    if {[$sink getRegion] ne $region} {
+      set shared 0
+      break
+    }
+    set box [$sink getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  if {!$shared} {
+    continue
+  }
+  set x [expr {round($x / [llength $sinks] - [[$driver getMaster] getWidth] / 2.0)}]
+  set y [expr {round($y / [llength $sinks] - [[$driver getMaster] getHeight] / 2.0)}]
+  $region addInst $driver
+  $driver setLocation $x $y
+  incr leaf_moves
+}
+puts "Leaf buffers to their sinks' region: $leaf_moves"
 detailed_placement
 
 # The port budgets now count from the tree's mean arrival

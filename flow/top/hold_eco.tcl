@@ -31,32 +31,71 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_p
 puts "Hold pins: [llength $pins] under $hold_target ps with over $setup_floor ps of setup"
 
 # Branches short of hold in shift, listed by the shift repair
+# Each listed path needs as many buffers as bring it to the target, at the
+# hold that a buffer adds at FF. They go on the first input pin along the
+# path, from the register block's output on, whose functional setup can pay
+# a buffer's delay at SS for each; buffers already put on a pin of the path
+# count. In run 24 a branch pin with setup for one buffer only left a path
+# listed at -11.8 ps still 0.75 ps short at sign-off.
+set buffer_hold 12.0
+set buffer_setup 28.0
+set counts {}
+foreach name $pins {
+  dict set counts $name 1
+}
 set source [open $::env(RESULTS_DIR)/5_4_shift_hold_pins.txt]
+set listed [lsort -real -index 0 [lmap line [split [read $source] \n] {
+  if {[llength $line] < 2} { continue }
+  set line
+}]]
+close $source
 set branches 0
-foreach line [split [read $source] \n] {
-  if {[llength $line] != 2} {
-    continue
+foreach line $listed {
+  set slack [lindex $line 0]
+  set need [expr {int(ceil(($hold_target - $slack) / $buffer_hold))}]
+  foreach name [lrange $line 1 end] {
+    if {[dict exists $counts $name]} {
+      incr need [expr {-[dict get $counts $name]}]
+    }
   }
-  set pin [get_pins [lindex $line 0]]
-  if {[get_property $pin slack_max] > $setup_floor && [get_full_name $pin] ni $pins} {
-    lappend pins [get_full_name $pin]
-    incr branches
+  foreach name [lrange $line 1 end] {
+    if {$need <= 0} {
+      break
+    }
+    set setup [get_property [get_pins $name] slack_max]
+    set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+    set room [expr {int(floor(($setup - $setup_floor) / $buffer_setup)) + 1 - $have}]
+    set add [expr {min($need, $room)}]
+    if {$add > 0} {
+      dict set counts $name [expr {$have + $add}]
+      if {$name ni $pins} {
+        lappend pins $name
+        incr branches
+      }
+      incr need -$add
+      puts [format "shift path at %.2f ps: %d buffer(s) at %s, setup %.1f ps" $slack $add $name $setup]
+    }
+  }
+  if {$need > 0} {
+    puts [format "shift path at %.2f ps: %d buffer(s) short, no room for them on its pins" $slack $need]
   }
 }
-close $source
-puts "Shift hold branches: $branches with over $setup_floor ps of setup"
+puts "Shift hold branches: $branches pins padded"
 
-# One buffer at each pin
+# Buffers at each pin
 global_route -start_incremental
 set units [$block getDbUnitsPerMicron]
 set touched {}
 foreach name $pins {
   set iterm [$block findITerm $name]
-  lappend touched [[$iterm getNet] getName]
   set box [$iterm getBBox]
   set location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] -location $location \
-    -buffer_name pin_hold -net_name pin_hold_out
+  for {set i 0} {$i < [dict get $counts $name]} {incr i} {
+    lappend touched [[$iterm getNet] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] -location $location \
+      -buffer_name pin_hold -net_name pin_hold_out
+  }
+  lappend touched [[$iterm getNet] getName]
 }
 detailed_placement
 check_placement

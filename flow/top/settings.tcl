@@ -171,6 +171,9 @@ set eco_hold_margin 10
 # The last setup repair reads OpenROAD's extraction, as sign-off does, and
 # needs only cover the resized cells' new routes.
 set signoff_setup_margin 3
+# A hold buffer adds up to about 20 ps of hold at FF, so an end with more
+# than this much hold can lose one and keep 10 ps.
+set spare_hold_floor 30
 
 # Fill
 set fill_cells {}

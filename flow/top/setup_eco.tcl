@@ -3,9 +3,12 @@
 # single paths up to 8 ps better than OpenROAD's: in run 22 the bank 1 add
 # select into tile 0 read +5.5 ps in the flow and missed by 2.9 ps at
 # sign-off. Here the ends under the margin on OpenROAD's extraction are
-# repaired by resizing cells alone, with no new buffers, no cell moves and
-# no change to the clock trees. Only the resized cells may move in
-# legalization, and only their nets are routed again.
+# repaired by taking out hold buffers that they can spare and by resizing
+# cells, with no new cells, no cell moves and no change to the clock trees.
+# In run 24 resizing alone stopped 0.1 ps short at sign-off on drain inputs
+# whose hold buffers leave them tens of ps of hold at FF. Only the resized cells may move in
+# legalization, and only their nets and those of the removed buffers are
+# routed again.
 source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 5_5_hold_eco 1
 
@@ -16,8 +19,19 @@ report_worst_slack -min
 
 set block [ord::get_db_block]
 set masters {}
+set buffer_nets {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  dict set masters [$inst getName] $master
+  if {[string match BUF* $master]} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set buffer_nets [$inst getName] $nets
+  }
 }
 
 set late [find_timing_paths -path_delay max -slack_max $signoff_setup_margin \
@@ -28,9 +42,40 @@ foreach path $late {
 }
 
 global_route -start_incremental
+
+# Hold buffers that a late end can spare
+# Drain inputs into the tiles carry hold buffers from the earlier repairs,
+# and in run 24 the worst of them, 0.1 ps short of setup at sign-off, had
+# 45 ps of hold at FF. On each end under the margin whose worst hold exceeds
+# spare_hold_floor, the last hold buffer of the path is taken out.
+set unpadded {}
+foreach path $late {
+  set end [get_property $path endpoint]
+  if {[get_property $end slack_min] <= $spare_hold_floor} {
+    continue
+  }
+  set last ""
+  foreach point [get_property $path points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    set name [get_full_name $cell]
+    if {[regexp {^(pin_)?hold\d+$} $name] && [string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      set last $name
+    }
+  }
+  if {$last ne "" && $last ni $unpadded} {
+    lappend unpadded $last
+    puts [format "unpad %s: %s, hold %.1f ps, setup %.2f ps" [get_full_name $end] $last \
+      [get_property $end slack_min] [get_property $path slack]]
+  }
+}
+if {[llength $unpadded]} {
+  remove_buffers {*}$unpadded
+}
+puts "Hold buffers taken out: [llength $unpadded]"
+
 if {[llength $late]} {
   repair_timing -setup -setup_margin $signoff_setup_margin -skip_buffering \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_cell_moves \
+    -skip_gate_cloning -skip_pin_swap -skip_cell_moves \
     -skip_placing_again -skip_last_gasp
 }
 
@@ -46,10 +91,26 @@ foreach inst [$block getInsts] {
     puts "resized $name: [dict get $masters $name] to [[$inst getMaster] getName]"
   }
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-  error "setup repair removed cells, which this stage does not allow"
+# Removed buffers: the nets that they joined are routed again
+set rejoined {}
+set removed 0
+dict for {name master} $masters {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  if {![dict exists $buffer_nets $name]} {
+    error "setup repair removed $name ($master), which is not a buffer"
+  }
+  incr removed
+  puts "removed $name ($master)"
+  foreach net_name [dict get $buffer_nets $name] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      lappend rejoined $net
+    }
+  }
 }
-puts "Resized cells: [llength $resized]"
+puts "Resized cells: [llength $resized], removed buffers: $removed"
 
 # Only the resized cells move
 set locked {}
@@ -66,7 +127,7 @@ foreach inst $locked {
 check_placement
 
 # Their nets are routed again
-set touched {}
+set touched $rejoined
 foreach inst $resized {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -81,7 +142,7 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-if {[llength $resized]} {
+if {[llength $touched]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_6_setup_eco_route_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]

@@ -32,8 +32,8 @@ foreach pin [all_registers -data_pins] {
 # missed hold at sign-off by 13.5 ps (run 14) and 0.5 ps (run 15). A repair
 # at their ends cost the spine's own paths into the same pins 140 ps of
 # setup (run 17). The first pin after the register block's output on each
-# such path is listed here, and the last stage pads it where the functional
-# setup there allows. Every such path into an endpoint is listed, not only its
+# such path is listed here with its input pins, and the hold stage pads the
+# first of them whose functional setup allows. Every such path into an endpoint is listed, not only its
 # worst: in run 23 the padding of the worst left the next path from the
 # register block into the same flop 2.4 ps short at sign-off.
 set listing [open $::env(RESULTS_DIR)/5_4_shift_hold_pins.txt w]
@@ -43,7 +43,16 @@ foreach path [find_timing_paths -path_delay min -to $functional_ends -slack_max 
   if {[llength $points] < 3 || ![string match */* [get_full_name [get_property $path startpoint]]]} {
     continue
   }
-  puts $listing [format "%s %.2f" [get_full_name [get_property [lindex $points 1] pin]] [get_property $path slack]]
+  # The slack, then the input pins along the path, the first after the
+  # register block's output first, without the end itself
+  set inputs {}
+  foreach point [lrange $points 1 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs [get_full_name $pin]
+    }
+  }
+  puts $listing [format "%.2f %s" [get_property $path slack] $inputs]
 }
 close $listing
 
