@@ -8,7 +8,7 @@ patience = 3
 # eco names the change (a folder in eco/), base the folder of the layout
 # that it starts from. The tiles are the base's.
 [vars]
-eco = "regs_scan_link_hold"
+eco = "port_scan_link_hold"
 base = "build/psc_top/results"
 
 [files]
