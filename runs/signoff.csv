@@ -4,32 +4,49 @@ psc_tile,bench_distinct_vectors_per_kcycle,2000
 psc_tile,bench_drain_to_read_edges,7
 psc_tile,bench_merge_vectors_per_kcycle,8000
 psc_tile,bench_same_bank_read_edges,13
-psc_tile,cell_area_um2,3403.35
+psc_tile,cell_area_um2,3407.04
 psc_tile,core_area_um2,5058.44
 psc_tile,die_area_um2,5058.44
 psc_tile,excepted_endpoints,12
 psc_tile,exceptions,3
-psc_tile,hold_slack_ns,0.006643
+psc_tile,hold_slack_ns,0.005172
 psc_tile,period_ns,0.6734
-psc_tile,power_mw,10.3403
-psc_tile,setup_slack_ns,0.019087
+psc_tile,power_mw,10.2226
+psc_tile,setup_slack_ns,0.019641
 psc_tile,synth_cells,14312
 psc_tile,timed_endpoints,31432
-psc_tile,wire_length_um,85309.8
+psc_tile,wire_length_um,84288.4
+psc_tile_eco,bench_cycles,3370
+psc_tile_eco,bench_distinct_vectors_per_kcycle,2000
+psc_tile_eco,bench_drain_to_read_edges,7
+psc_tile_eco,bench_merge_vectors_per_kcycle,8000
+psc_tile_eco,bench_same_bank_read_edges,13
+psc_tile_eco,cell_area_um2,3407.04
+psc_tile_eco,core_area_um2,5058.44
+psc_tile_eco,die_area_um2,5058.44
+psc_tile_eco,excepted_endpoints,12
+psc_tile_eco,exceptions,3
+psc_tile_eco,hold_slack_ns,0.005172
+psc_tile_eco,period_ns,0.6734
+psc_tile_eco,power_mw,10.2233
+psc_tile_eco,setup_slack_ns,0.01964
+psc_tile_eco,synth_cells,14312
+psc_tile_eco,timed_endpoints,31432
+psc_tile_eco,wire_length_um,84350.4
 psc_top,bench_cycles,3370
 psc_top,bench_distinct_vectors_per_kcycle,2000
 psc_top,bench_drain_to_read_edges,7
 psc_top,bench_merge_vectors_per_kcycle,8000
 psc_top,bench_same_bank_read_edges,13
-psc_top,cell_area_um2,5062.07
+psc_top,cell_area_um2,5323.06
 psc_top,core_area_um2,158241
 psc_top,die_area_um2,158789
 psc_top,excepted_endpoints,200
 psc_top,exceptions,6
-psc_top,hold_slack_ns,0.002528
+psc_top,hold_slack_ns,0.006971
 psc_top,period_ns,0.6734
-psc_top,power_mw,502.202
-psc_top,setup_slack_ns,0.008231
-psc_top,synth_cells,12773
+psc_top,power_mw,336.875
+psc_top,setup_slack_ns,0.002834
+psc_top,synth_cells,12725
 psc_top,timed_endpoints,38018
-psc_top,wire_length_um,1.05339e+06
+psc_top,wire_length_um,1.07002e+06
