@@ -216,3 +216,25 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 120 tracks on 119 edges after repair
      - 0 router
      - 95201 (with the macros)
+   * - r23 psc_top
+     - last routed stages on sign-off's extraction, setup resizing stage;
+       ``make signoff`` in a clean checkout: tile and tile ECO SIGNOFF PASS,
+       top fails only ``clocks`` (clock slew at 71 result data registers);
+       top ECO ``regs_scan_link_hold`` passes frozen and slack
+     - 3.9
+     - 0
+     - 6.1
+     - 120 tracks on 119 edges after repair
+     - 0 router
+     - 95202 (with the macros)
+   * - r24 psc_top
+     - leaf clock buffers in their sinks' region, hold by path, setup stage
+       takes out spare hold buffers; clean checkout: every sign-off check
+       passes but ``levels`` (no tile run in that folder); top ECO
+       ``port_scan_link_hold`` passes frozen and slack
+     - 2.8
+     - 0
+     - 7.0
+     - 166 tracks on 164 edges after repair
+     - 0 router and sign-off
+     - 95468 (with the macros)

@@ -10,47 +10,58 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 18)](runs/r18_top_routed.png)
 
-**Status: releases 1.0 and 1.0.1 are signed off; the head, which adds
-spare cells, is not (Spare cells, below).** One `make signoff` from a clean
-checkout of commit 76e17f8 (run 19) gave SIGNOFF PASS for `psc_tile` (27 checks) and for
-`psc_top` (29 checks), and every one of the project's own checks passed:
-scan shift through all 100 chains, the four-state reset check, flat timing
-in both modes at SS and FF, clock insertion and skew, utilization, Vt mix,
-and the floorplan and scan targets. `signoff` is the installed sign-off
-command that the project needs; only its SIGNOFF PASS counts as signed off.
-The table gives the specification's targets against the measured figures;
-each names the run that made it, as listed in the [table of runs](runs/runs.rst).
+**Status: releases 1.0 and 1.0.1 are signed off. The head carries spare
+cells at both levels and the metal-only ECO stage (runs 20 to 24); its tile
+is signed off, and its top has passed every sign-off check but one that
+needs the tile's run in the same build folder (below). Release 1.1 is not
+yet recorded.** `signoff` is the installed sign-off command that the
+project needs; only its SIGNOFF PASS counts as signed off. The table gives
+the specification's targets against the measured figures of the head's
+layouts; each names the run that made it, as listed in the
+[table of runs](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.1 ps, top +8.2 ps at sign-off | r19 |
-| hold at FF | >= 0 | tile +6.6 ps, top +2.5 ps at sign-off, every mode and corner | r19 |
-| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.3 ps, FF hold +6.8 ps; shift passes | r19 |
-| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 510.8 to 589.3 ps at SS (216.9 ps at most inside a tile), `clk_reg` 527.8 to 570.9 ps | r19 |
-| clock skew | 120 ps block, 60 ps tile | block 78.5 ps at SS for `clk`, 43.1 ps for `clk_reg`; tile 35.3 ps; sign-off's `clocks` check passes | r19 |
-| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 4.6%, RVT 85.1%; top SLVT 20.0%, LVT 12.7%, RVT 67.3% | r19 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.38%; top 1.37% (VDD) and 1.63% (VSS) | r19 |
-| die area | tile <= 5,059 um2, top <= 158,790 um2 | 5,058.4 um2 and 158,789 um2 | r19 |
-| tile utilization | 68% | 67.9% routed | r19 |
-| plain channel between tiles | <= 10 um | 3.456 um | r19 |
-| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r19 |
-| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r19 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +2.8 ps at sign-off | r23, r24 |
+| hold at FF | >= 0 | tile +5.2 ps, top +7.0 ps at sign-off, every mode and corner | r23, r24 |
+| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.5 ps, FF hold +6.3 ps; shift SS hold +22.7 ps, FF hold +6.3 ps | r24 |
+| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 495.2 to 580.5 ps at SS (222.2 ps at most inside a tile), `clk_reg` 572.8 to 616.3 ps | r24 |
+| clock skew | 120 ps block, 60 ps tile | block 85.3 ps at SS for `clk`, 43.5 ps for `clk_reg`; tile 44.0 ps; sign-off's `clocks` check passes at both levels, the top's worst clock slew 43.0 ps | r23, r24 |
+| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 18.5%, LVT 10.3%, RVT 71.2% | r23, r24 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.45%; top 1.63% | r23, r24 |
+| die area | tile <= 5,059 um2, top <= 158,790 um2 | 5,058.4 um2 and 158,789 um2 | r24 |
+| tile utilization | 68%, spares counted | 67.95% routed | r23 |
+| plain channel between tiles | <= 10 um | 3.456 um | r19 (floorplan unchanged) |
+| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r24 |
+| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r24 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
-| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r19 |
-| power on the workload | reported | tile 10.34 mW; block 240.2 mW with each SRAM at the specification's 1.5 mW, of which the top's own cells 26.7 mW; sign-off's count 502.2 mW (below) | r19 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | r19 |
+| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r24 |
+| spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,090 (2.61%), 38.5 um | r23, r24 |
+| power on the workload | reported | tile 10.22 mW; the top's figure waits for a run with the tile's sign-off in its build folder (below); release 1.0: block 240.2 mW by the specification's SRAM figure, 502.2 mW as sign-off counts it | r23, r19 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (r23); top: every check but `levels` passes (r24) | r23, r24 |
 
-Figures are from the layouts of commit 76e17f8 (runs 18 and 19) unless the
-run column names an earlier run. Closed: every check above. Still open or
-thin: the margins are small (8.2 ps of setup and 2.5 ps of hold at sign-off,
-5.3 ps of flat setup at the outputs), and single endpoints can read up to
-15 ps better in the flow's extraction than in sign-off's
-([Runs 12 to 15: flow timing against sign-off](runs/r15_correlation.rst)).
-The SRAM timing is an estimate from a typical-only view, and the power
-leaves out glitches. `make handoff-compare` passes at both levels and
-corners with every budgeted port compared, the top's AXI ports included;
-the views read at most 1.2 ps above the netlists (Integration notes,
-Timing views).
+The tile's figures come from `make signoff` in a clean checkout of commit
+c8cc8f1 ([Run 23](runs/r23_signoff_extraction.rst)): SIGNOFF PASS, and the
+tile of every later commit is byte for byte the same. The top's come from a
+clean checkout of commit 8b28ab3 ([Run 24](runs/r24_signoff.rst)), whose
+layouts equal the ones in this checkout's build: 28 of its checks passed,
+`clocks`, `sdc`, `constrained` and `exceptions` among them, and `levels`
+failed because that folder held no sign-off run of the tile, which the check
+reads for the tile's GDS and power. The top's own power figure (336.9 mW)
+therefore leaves the tiles out, and `runs/signoff.csv` holds it until the
+top is run again after the tile in one folder. Own checks on the head's
+layouts (run 24): flat timing, clock insertion and skew, Vt mix, spares,
+floorplan and scan targets pass; the equivalence, reset and scan shift
+checks passed on run 23's layouts and the scan shift on the changed top of
+run 24.
+
+Still open or thin: the top's setup margin is 2.8 ps, at the drain inputs
+into the tiles, whose budget counts from the top registers' mean clock
+arrival; the last routed stages now read sign-off's extraction, but the
+routed repair before them still reads the router's own, which can read
+single paths up to 17 ps better. The SRAM timing is an estimate from a
+typical-only view, and the power leaves out glitches. The hand-off views
+and their comparison have not been made from the head's layouts.
 
 ## Releases
 
@@ -91,39 +102,37 @@ count of 240.2 mW.
 RTL change needs a reason from a report, a review or a failing test (see
 the PSC design plan, RTL freeze).
 
-## Spare cells (run 20)
+## Spare cells and release 1.1 (runs 20 to 24)
 
-After the release both levels were given spare cells for metal-only fixes:
-174 in the tile and 1,101 in the top, in clusters at the control logic
-(PSC design plan, Spare cells; [Run 20](runs/r20_spares.rst)). The routed
-tile is at 67.95% against 68%. Sign-off's slack, structure and placement
-checks pass at both levels (the top's clock and constraint audit did not
-finish), with setup +19.6 ps and hold +5.2 ps in the tile
-and +5.9 ps and +1.4 ps at the top, as do equivalence, scan shift, clock
-tree, Vt mix and the floorplan checks. Flat timing then missed setup at SS
-on four result data outputs by up to 24.5 ps. In run 22 the top's global
-placement moves each result data register to its pin's row
-([Run 22](runs/r22_result_port_placement.rst)), and flat timing passes with
-+4.2 ps setup at SS and +0.3 ps hold at FF. On that layout sign-off's slack
-item misses setup by 2.9 ps and shift hold by 3.0 ps on two single
-endpoints in the spine and bank control, which `signoff/pending` lists, and
-no full `make signoff` has been run, so the head of the repository is not
-signed off. Releases 1.0 and 1.0.1 stay as the table of releases gives
-them.
+After release 1.0.1 both levels were given spare cells for metal-only
+fixes: 174 in the tile and 1,090 in the top, in clusters at the control
+logic and, at the top, cover clusters over the rows (PSC design plan, Spare
+cells; [Run 20](runs/r20_spares.rst)). The hand-off lists every spare with
+its place and tie nets (Integration notes, Spare cells). Closing the top
+with them took four more runs:
 
-Release 1.1 (spares at both levels, signed off, with the metal-only ECO
-stage below) is not yet made. Still to do for it:
+* [Run 22](runs/r22_result_port_placement.rst) moves each result data
+  register to its pin's row after global placement, which closes flat
+  timing at the outputs.
+* [Run 23](runs/r23_signoff_extraction.rst) finds that the router's
+  extraction splits long nets into resistors differently from OpenROAD's,
+  which sign-off uses, and reads single paths up to 17 ps better. The
+  top's last three routed stages now pick their cells on OpenROAD's
+  extraction, and a new stage resizes cells on ends under 3 ps of setup.
+  `make signoff` in a clean checkout signed off the tile and the tile's
+  ECO; the top failed only the clock slew limit, at 71 result data
+  registers.
+* [Run 24](runs/r24_signoff.rst): the legalizer had kept the leaf clock
+  buffers of those registers out of their placement region, 50 to 70 um
+  away. Leaf buffers now join their sinks' region, the hold stage gives
+  each short shift path as many buffers as it needs, and the setup stage
+  first takes out hold buffers that an end can spare.
 
-* close the two 3 ps sign-off misses of run 22 and run `make signoff`
-  (which now also signs off the committed ECO) from a clean checkout, with
-  `--record`;
-* the top's timing audit items (clocks, sdc, constrained, exceptions) on a
-  layout with spares, which did not finish in run 20;
-* `make handoff`, `handoff-check` and `handoff-compare` on those layouts,
-  with the spares listed in the integration notes;
-* a whole sign-off of the tile ECO on the final base, and a committed top
-  ECO, whose stage was tried only on a scratch copy;
-* `signoff run --release` at both levels.
+Still to do for release 1.1: sign-off of the top after the tile in one
+build folder, the whole sign-off of the top's committed ECO, `make handoff`,
+`handoff-check` and `handoff-compare` on the head's layouts, and
+`signoff run --release` at both levels. Those runs were going when this was
+written.
 
 ## Layout
 
@@ -235,16 +244,20 @@ moves one cell, and adds another, in copies of the change's layout, and
 passes only if `frozen` then fails on the base layers
 (`tests/cases/eco/`).
 
-`make signoff` builds every committed change after the two levels and runs
-its configuration in full, and for a tile change the scan shift through the
-tile's chains (`make psc_tile-metal-eco-scan-shift ECO=NAME`). The first
-change, `eco/scan_link_hold`, puts
-two spare buffers of the tile on its two worst hold endpoints, both scan
-links. Its `frozen` check passed with 6 nets rerouted and no cell added or
-moved, and sign-off's hold at FF went from +7.1 to +7.6 ps with setup
-unchanged at +19.2 ps; its whole sign-off has not been run yet
-([Run 21](runs/r21_eco_stage.rst)). The top has no committed change, and
-its stage was tried only on a scratch copy with spares.
+`make signoff` builds every committed change after the two levels, runs
+its configuration in full, and shifts all chains of the changed level
+(`make LEVEL-metal-eco-scan-shift ECO=NAME`). Two changes are committed,
+each putting a spare buffer in front of a scan input that is short of hold:
+
+* `eco/scan_link_hold`, in the tile, on its two worst hold endpoints. Its
+  whole sign-off passed in the clean checkout of run 23 (SIGNOFF PASS,
+  28 checks, `frozen` with 6 nets rerouted and no cell added or moved).
+* `eco/port_scan_link_hold`, at the top, on the worst hold endpoint whose
+  setup can pay for a buffer (`u_result_port.res_data[257]/SI`, from
+  +9.9 to +37.2 ps of hold at FF). `frozen` (0 cells added, removed,
+  resized or moved, 3 nets rerouted) and slack pass, and all 100 chains
+  shift ([Run 24](runs/r24_signoff.rst)); its whole sign-off had not
+  finished when this was written.
 
 A change that needs new RTL or tests carries them as `eco/NAME/*.patch`.
 `make eco-source ECO=NAME` applies them to a copy of `rtl/`, `tb/` and
