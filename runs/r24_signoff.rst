@@ -162,3 +162,6 @@ the same reason the run's power, 336.9 mW, counts the SRAMs (310.1 mW) and
 the top's own cells but not the 16 tiles, and it went into
 ``runs/signoff.csv`` with the other figures. The tile's and the top's runs
 must therefore be repeated in one folder, the tile first.
+
+The picture of the routed top, ``runs/r24_top_routed.png``, was drawn from
+this layout by ``make psc_top-picture-routed``.

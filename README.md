@@ -8,7 +8,7 @@ results into four banks of SRAM, from which finished rows are read out over a
 one hardened lane tile (`psc_tile`) and a top level (`psc_top`) that holds the
 control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
-![psc_top routed: the SRAM row and spine above 16 tiles (run 18)](runs/r18_top_routed.png)
+![psc_top routed: the SRAM row and spine above 16 tiles (run 24, drawn by make psc_top-picture-routed)](runs/r24_top_routed.png)
 
 **Status: releases 1.0 and 1.0.1 are signed off. The head carries spare
 cells at both levels and the metal-only ECO stage (runs 20 to 24); its tile
