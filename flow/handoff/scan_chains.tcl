@@ -117,13 +117,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $flops [expr {$inversions % 2 ? "yes" : "no"}] $where]
 }
 
-if {$own_flops != $scan_flops} {
-  error "[expr {$scan_flops - $own_flops}] of $scan_flops scan flops of $::env(DESIGN) are on no chain"
+# A spare flop stays off the chains, its scan input on its cluster's tie
+# net, until an ECO links it; every other scan flop must be on a chain.
+set unchained {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [dict exists $seen [$inst getName]]} {
+    continue
+  }
+  set net [$si getNet]
+  if {[string match spare_* [$inst getName]] && $net ne "NULL" && [regexp {^spare_.+_low$} [$net getName]]} {
+    incr spare_flops
+  } else {
+    lappend unchained [$inst getName]
+  }
+}
+if {[llength $unchained]} {
+  error "[llength $unchained] of $scan_flops scan flops of $::env(DESIGN) are on no chain, such as [lindex $unchained 0]"
 }
 
 set list [open $::env(OUT) w]
 puts $list "# Scan chains of $::env(DESIGN), traced in its netlist by flow/handoff/scan_chains.tcl"
+puts $list "# $spare_flops spare flops of its own are on no chain (scan input on a tie net)"
 puts $list "# chain scan_in       scan_out        flops  inverts partition"
 puts $list [join $rows \n]
 close $list
-puts "Scan chains of $::env(DESIGN): $chains chains, $scan_flops scan flops of its own"
+puts "Scan chains of $::env(DESIGN): $chains chains, $own_flops of its $scan_flops scan flops, $spare_flops spare flops unchained"
