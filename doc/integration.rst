@@ -9,11 +9,13 @@ at its pins is specified in the PSC interface document. This page is for the
 chip team. It lists what the block hands over and what the chip must give
 it.
 
-The views come from the routed layouts of commit 76e17f8, which one
-``make signoff`` from a clean checkout signed off at both levels (run 19).
-``make handoff``, ``make handoff-check`` and ``make handoff-compare`` were
-run on those layouts for release 1.0.1, and every read-back and comparison
-passed.
+The views come from the routed layouts with spare cells: the tile of runs
+20 and 23 and the top of run 24 (commit 8b28ab3's flow, which later commits
+rebuild byte for byte). ``make handoff``, ``make handoff-check``,
+``make handoff-check-negative`` and ``make handoff-compare`` were run on
+them (run 24), and every read-back and comparison passed. Figures below that
+name run 19 were measured on release 1.0's layouts and have not been
+measured again; the files themselves carry the current numbers.
 
 Hand-off views
 --------------
@@ -140,14 +142,16 @@ inputs get the early latency at ``-max`` and the late one at ``-min``, and
 outputs the other way round. A chip that times the view this way reads the
 AXI ports as the netlist does.
 
-On the views of the run 19 layouts, written with the sign-off timer's slews,
-both levels pass at both corners. The tile reads at most 1.2 ps high
-(1,398 slacks each); one input reads more than 2 ps low, ``sram_rdata[63]``,
-whose hold slack is 16.1 ps lower in the view at SS. The top compares 9,776
-slacks, the 150 of the AXI ports included, and reads at most 1.2 ps high
-(``s_axi_awvalid`` hold at SS); ``cfg_rst_n`` hold reads 0.9 ps high at SS,
-where it read 2.6 ps high before. The lowest reading is ``res_req`` hold,
-4.9 ps low at SS. The shift mode has no view, so it is not compared.
+On the views of the run 24 layouts, written with the sign-off timer's slews,
+both levels pass at both corners. The tile reads at most 1.2 ps high at SS
+and 1.6 ps at FF (``scan_out[2]`` hold), 1,398 slacks each; its lowest
+reading is ``sram_rdata[63]`` hold, 16.3 ps low at SS and 9.3 ps at FF. The
+top compares 9,776 slacks, the AXI ports included, and reads at most 1.1 ps
+high (``drain4_data[26]`` setup at SS) and 0.3 ps at FF; the lowest reading
+is ``res_req`` hold, 4.9 ps low at SS and 2.4 ps at FF. (Run 19's views read
+from -16.1 to +1.2 ps in the tile and from -4.9 to +1.2 ps at the top, at
+SS.) The
+shift mode has no view, so it is not compared.
 
 The comparison is not part of ``make handoff-check``.
 ``make handoff-compare-negative`` sets the hold checks of one input to zero

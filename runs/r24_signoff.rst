@@ -165,3 +165,34 @@ must therefore be repeated in one folder, the tile first.
 
 The picture of the routed top, ``runs/r24_top_routed.png``, was drawn from
 this layout by ``make psc_top-picture-routed``.
+
+Hand-off and CI
+---------------
+
+On this checkout's build, which equals the clean checkout's layouts, ``make
+-j 2 NUM_CORES=1 handoff`` first stopped at the tile's chain list, which
+counted the tile's 12 spare flops as scan flops off every chain; the tracer
+now counts spare flops whose scan input is on a tie net apart (commit
+140630b). A second ``-j 2`` run stopped with no message in its log; a serial
+``make NUM_CORES=1 handoff`` then wrote all 32 files. ``make
+handoff-check`` passed every level, corner and mode, both GDS read-backs,
+both spare lists (174 and 1,090 spares) and the checksums;
+``handoff-check-negative`` saw all four broken copies fail, the changed
+spare tie net among them; ``handoff-compare`` passed at both levels and
+corners (Integration notes, Timing views) and ``handoff-compare-negative``
+saw both zeroed holds fail.
+
+``.ci/run`` in a fresh clone of commit 43b8f4b with an empty HOME: 15 of 15
+steps passed in 27.8 minutes. Later commits change documents, run records
+and the hand-off chain tracer only.
+
+Release bars
+------------
+
+In the clean checkout of 8b28ab3, ``signoff run signoff/psc_tile.toml
+--release -j 4`` gave SIGNOFF PASS with the record check passing (19 of 19
+figures within 2% of ``runs/signoff.csv``). This run is also the tile's
+sign-off run that the top's ``levels`` check reads in that folder.
+``signoff run signoff/psc_top.toml --release --record`` was refused at
+once (``CI and releases compare figures with the record; write it in a run
+of your own``), so the top was run again with ``--record`` alone.
