@@ -196,3 +196,18 @@ sign-off run that the top's ``levels`` check reads in that folder.
 ``signoff run signoff/psc_top.toml --release --record`` was refused at
 once (``CI and releases compare figures with the record; write it in a run
 of your own``), so the top was run again with ``--record`` alone.
+
+``signoff run signoff/psc_top_eco.toml -D eco=port_scan_link_hold --record
+-j 6``, in the same folder after the tile's run, beside the top's recorded
+run: SIGNOFF PASS, 30 checks passed, frozen with 0 cells added, removed,
+resized or moved and 3 nets rerouted, setup +2.8 ps, hold +7.0 ps, power
+500.4 mW on the workload (the 16 tiles counted with the tile's own run).
+
+``signoff run signoff/psc_top.toml --record -j 8`` in the same folder,
+after the tile's run: SIGNOFF PASS, 29 checks passed, ``levels`` among them
+(``runs/excerpts/r24_psc_top_signoff.txt``). Setup +2.8 ps, hold +7.0 ps,
+clock slew 43.0 ps at worst, IR drop 1.63%, power 500.4 mW with the 16
+tiles counted by the tile's run (the first run's 336.9 mW had left them
+out). ``runs/signoff.csv`` holds this run's figures. It ran beside the
+top's ECO sign-off, not alone. The top's ``--release`` run has not been
+made; release 1.1 is not recorded.

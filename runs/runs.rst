@@ -229,9 +229,8 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 95202 (with the macros)
    * - r24 psc_top
      - leaf clock buffers in their sinks' region, hold by path, setup stage
-       takes out spare hold buffers; clean checkout: every sign-off check
-       passes but ``levels`` (no tile run in that folder); top ECO
-       ``port_scan_link_hold`` passes frozen and slack
+       takes out spare hold buffers; clean checkout: tile ``--release``,
+       top and top ECO ``port_scan_link_hold`` SIGNOFF PASS
      - 2.8
      - 0
      - 7.0

@@ -45,8 +45,25 @@ psc_top,excepted_endpoints,200
 psc_top,exceptions,6
 psc_top,hold_slack_ns,0.006971
 psc_top,period_ns,0.6734
-psc_top,power_mw,336.875
+psc_top,power_mw,500.436
 psc_top,setup_slack_ns,0.002834
 psc_top,synth_cells,12725
 psc_top,timed_endpoints,38018
 psc_top,wire_length_um,1.07002e+06
+psc_top_eco,bench_cycles,3370
+psc_top_eco,bench_distinct_vectors_per_kcycle,2000
+psc_top_eco,bench_drain_to_read_edges,7
+psc_top_eco,bench_merge_vectors_per_kcycle,8000
+psc_top_eco,bench_same_bank_read_edges,13
+psc_top_eco,cell_area_um2,5323.06
+psc_top_eco,core_area_um2,158241
+psc_top_eco,die_area_um2,158789
+psc_top_eco,excepted_endpoints,200
+psc_top_eco,exceptions,6
+psc_top_eco,hold_slack_ns,0.006971
+psc_top_eco,period_ns,0.6734
+psc_top_eco,power_mw,500.437
+psc_top_eco,setup_slack_ns,0.002834
+psc_top_eco,synth_cells,12725
+psc_top_eco,timed_endpoints,38018
+psc_top_eco,wire_length_um,1.07004e+06

@@ -11,14 +11,14 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 24, drawn by make psc_top-picture-routed)](runs/r24_top_routed.png)
 
 **Status: releases 1.0 and 1.0.1 are signed off. The head carries spare
-cells at both levels and the metal-only ECO stage (runs 20 to 24); its tile
-is signed off, and its top has passed every sign-off check but one that
-needs the tile's run in the same build folder (below). Release 1.1 is not
-yet recorded.** `signoff` is the installed sign-off command that the
-project needs; only its SIGNOFF PASS counts as signed off. The table gives
-the specification's targets against the measured figures of the head's
-layouts; each names the run that made it, as listed in the
-[table of runs](runs/runs.rst).
+cells at both levels and the metal-only ECO stage (runs 20 to 24), and is
+signed off: SIGNOFF PASS for `psc_tile`, for `psc_top` and for the committed
+ECO of each level. Release 1.1 is not yet recorded: the top's
+`signoff run --release` has not been run (below).** `signoff` is the
+installed sign-off command that the project needs; only its SIGNOFF PASS
+counts as signed off. The table gives the specification's targets against
+the measured figures of the head's layouts; each names the run that made
+it, as listed in the [table of runs](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,31 +37,30 @@ layouts; each names the run that made it, as listed in the
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
 | scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r24 |
 | spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,090 (2.61%), 38.5 um | r23, r24 |
-| power on the workload | reported | tile 10.22 mW; the top's figure waits for a run with the tile's sign-off in its build folder (below); release 1.0: block 240.2 mW by the specification's SRAM figure, 502.2 mW as sign-off counts it | r23, r19 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (r23); top: every check but `levels` passes (r24) | r23, r24 |
+| power on the workload | reported | tile 10.22 mW; block 500.4 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r23, r24, r19 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (r23, and `--release` in r24); top PASS (r24); each level's ECO PASS (r23, r24) | r23, r24 |
 
 The tile's figures come from `make signoff` in a clean checkout of commit
-c8cc8f1 ([Run 23](runs/r23_signoff_extraction.rst)): SIGNOFF PASS, and the
-tile of every later commit is byte for byte the same. The top's come from a
-clean checkout of commit 8b28ab3 ([Run 24](runs/r24_signoff.rst)), whose
-layouts equal the ones in this checkout's build: 28 of its checks passed,
-`clocks`, `sdc`, `constrained` and `exceptions` among them, and `levels`
-failed because that folder held no sign-off run of the tile, which the check
-reads for the tile's GDS and power. The top's own power figure (336.9 mW)
-therefore leaves the tiles out, and `runs/signoff.csv` holds it until the
-top is run again after the tile in one folder. Own checks on the head's
-layouts (run 24): flat timing, clock insertion and skew, Vt mix, spares,
-floorplan and scan targets pass; the equivalence, reset and scan shift
-checks passed on run 23's layouts and the scan shift on the changed top of
-run 24.
+c8cc8f1 ([Run 23](runs/r23_signoff_extraction.rst)), and the tile of every
+later commit is byte for byte the same. The top's come from a clean
+checkout of commit 8b28ab3 ([Run 24](runs/r24_signoff.rst)), whose layouts
+equal the ones that make rebuilds from the head: the tile's `--release` run
+and then the top's recorded run, in one folder, both SIGNOFF PASS, with the
+top's ECO sign-off beside it. These runs were made one by one rather than
+by one `make signoff`, and the top's ran beside its ECO's, not alone. Own
+checks on the head's layouts (run 24): flat timing, clock insertion and
+skew, Vt mix, spares, floorplan and scan targets, and the scan shift of the
+changed top pass; equivalence, the reset check and the scan shift of both
+levels passed on run 23's layouts, whose tile is the head's, and sign-off's
+equivalence and bench pass on run 24's top.
 
 Still open or thin: the top's setup margin is 2.8 ps, at the drain inputs
 into the tiles, whose budget counts from the top registers' mean clock
 arrival; the last routed stages now read sign-off's extraction, but the
 routed repair before them still reads the router's own, which can read
 single paths up to 17 ps better. The SRAM timing is an estimate from a
-typical-only view, and the power leaves out glitches. The hand-off views
-and their comparison have not been made from the head's layouts.
+typical-only view, and the power leaves out glitches. The hand-off views of
+the head's layouts are built, read back and compared (run 24).
 
 ## Releases
 
@@ -128,11 +127,11 @@ with them took four more runs:
   each short shift path as many buffers as it needs, and the setup stage
   first takes out hold buffers that an end can spare.
 
-Still to do for release 1.1: sign-off of the top after the tile in one
-build folder, the whole sign-off of the top's committed ECO, `make handoff`,
-`handoff-check` and `handoff-compare` on the head's layouts, and
-`signoff run --release` at both levels. Those runs were going when this was
-written.
+Still to do for release 1.1: `signoff run --release` on the top (the
+tile's passed in run 24; a combined `--release --record` run is refused by
+sign-off, and the recorded run took the session's remaining time), the
+project's own equivalence, reset and scan shift checks on run 24's top in
+one `make signoff`, and the release table row.
 
 ## Layout
 
