@@ -211,3 +211,7 @@ tiles counted by the tile's run (the first run's 336.9 mW had left them
 out). ``runs/signoff.csv`` holds this run's figures. It ran beside the
 top's ECO sign-off, not alone. The top's ``--release`` run has not been
 made; release 1.1 is not recorded.
+
+On this checkout's build (the same top), ``make psc_top-scan-shift
+psc_top-reset-check psc_top-equiv`` then passed: all 100 chains shift, the
+four-state reset check passes, and the routed top is equivalent to its RTL.

@@ -49,10 +49,10 @@ and then the top's recorded run, in one folder, both SIGNOFF PASS, with the
 top's ECO sign-off beside it. These runs were made one by one rather than
 by one `make signoff`, and the top's ran beside its ECO's, not alone. Own
 checks on the head's layouts (run 24): flat timing, clock insertion and
-skew, Vt mix, spares, floorplan and scan targets, and the scan shift of the
-changed top pass; equivalence, the reset check and the scan shift of both
-levels passed on run 23's layouts, whose tile is the head's, and sign-off's
-equivalence and bench pass on run 24's top.
+skew, Vt mix, spares, floorplan and scan targets, scan shift through all
+100 chains, the four-state reset check and the top's equivalence pass, as
+does the scan shift of the changed top; the tile's equivalence, scan shift
+and clock check passed on run 23's layouts, whose tile is the head's.
 
 Still open or thin: the top's setup margin is 2.8 ps, at the drain inputs
 into the tiles, whose budget counts from the top registers' mean clock
@@ -129,9 +129,9 @@ with them took four more runs:
 
 Still to do for release 1.1: `signoff run --release` on the top (the
 tile's passed in run 24; a combined `--release --record` run is refused by
-sign-off, and the recorded run took the session's remaining time), the
-project's own equivalence, reset and scan shift checks on run 24's top in
-one `make signoff`, and the release table row.
+sign-off, and the recorded run took the session's remaining time), one
+`make signoff` over the head from a clean checkout, and the release table
+row.
 
 ## Layout
 
