@@ -9,11 +9,13 @@ at its pins is specified in the PSC interface document. This page is for the
 chip team. It lists what the block hands over and what the chip must give
 it.
 
-The views come from the routed layouts with spare cells: the tile of runs
-20 and 23 and the top of run 24 (commit 8b28ab3's flow, which later commits
-rebuild byte for byte). ``make handoff``, ``make handoff-check``,
-``make handoff-check-negative`` and ``make handoff-compare`` were run on
-them (run 24), and every read-back and comparison passed. Figures below that
+The views come from the routed layouts of release 1.1, with spare cells,
+which a clean checkout of commit 200ff49 rebuilt byte for byte as run 24's
+(run 25). ``make handoff``, ``make handoff-check``,
+``make handoff-check-negative``, ``make handoff-compare`` and
+``make handoff-compare-negative`` were run on them in that checkout
+(run 25), and every read-back and comparison passed; the 32 files' checksums
+equal run 24's. Figures below that
 name run 19 were measured on release 1.0's layouts and have not been
 measured again; the files themselves carry the current numbers.
 
@@ -142,8 +144,9 @@ inputs get the early latency at ``-max`` and the late one at ``-min``, and
 outputs the other way round. A chip that times the view this way reads the
 AXI ports as the netlist does.
 
-On the views of the run 24 layouts, written with the sign-off timer's slews,
-both levels pass at both corners. The tile reads at most 1.2 ps high at SS
+On the views of the run 24 layouts (release 1.1; run 25 rebuilt them
+byte for byte and compared them again with the same figures), written with
+the sign-off timer's slews, both levels pass at both corners. The tile reads at most 1.2 ps high at SS
 and 1.6 ps at FF (``scan_out[2]`` hold), 1,398 slacks each; its lowest
 reading is ``sram_rdata[63]`` hold, 16.3 ps low at SS and 9.3 ps at FF. The
 top compares 9,776 slacks, the AXI ports included, and reads at most 1.1 ps

@@ -237,3 +237,14 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 166 tracks on 164 edges after repair
      - 0 router and sign-off
      - 95468 (with the macros)
+   * - r25 both levels
+     - release 1.1: clean checkout of 200ff49, one ``make signoff`` with
+       ``--record`` (tile, top and both ECOs SIGNOFF PASS, own checks
+       pass), hand-off built, checked and compared, ``--release`` at both
+       levels; layouts byte for byte run 24's
+     - 2.8
+     - 0
+     - 5.2
+     - as run 24
+     - 0 router and sign-off
+     - 3407.0 tile; 95468 top with the macros (as run 24)

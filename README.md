@@ -10,11 +10,11 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 24, drawn by make psc_top-picture-routed)](runs/r24_top_routed.png)
 
-**Status: releases 1.0 and 1.0.1 are signed off. The head carries spare
-cells at both levels and the metal-only ECO stage (runs 20 to 24), and is
-signed off: SIGNOFF PASS for `psc_tile`, for `psc_top` and for the committed
-ECO of each level. Release 1.1 is not yet recorded: the top's
-`signoff run --release` has not been run (below).** `signoff` is the
+**Status: release 1.1 is signed off: both levels carry spare cells and
+the metal-only ECO stage, and from a clean checkout of its commit one
+`make signoff` gave SIGNOFF PASS for `psc_tile`, for `psc_top` and for the
+committed ECO of each level, with every own check passing, and
+`signoff run --release` passed at both levels (run 25).** `signoff` is the
 installed sign-off command that the project needs; only its SIGNOFF PASS
 counts as signed off. The table gives the specification's targets against
 the measured figures of the head's layouts; each names the run that made
@@ -22,45 +22,42 @@ it, as listed in the [table of runs](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +2.8 ps at sign-off | r23, r24 |
-| hold at FF | >= 0 | tile +5.2 ps, top +7.0 ps at sign-off, every mode and corner | r23, r24 |
-| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.5 ps, FF hold +6.3 ps; shift SS hold +22.7 ps, FF hold +6.3 ps | r24 |
-| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 495.2 to 580.5 ps at SS (222.2 ps at most inside a tile), `clk_reg` 572.8 to 616.3 ps | r24 |
-| clock skew | 120 ps block, 60 ps tile | block 85.3 ps at SS for `clk`, 43.5 ps for `clk_reg`; tile 44.0 ps; sign-off's `clocks` check passes at both levels, the top's worst clock slew 43.0 ps | r23, r24 |
-| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 18.5%, LVT 10.3%, RVT 71.2% | r23, r24 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.45%; top 1.63% | r23, r24 |
-| die area | tile <= 5,059 um2, top <= 158,790 um2 | 5,058.4 um2 and 158,789 um2 | r24 |
-| tile utilization | 68%, spares counted | 67.95% routed | r23 |
-| plain channel between tiles | <= 10 um | 3.456 um | r19 (floorplan unchanged) |
-| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r24 |
-| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r24 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +2.8 ps at sign-off | r25 |
+| hold at FF | >= 0 | tile +5.2 ps, top +7.0 ps at sign-off, every mode and corner | r25 |
+| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.5 ps, FF hold +6.3 ps; shift SS hold +22.7 ps, FF hold +6.3 ps | r25 |
+| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 495.2 to 580.5 ps at SS (222.2 ps at most inside a tile), `clk_reg` 572.8 to 616.3 ps | r25 |
+| clock skew | 120 ps block, 60 ps tile | block 85.3 ps at SS for `clk`, 43.5 ps for `clk_reg`; tile 44.0 ps; sign-off's `clocks` check passes at both levels, the top's worst clock slew 43.0 ps | r25 |
+| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 18.5%, LVT 10.3%, RVT 71.2% | r25 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.45%; top 1.63% | r25 |
+| die area | tile <= 5,059 um2, top <= 158,790 um2 | 5,058.4 um2 and 158,789 um2 | r25 |
+| tile utilization | 68%, spares counted | 67.95% routed | r25 |
+| plain channel between tiles | <= 10 um | 3.456 um | r25 |
+| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r25 |
+| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 | r25 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
-| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r24 |
-| spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,090 (2.61%), 38.5 um | r23, r24 |
-| power on the workload | reported | tile 10.22 mW; block 500.4 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r23, r24, r19 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (r23, and `--release` in r24); top PASS (r24); each level's ECO PASS (r23, r24) | r23, r24 |
+| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836; shift through all 100 chains passes | r25 |
+| spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,090 (2.61%), 38.5 um | r25 |
+| power on the workload | reported | tile 10.22 mW; block 500.4 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r25, r19 |
+| sign-off | SIGNOFF PASS at both levels | tile and top PASS in one `make signoff`, each level's ECO PASS; `--release` PASS at both levels | r25 |
 
-The tile's figures come from `make signoff` in a clean checkout of commit
-c8cc8f1 ([Run 23](runs/r23_signoff_extraction.rst)), and the tile of every
-later commit is byte for byte the same. The top's come from a clean
-checkout of commit 8b28ab3 ([Run 24](runs/r24_signoff.rst)), whose layouts
-equal the ones that make rebuilds from the head: the tile's `--release` run
-and then the top's recorded run, in one folder, both SIGNOFF PASS, with the
-top's ECO sign-off beside it. These runs were made one by one rather than
-by one `make signoff`, and the top's ran beside its ECO's, not alone. Own
-checks on the head's layouts (run 24): flat timing, clock insertion and
-skew, Vt mix, spares, floorplan and scan targets, scan shift through all
-100 chains, the four-state reset check and the top's equivalence pass, as
-does the scan shift of the changed top; the tile's equivalence, scan shift
-and clock check passed on run 23's layouts, whose tile is the head's.
+Every figure of the table comes from run 25 ([Run 25](runs/r25_release.rst)),
+unless its row names another run: `make signoff NUM_CORES=4
+SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of commit 200ff49 with an
+empty build folder, each sign-off alone on the machine, the tile first and
+then the top, each level's ECO and the own checks (flat timing, clock
+insertion and skew, Vt mix, spares, floorplan and scan targets, utilization,
+scan shift through all 100 chains, the four-state reset check and each
+level's equivalence). The layouts came out byte for byte equal to run 24's,
+and so did the hand-off files.
 
-Still open or thin: the top's setup margin is 2.8 ps, at the drain inputs
-into the tiles, whose budget counts from the top registers' mean clock
-arrival; the last routed stages now read sign-off's extraction, but the
-routed repair before them still reads the router's own, which can read
-single paths up to 17 ps better. The SRAM timing is an estimate from a
-typical-only view, and the power leaves out glitches. The hand-off views of
-the head's layouts are built, read back and compared (run 24).
+Still open or thin: the top's setup margin is 2.8 ps (release 1.0: 8.2 ps),
+at the drain inputs into the tiles, whose budget counts from the top
+registers' mean clock arrival; the last routed stages read sign-off's
+extraction, but the routed repair before them still reads the router's own,
+which can read single paths up to 17 ps better. The SRAM timing is an
+estimate from a typical-only view, and the power leaves out glitches. A
+`make -j 2` hand-off run once stopped with no message (run 24); serial runs
+pass, and its cause has not been found.
 
 ## Releases
 
@@ -68,6 +65,7 @@ the head's layouts are built, read back and compared (run 24).
 |---|---|---|---|---|
 | 1.0 | 865191d | commit 76e17f8, run 19 | run 19 (`make signoff` from a clean checkout); `signoff run --release` passed at both levels on cca8c03 and on b462d56 | first release |
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
+| 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
@@ -84,7 +82,13 @@ byte for byte equal to run 19's ([Run 19](runs/r19_signoff.rst), Release
   by `make handoff-check` and compared with the netlists by
   `make handoff-compare` ([Integration notes](doc/integration.rst));
 * the run records in the [table of runs](runs/runs.rst), the release run
-  being [Run 19](runs/r19_signoff.rst).
+  being [Run 19](runs/r19_signoff.rst) for 1.0 and 1.0.1 and
+  [Run 25](runs/r25_release.rst) for 1.1;
+* from 1.1 on, the spare cells of both levels, listed in the hand-off, and
+  the metal-only ECO stage with its sign-off configurations.
+
+Release 1.1 keeps every figure of run 24's layouts, which make rebuilt from
+its commit byte for byte.
 
 Known limits: the timing margins above, the SRAM's typical-only view, power
 without glitches, and a top timing view without on-chip-variation derates
@@ -92,7 +96,7 @@ on its clock-to-output arcs, which the chip's timer must apply itself (its
 input checks already hold them). The views carry the functional mode only,
 so scan shift is timed at the chip from the netlists. Sign-off counts each
 SRAM's view power and the specification's 1.5 mW on top of it, so its
-power (502.2 mW) and IR drop are pessimistic against the specification's
+power (500.4 mW in 1.1, 502.2 mW in 1.0) and IR drop are pessimistic against the specification's
 count of 240.2 mW.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
@@ -101,7 +105,7 @@ count of 240.2 mW.
 RTL change needs a reason from a report, a review or a failing test (see
 the PSC design plan, RTL freeze).
 
-## Spare cells and release 1.1 (runs 20 to 24)
+## Spare cells and release 1.1 (runs 20 to 25)
 
 After release 1.0.1 both levels were given spare cells for metal-only
 fixes: 174 in the tile and 1,090 in the top, in clusters at the control
@@ -127,11 +131,19 @@ with them took four more runs:
   each short shift path as many buffers as it needs, and the setup stage
   first takes out hold buffers that an end can spare.
 
-Still to do for release 1.1: `signoff run --release` on the top (the
-tile's passed in run 24; a combined `--release --record` run is refused by
-sign-off, and the recorded run took the session's remaining time), one
-`make signoff` over the head from a clean checkout, and the release table
-row.
+* [Run 25](runs/r25_release.rst) makes release 1.1 from a clean checkout
+  of commit 200ff49: one `make signoff` with `--record`, each sign-off
+  alone on the machine, signed off both levels and both ECOs, and every own
+  check passed; the hand-off was built, read back and compared; and
+  `signoff run --release` passed at both levels.
+
+Against release 1.0 (run 19), the top's setup margin fell from +8.2 to
++2.8 ps, at the drain inputs into the tiles, whose budget counts from the
+top registers' mean clock arrival (Run 24, Margins against release 1.0);
+the top's hold rose from +2.5 to +7.0 ps; the tile's setup went from
++19.1 to +19.6 ps and its hold from +6.6 to +5.2 ps, on a scan link from a
+middle node into the root, since the hold repair has less room once the
+spares count in the 68% (Run 20; Run 25, Margins).
 
 ## Layout
 
@@ -249,14 +261,15 @@ its configuration in full, and shifts all chains of the changed level
 each putting a spare buffer in front of a scan input that is short of hold:
 
 * `eco/scan_link_hold`, in the tile, on its two worst hold endpoints. Its
-  whole sign-off passed in the clean checkout of run 23 (SIGNOFF PASS,
-  28 checks, `frozen` with 6 nets rerouted and no cell added or moved).
+  whole sign-off passed in the clean checkouts of runs 23 and 25 (SIGNOFF
+  PASS, 28 checks, `frozen` with 6 nets rerouted and no cell added,
+  removed, resized or moved).
 * `eco/port_scan_link_hold`, at the top, on the worst hold endpoint whose
   setup can pay for a buffer (`u_result_port.res_data[257]/SI`, from
-  +9.9 to +37.2 ps of hold at FF). `frozen` (0 cells added, removed,
-  resized or moved, 3 nets rerouted) and slack pass, and all 100 chains
-  shift ([Run 24](runs/r24_signoff.rst)); its whole sign-off had not
-  finished when this was written.
+  +9.9 to +37.2 ps of hold at FF). Its whole sign-off passed in runs 24 and
+  25 (SIGNOFF PASS, 30 checks, `frozen` with 0 cells added, removed,
+  resized or moved and 3 nets rerouted), and all 100 chains of the changed
+  top shift ([Run 25](runs/r25_release.rst), Metal-only ECOs).
 
 A change that needs new RTL or tests carries them as `eco/NAME/*.patch`.
 `make eco-source ECO=NAME` applies them to a copy of `rtl/`, `tb/` and
