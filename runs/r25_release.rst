@@ -215,6 +215,12 @@ documents and run records.
 Not done in this run: the ECO configurations were not run with
 ``--release`` (the release is of the base layouts, and the ECOs are run
 records of the stage); no DRC sample beyond sign-off's own window draw was
-taken; ``.ci/run`` was not run on commit 200ff49 itself (it passed on
-43b8f4b, whose flow and design files equal 200ff49's apart from the
-hand-off chain tracer, and runs again when this record lands).
+taken.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 589c5ea, which records this run and
+changes only documents and run records after 200ff49, with an empty
+environment apart from the tools' paths: 15 of 15 steps passed in
+29.4 minutes.
