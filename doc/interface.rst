@@ -211,8 +211,9 @@ ignored. Every write honours ``wstrb``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5053_4301
-     - identification word
+     - 0x5053_4302
+     - identification word; bits [7:0] give the metal revision (see
+       `Metal revisions`_)
    * - 0x004
      - ``CTRL``
      - RW
@@ -253,7 +254,8 @@ ignored. Every write honours ``wstrb``.
      - RO
      - 0
      - cycles in which some enabled drain port had ``valid`` high and
-       ``ready`` low, modulo 2\ :sup:`32`
+       ``ready`` low, leaving out those in which a clear held the readies low,
+       modulo 2\ :sup:`32` (see `Metal revisions`_)
 
 Unused bits read as zero and ignore writes. A read or write of any other
 address gets an ``SLVERR`` response and has no effect; such a read returns
@@ -263,6 +265,37 @@ Other accesses get ``OKAY``.
 The three counters live in the core domain and are cleared by a core reset
 alone. A read returns the count as it stood at most two edges before the read
 data is returned, so a read taken while the block is idle is exact.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+Release 1.2 changes two registers in metal and vias alone, on the base layers
+of release 1.1. Software tells the two apart by ``ID[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - base layers (releases 1.0 and 1.1)
+     - release 1.2
+   * - ``ID``
+     - 0x5053_4301
+     - 0x5053_4302
+   * - ``STALL_COUNT``
+     - counts every stalled edge
+     - counts a stalled edge only if no clear held the readies low at it
+
+A stalled edge is an edge at which ``CTRL.ENABLE`` is set and some port p with
+``PORT_ENABLE[p]`` set has ``drain<p>_valid`` high and ``drain<p>_ready`` low.
+Each adds one to ``STALL_COUNT``. The block holds the readies low for a clear
+while the clear is pending or running, that is while ``CLEAR.BUSY`` is high.
+It rises just after the register edge W that takes the ``CLEAR.START`` write
+and falls just after the register edge F that ends the clear. The readies are registered from that level, so they are low at edges
+W+2 to F+1. From release 1.2 a stalled edge e is counted only if ``CLEAR.BUSY``
+was low at edge e-1, which leaves out exactly the edges W+2 to F+1. Stalled
+edges before W+2 and after F+1 are counted as before. The change adds no delay
+to the count, so reads still return it as it stood at most two edges earlier.
 
 Register changes and vectors in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

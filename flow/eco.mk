@@ -11,17 +11,19 @@ TOP_ECO_BASE ?= $(TOP_RESULTS)/6_final.odb
 
 # Source copy with the change's patches
 # A change that needs new RTL or tests carries them as eco/NAME/*.patch, for
-# patch -p1 on a copy of rtl/, tb/ and model/. The release's sources stay as
-# they are.
+# patch -p1 on a copy of rtl/, tb/, model/ and design.json. The release's
+# sources stay as they are. The copy's design.json is then rewritten to name
+# its own files, so that sign-off and the simulator read the patched design.
 ECO_SOURCE := $(BUILD_DIR)/eco/$(ECO)/source
-$(ECO_SOURCE)/applied: $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv tb/* model/*)
+$(ECO_SOURCE)/applied: $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv tb/* model/*) design.json
 	@test -n "$(ECO)" || { echo "ECO=NAME is needed"; exit 1; }
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@cp -a rtl tb model $(@D)/
+	@cp -a rtl tb model design.json $(@D)/
 	@for patch in $(wildcard eco/$(ECO)/*.patch); do \
-	  patch -d $(@D) -p1 --forward --quiet < $$patch || exit 1; \
+	  patch -d $(@D) -p1 --forward --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	@sed -E 's#"(rtl|tb|model)(/|")#"$(ECO_SOURCE)/\1\2#g' $(@D)/design.json > $(@D)/design.eco.json
 	@ls $(wildcard eco/$(ECO)/*.patch) /dev/null > $@
 
 .PHONY: eco-source

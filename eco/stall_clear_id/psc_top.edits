@@ -1,0 +1,89 @@
+# Release 1.2: STALL_COUNT leaves out the clear, and ID[7:0] reads 0x02
+# The function is the RTL with this folder's patches applied. Every gate of
+# the change sits on an early input of the logic that it alters, never on
+# the late data into the flop.
+
+# Hold, one edge late (u_spine.clear_seen)
+# Synthesis folded clear_request | clear_active into the ready logic, so a
+# spare NAND2 of the spine root's cluster makes it again from the two flops'
+# inverted outputs. The new flop takes the scan link after
+# u_spine.stall_event on chain 97, which grows from 837 to 838 flops and no
+# longer inverts.
+use        spare_spine_root_nand2x1_0  NAND2x1_ASAP7_75t_R
+disconnect spare_spine_root_nand2x1_0  A
+disconnect spare_spine_root_nand2x1_0  B
+connect    spare_spine_root_nand2x1_0  A  net6143
+connect    spare_spine_root_nand2x1_0  B  net1194
+net        stall_clear_hold
+connect    spare_spine_root_nand2x1_0  Y  stall_clear_hold
+
+use        spare_spine_root_sdfhx1_1  SDFHx1_ASAP7_75t_R
+disconnect spare_spine_root_sdfhx1_1  D
+disconnect spare_spine_root_sdfhx1_1  SE
+disconnect spare_spine_root_sdfhx1_1  SI
+connect    spare_spine_root_sdfhx1_1  D   stall_clear_hold
+connect    spare_spine_root_sdfhx1_1  SE  net6752
+disconnect u_counters.accept_count[6]$_DFF_P_  SI
+connect    spare_spine_root_sdfhx1_1  SI  net52644
+net        stall_clear_seen_n
+connect    spare_spine_root_sdfhx1_1  QN  stall_clear_seen_n
+connect    u_counters.accept_count[6]$_DFF_P_  SI  stall_clear_seen_n
+
+# Stall event mask
+# u_spine.stall_event/D had 22.8 ps of setup at SS in run 24, too little
+# for a gate on its late inputs (the drain valids and readies). Its last
+# gate, the OA211 _25241_, takes the block enable on C, a register-clock
+# flop with a hold buffer on the way, so the mask goes in front of C.
+use        spare_spine_root_oa21x2_0  OA21x2_ASAP7_75t_R
+disconnect spare_spine_root_oa21x2_0  A1
+disconnect spare_spine_root_oa21x2_0  A2
+disconnect spare_spine_root_oa21x2_0  B
+connect    spare_spine_root_oa21x2_0  A1  net39323
+connect    spare_spine_root_oa21x2_0  A2  net39323
+connect    spare_spine_root_oa21x2_0  B   stall_clear_seen_n
+net        stall_enable
+connect    spare_spine_root_oa21x2_0  Y   stall_enable
+disconnect _25241_  C
+connect    _25241_  C  stall_enable
+
+# ID read select
+# _08036_ decodes read words 0x000 and 0x008 (ID and CLEAR), and
+# u_regs.read_word[3]'s inverted output tells them apart.
+use        spare_regs_nand2x1_0  NAND2x1_ASAP7_75t_R
+disconnect spare_regs_nand2x1_0  A
+disconnect spare_regs_nand2x1_0  B
+connect    spare_regs_nand2x1_0  A  _08036_
+connect    spare_regs_nand2x1_0  B  _03214_
+net        id_read_n
+connect    spare_regs_nand2x1_0  Y  id_read_n
+
+# Bit 0 of an ID read goes to 0
+# The AO32 _17790_ loads s_axi_rdata[0] with the read value where B2, the
+# read strobe, is high. The select masks the strobe rather than the value,
+# which comes late from the core's counters.
+use        spare_regs_oa21x2_0  OA21x2_ASAP7_75t_R
+disconnect spare_regs_oa21x2_0  A1
+disconnect spare_regs_oa21x2_0  A2
+disconnect spare_regs_oa21x2_0  B
+connect    spare_regs_oa21x2_0  A1  net6222
+connect    spare_regs_oa21x2_0  A2  net6222
+connect    spare_regs_oa21x2_0  B   id_read_n
+net        id_read_strobe0
+connect    spare_regs_oa21x2_0  Y   id_read_strobe0
+disconnect _17790_  B2
+connect    _17790_  B2  id_read_strobe0
+
+# Bit 1 of an ID read goes to 1
+# Bit 1 of the read value is the NAND of the AND3 _17794_'s three terms. The
+# select pulls down its first term, which holds register-clock fields only.
+use        spare_regs_oa21x2_1  OA21x2_ASAP7_75t_R
+disconnect spare_regs_oa21x2_1  A1
+disconnect spare_regs_oa21x2_1  A2
+disconnect spare_regs_oa21x2_1  B
+connect    spare_regs_oa21x2_1  A1  _08477_
+connect    spare_regs_oa21x2_1  A2  _08477_
+connect    spare_regs_oa21x2_1  B   id_read_n
+net        id_read_term1
+connect    spare_regs_oa21x2_1  Y   id_read_term1
+disconnect _17794_  A
+connect    _17794_  A  id_read_term1
