@@ -26,3 +26,22 @@ $(RESET_CHECK_DIR)/reset.pass: $(RESET_CHECK_SOURCES) tb/bench.f tools/ci.mk
 
 .PHONY: psc_top-reset-check
 psc_top-reset-check: $(RESET_CHECK_DIR)/reset.pass
+
+# The same check on a change's patched copy (make eco-source ECO=NAME)
+ECO_RESET_CHECK_DIR := $(BUILD_DIR)/eco/$(ECO)/reset_check
+ECO_RESET_CHECK_ROOT := $(BUILD_DIR)/eco/$(ECO)/source
+
+$(ECO_RESET_CHECK_DIR)/reset.pass: $(ECO_RESET_CHECK_ROOT)/applied tools/ci.mk
+	@echo "psc_top: reset check of $(ECO)"
+	@rm -f $@
+	@mkdir -p $(@D)
+	@{ grep '^+' $(ECO_RESET_CHECK_ROOT)/tb/bench.f | sed 's#^+incdir+#&$(ECO_RESET_CHECK_ROOT)/#'; \
+	  printf '$(ECO_RESET_CHECK_ROOT)/%s\n' $(RESET_CHECK_SOURCES); } > $(@D)/files.f
+	@$(SIM) sim -f $(@D)/files.f --top psc_reset_check > $(@D)/reset.log 2>&1 \
+	  || { tail -15 $(@D)/reset.log; exit 1; }
+	@grep -q '^RESET CHECK PASS' $(@D)/reset.log || { tail -15 $(@D)/reset.log; exit 1; }
+	@grep -i '^reset check' $(@D)/reset.log
+	@touch $@
+
+.PHONY: eco-reset-check
+eco-reset-check: $(ECO_RESET_CHECK_DIR)/reset.pass
