@@ -29,21 +29,73 @@ $(ECO_SOURCE)/applied: $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv tb/* m
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
 
+# Patched copy resynthesised, the reference of sign-off's equivalence check
+# after a change of function. It is synthesised as the top is, so that the
+# layout's registers meet theirs under the same names.
+ECO_SYNTH := $(BUILD_DIR)/eco/$(ECO)/synth
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SOURCE)/applied $(TOP_SDC) tools/synth.tcl $(TOP_MACRO_LIBS)
+	@mkdir -p $(@D)/reports
+	@echo "$(TOP): synthesis of $(ECO)"
+	@MACRO_LIBS="$(TOP_MACRO_LIBS)" /usr/bin/time -f '%e s, %M KB' -o $(@D)/synth.time \
+	  $(SYNTH) $(TOP) $(@D)/reports $(TOP_SDC) $(NUM_CORES) $(addprefix $(ECO_SOURCE)/,$(TOP_RTL)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@cp $(@D)/reports/$(TOP).v $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+
 # Sign-off of every committed change, at each level it has edits for
+# The changes' layouts are made one after another, and their sign-off runs
+# then go side by side with ECO_SIGNOFF_JOBS of them at a time. A change with
+# patches changes the function, so it also gets its patched copy and that
+# copy's synthesis, and is judged by the level's _change configuration
+# rather than its _eco one.
 ECO_CHANGES := $(notdir $(wildcard eco/*))
+ECO_SIGNOFF_JOBS ?= 1
+eco_levels = $(foreach level,$(TILE) $(TOP),$(if $(wildcard eco/$(1)/$(level).edits),$(level)))
+eco_config = signoff/$(2)_$(if $(wildcard eco/$(1)/*.patch),change,eco).toml
+ECO_SIGNOFF_RUNS := $(foreach change,$(ECO_CHANGES),$(foreach level,$(call eco_levels,$(change)),$(level)_eco-$(change)))
+
+.PHONY: metal-eco-layouts
+metal-eco-layouts:
+	@failed=0; \
+	for change in $(ECO_CHANGES); do \
+	  if ls eco/$$change/*.patch > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory eco-synth ECO=$$change || failed=1; \
+	  fi; \
+	  for level in $(TILE) $(TOP); do \
+	    test -f eco/$$change/$$level.edits || continue; \
+	    $(MAKE) --no-print-directory $$level-metal-eco ECO=$$change || failed=1; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# One sign-off run of a change, whose output goes to its folder's log
+.PHONY: $(addprefix signoff-,$(ECO_SIGNOFF_RUNS))
+$(foreach change,$(ECO_CHANGES),$(foreach level,$(call eco_levels,$(change)),\
+  $(eval signoff-$(level)_eco-$(change): ; \
+    @mkdir -p $(SIGNOFF_DIR) && echo "$(level): sign-off of $(change)" && \
+    signoff run $(call eco_config,$(change),$(level)) -D eco=$(change) -D layout=$(BUILD_DIR)/$(level)/eco/$(change)/results $(SIGNOFF_FLAGS) \
+      --out $(SIGNOFF_DIR)/$(level)_eco-$(change) > $(SIGNOFF_DIR)/$(level)_eco-$(change).log 2>&1; \
+    status=$$$$?; tail -1 $(SIGNOFF_DIR)/$(level)_eco-$(change).log; exit $$$$status)))
+
+.PHONY: metal-eco-signoff-runs
+metal-eco-signoff-runs: $(addprefix signoff-,$(ECO_SIGNOFF_RUNS))
+
+.PHONY: metal-eco-scan-shifts
+metal-eco-scan-shifts:
+	@failed=0; \
+	for run in $(ECO_SIGNOFF_RUNS); do \
+	  $(MAKE) --no-print-directory $${run%%_eco-*}-metal-eco-scan-shift ECO=$${run#*_eco-} || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 .PHONY: metal-eco-signoff
 metal-eco-signoff:
 	@failed=0; \
-	for change in $(ECO_CHANGES); do \
-	  for level in $(TILE) $(TOP); do \
-	    test -f eco/$$change/$$level.edits || continue; \
-	    $(MAKE) --no-print-directory $$level-metal-eco ECO=$$change || { failed=1; continue; }; \
-	    signoff run signoff/$${level}_eco.toml -D eco=$$change $(SIGNOFF_FLAGS) \
-	      --out $(SIGNOFF_DIR)/$${level}_eco-$$change || failed=1; \
-	    $(MAKE) --no-print-directory $$level-metal-eco-scan-shift ECO=$$change || failed=1; \
-	  done; \
-	done; \
+	$(MAKE) --no-print-directory metal-eco-layouts || failed=1; \
+	$(MAKE) --no-print-directory -k -j $(ECO_SIGNOFF_JOBS) metal-eco-signoff-runs || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-scan-shifts || failed=1; \
 	test $$failed -eq 0
 
 ifneq ($(ECO),)
@@ -93,32 +145,44 @@ $(TOP)-metal-eco-scan-shift: $(TOP)-metal-eco $(TOP_REPORTS)/scan_chains.txt
 	@$(MAKE) --no-print-directory TOP_DIR=$(TOP_ECO_DIR) -o $(TOP_ECO_DIR)/results/3_2_scan_stitch.odb \
 	  -o $(TOP_ECO_DIR)/results/5_6_setup_eco.odb $(TOP)-scan-shift
 
+# The top's own timing checks on the changed layout: clock insertion and
+# skew, flat timing with the base's tiles in both modes at SS and FF, and the
+# Vt mix of its own cells
+.PHONY: $(TOP)-metal-eco-checks
+$(TOP)-metal-eco-checks: $(TOP)-metal-eco
+	@$(MAKE) --no-print-directory -k TOP_DIR=$(TOP_ECO_DIR) -o $(TOP_ECO_DIR)/results/3_2_scan_stitch.odb \
+	  -o $(TOP_ECO_DIR)/results/5_6_setup_eco.odb $(TOP)-clock-tree flat-timing $(TOP_ECO_DIR)/reports/vt_mix.txt
+
 else
 
-.PHONY: $(TILE)-metal-eco $(TOP)-metal-eco $(TILE)-metal-eco-scan-shift $(TOP)-metal-eco-scan-shift
-$(TILE)-metal-eco $(TOP)-metal-eco $(TILE)-metal-eco-scan-shift $(TOP)-metal-eco-scan-shift:
+.PHONY: $(TILE)-metal-eco $(TOP)-metal-eco $(TILE)-metal-eco-scan-shift $(TOP)-metal-eco-scan-shift $(TOP)-metal-eco-checks
+$(TILE)-metal-eco $(TOP)-metal-eco $(TILE)-metal-eco-scan-shift $(TOP)-metal-eco-scan-shift $(TOP)-metal-eco-checks:
 	@echo "$@ needs ECO=NAME, the name of a folder in eco/"
 	@exit 1
 
 endif
 
-# Negative test of the ECO's sign-off on the tile
-# Each case moves or adds a cell in a copy of the tile's ECO layout, and the
-# frozen check must then fail on the base layers.
+# Negative test of a change's sign-off
+# Each case moves or adds a cell in a copy of the level's changed layout, and
+# the frozen check must then fail on the base layers.
 ECO_NEGATIVE_CASES := moved_cell added_cell
 
-.PHONY: $(TILE)-metal-eco-negative
-$(TILE)-metal-eco-negative: $(TILE)-metal-eco
+# $(call metal_eco_negative,LEVEL)
+define metal_eco_negative
+.PHONY: $($(1))-metal-eco-negative
+$($(1))-metal-eco-negative: $($(1))-metal-eco
 	@for case in $(ECO_NEGATIVE_CASES); do \
-	  folder=$(TILE_DIR)/eco/$(ECO)/negative/$$case; \
-	  mkdir -p $$folder/results; \
-	  LAYOUT=$(TILE_DIR)/eco/$(ECO)/results/6_final.odb OUT_DEF=$$folder/results/6_final.def \
-	    $(PNR) tests/cases/eco/$$case.tcl > $$folder/edit.log 2>&1 || { tail -5 $$folder/edit.log; exit 1; }; \
-	  signoff run signoff/$(TILE)_eco.toml -D eco=$(ECO)/negative/$$case -D base=$(patsubst %/,%,$(dir $(TILE_ECO_BASE))) \
-	    --only frozen -v \
-	    --out $(BUILD_DIR)/signoff/$(TILE)_eco-negative-$$case > $$folder/signoff.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "FAIL negative $$case: frozen passed"; exit 1; fi; \
-	  grep -q '^ *fail base_layers:' $$folder/signoff.log \
-	    || { echo "FAIL negative $$case: base_layers did not fail"; tail -5 $$folder/signoff.log; exit 1; }; \
-	  echo "PASS negative $$case: $$(grep -m1 '^ *fail base_layers:' $$folder/signoff.log | sed 's/^ *//')"; \
+	  folder=$($(1)_DIR)/eco/$(ECO)/negative/$$$$case; \
+	  mkdir -p $$$$folder/results; \
+	  LAYOUT=$($(1)_DIR)/eco/$(ECO)/results/6_final.odb OUT_DEF=$$$$folder/results/6_final.def \
+	    $(PNR) tests/cases/eco/$$$$case.tcl > $$$$folder/edit.log 2>&1 || { tail -5 $$$$folder/edit.log; exit 1; }; \
+	  signoff run $(call eco_config,$(ECO),$($(1))) -D eco=$(ECO) -D layout=$$$$folder/results \
+	    -D base=$(patsubst %/,%,$(dir $($(1)_ECO_BASE))) --only frozen -v \
+	    --out $(SIGNOFF_DIR)/$($(1))_eco-$(ECO)-negative-$$$$case > $$$$folder/signoff.log 2>&1; \
+	  if [ $$$$? -eq 0 ]; then echo "FAIL negative $$$$case: frozen passed"; exit 1; fi; \
+	  grep -q '^ *fail base_layers:' $$$$folder/signoff.log \
+	    || { echo "FAIL negative $$$$case: base_layers did not fail"; tail -5 $$$$folder/signoff.log; exit 1; }; \
+	  echo "PASS negative $$$$case: $$$$(grep -m1 '^ *fail base_layers:' $$$$folder/signoff.log | sed 's/^ *//')"; \
 	done
+endef
+$(foreach level,TILE TOP,$(eval $(call metal_eco_negative,$(level))))

@@ -29,23 +29,41 @@ $(TOP_REPORTS)/vt_mix.txt: $(TOP_RESULTS)/6_final.def scripts/vt_mix.tcl
 	  || { cat $@.log; exit 1; }
 	@tail -1 $@.log | tee $@
 
-# Full sign-off, one level at a time, then each committed metal-only ECO and
-# the project's own checks; every part runs and the target fails if any did.
-# A recorded run takes SIGNOFF_FLAGS="-j 8 --record".
+# Full sign-off
+# The tile runs first, since the top's level check reads its run. The top and
+# each committed change then go side by side, SIGNOFF_JOBS runs at a time,
+# each with its output in its folder's log. The project's own checks follow,
+# on the base levels and on each changed top. Every part runs, and the target
+# fails if any did. A recorded run takes SIGNOFF_FLAGS="-j 4 --record"
+# SIGNOFF_JOBS=4.
 SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_JOBS ?= 1
+
+.PHONY: signoff-psc_tile signoff-psc_top
+signoff-psc_tile signoff-psc_top: signoff-%:
+	@mkdir -p $(SIGNOFF_DIR) && echo "$*: sign-off" && \
+	  signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -1 $(SIGNOFF_DIR)/$*.log; exit $$status
+
 .PHONY: signoff
 signoff:
 	@failed=0; \
-	for target in psc_tile-all psc_top-final; do \
+	for target in psc_tile-all psc_top-final metal-eco-layouts signoff-psc_tile; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
-	signoff run signoff/psc_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/psc_tile || failed=1; \
-	signoff run signoff/psc_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/psc_top || failed=1; \
-	$(MAKE) --no-print-directory metal-eco-signoff || failed=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-psc_top metal-eco-signoff-runs || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-scan-shifts || failed=1; \
 	for target in psc_tile-checks psc_tile-scan-shift psc_tile-clock-tree psc_tile-equiv \
 	  psc_top-checks psc_top-reset-check psc_top-scan-shift psc_top-clock-tree psc_top-equiv \
 	  psc_top-spares $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
 	  $(MAKE) -k --no-print-directory $$target || failed=1; \
+	done; \
+	for change in $(ECO_CHANGES); do \
+	  test -f eco/$$change/$(TOP).edits || continue; \
+	  $(MAKE) -k --no-print-directory $(TOP)-metal-eco-checks ECO=$$change || failed=1; \
+	  if ls eco/$$change/*.patch > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory eco-reset-check ECO=$$change || failed=1; \
+	  fi; \
 	done; \
 	test $$failed -eq 0
 

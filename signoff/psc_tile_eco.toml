@@ -2,16 +2,17 @@
 include = "signoff/psc_tile.limits.toml"
 design = "designs/psc_tile.json"
 
-# eco names the change (a folder in eco/), base the folder of the layout
-# that it starts from
+# eco names the change (a folder in eco/), layout the folder of its
+# results, and base the folder of the layout that it starts from
 [vars]
 eco = "scan_link_hold"
+layout = "build/psc_tile/eco/scan_link_hold/results"
 base = "build/psc_tile/results"
 
 [files]
 synth = "$base/1_synth.v"
-def = "build/psc_tile/eco/$eco/results/6_final.def"
-gds = "build/psc_tile/eco/$eco/results/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The start is the base's DEF, because sign-off's OpenROAD can't read the
 # router's .odb.

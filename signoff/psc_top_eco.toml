@@ -5,16 +5,18 @@ design = "design.json"
 # machine (runs 10 and 12), so every tool gets three times its time-out.
 patience = 3
 
-# eco names the change (a folder in eco/), base the folder of the layout
-# that it starts from. The tiles are the base's.
+# eco names the change (a folder in eco/), layout the folder of its
+# results, and base the folder of the layout that it starts from. The tiles
+# are the base's.
 [vars]
 eco = "port_scan_link_hold"
+layout = "build/psc_top/eco/port_scan_link_hold/results"
 base = "build/psc_top/results"
 
 [files]
 synth = "$base/1_synth.v"
-def = "build/psc_top/eco/$eco/results/6_final.def"
-gds = "build/psc_top/eco/$eco/results/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The start is the base's DEF, because sign-off's OpenROAD can't read the
 # router's .odb.
