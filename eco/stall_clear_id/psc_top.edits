@@ -5,14 +5,18 @@
 
 # Hold, one edge late (u_spine.clear_seen)
 # Synthesis folded clear_request | clear_active into the ready logic, so a
-# spare NAND2 of the spine root's cluster makes it again from the two flops'
-# inverted outputs. The new flop takes the scan link after
-# u_spine.stall_event on chain 97, which grows from 837 to 838 flops and no
-# longer inverts.
+# spare NAND2 makes it again from the two flops' inverted outputs. It taps
+# their branches with setup to spare (160 and 238 ps at SS), since the
+# branch of clear_request into u_spine.ready_q has 6.5 ps and a first try
+# that loaded it lost 92 ps there. The NAND2 and the flop come from the
+# spine root's cluster, 7 um from those branches, and the flop takes the
+# scan link beside it on chain 98, from u_spine.sum_dest[26] (after its
+# hold buffer) into u_spine.sum_dest[14]. The chain grows from 837 to 838
+# flops and no longer inverts.
 use        spare_spine_root_nand2x1_0  NAND2x1_ASAP7_75t_R
 disconnect spare_spine_root_nand2x1_0  A
 disconnect spare_spine_root_nand2x1_0  B
-connect    spare_spine_root_nand2x1_0  A  net6143
+connect    spare_spine_root_nand2x1_0  A  net36286
 connect    spare_spine_root_nand2x1_0  B  net1194
 net        stall_clear_hold
 connect    spare_spine_root_nand2x1_0  Y  stall_clear_hold
@@ -22,27 +26,38 @@ disconnect spare_spine_root_sdfhx1_1  D
 disconnect spare_spine_root_sdfhx1_1  SE
 disconnect spare_spine_root_sdfhx1_1  SI
 connect    spare_spine_root_sdfhx1_1  D   stall_clear_hold
-connect    spare_spine_root_sdfhx1_1  SE  net6752
-disconnect u_counters.accept_count[6]$_DFF_P_  SI
-connect    spare_spine_root_sdfhx1_1  SI  net52644
+connect    spare_spine_root_sdfhx1_1  SE  net20826
+disconnect u_spine.sum_dest[14]$_DFF_P_  SI
+connect    spare_spine_root_sdfhx1_1  SI  net47898
 net        stall_clear_seen_n
 connect    spare_spine_root_sdfhx1_1  QN  stall_clear_seen_n
-connect    u_counters.accept_count[6]$_DFF_P_  SI  stall_clear_seen_n
+connect    u_spine.sum_dest[14]$_DFF_P_  SI  stall_clear_seen_n
+
+# Drive to the spine port's cluster
+# The flop's x1 output made a 322.6 ps slew at the far end, 130 um away (at
+# most 320 ps). A spare buffer of its own cluster drives that wire instead.
+use        spare_spine_root_bufx2_2  BUFx2_ASAP7_75t_R
+disconnect spare_spine_root_bufx2_2  A
+connect    spare_spine_root_bufx2_2  A  stall_clear_seen_n
+net        stall_clear_seen_far
+connect    spare_spine_root_bufx2_2  Y  stall_clear_seen_far
 
 # Stall event mask
 # u_spine.stall_event/D had 22.8 ps of setup at SS in run 24, too little
 # for a gate on its late inputs (the drain valids and readies). Its last
-# gate, the OA211 _25241_, takes the block enable on C, a register-clock
-# flop with a hold buffer on the way, so the mask goes in front of C.
-use        spare_spine_root_oa21x2_0  OA21x2_ASAP7_75t_R
-disconnect spare_spine_root_oa21x2_0  A1
-disconnect spare_spine_root_oa21x2_0  A2
-disconnect spare_spine_root_oa21x2_0  B
-connect    spare_spine_root_oa21x2_0  A1  net39323
-connect    spare_spine_root_oa21x2_0  A2  net39323
-connect    spare_spine_root_oa21x2_0  B   stall_clear_seen_n
+# gate, the OA211 _25241_, takes the block enable on C (205 ps to spare),
+# so the mask goes in front of C. The OA21 comes from the spine port's
+# cluster, 24 um from _25241_. The spine root's, 100 um away, cost the
+# block enable 240 ps in a first try.
+use        spare_spine_port_oa21x2_2  OA21x2_ASAP7_75t_R
+disconnect spare_spine_port_oa21x2_2  A1
+disconnect spare_spine_port_oa21x2_2  A2
+disconnect spare_spine_port_oa21x2_2  B
+connect    spare_spine_port_oa21x2_2  A1  net39323
+connect    spare_spine_port_oa21x2_2  A2  net39323
+connect    spare_spine_port_oa21x2_2  B   stall_clear_seen_far
 net        stall_enable
-connect    spare_spine_root_oa21x2_0  Y   stall_enable
+connect    spare_spine_port_oa21x2_2  Y   stall_enable
 disconnect _25241_  C
 connect    _25241_  C  stall_enable
 
