@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/ci.mk
+include tools/axi_check.mk
 include flow/tile.mk
 include $(wildcard flow/top.mk)
 include flow/release.mk
