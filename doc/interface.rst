@@ -328,8 +328,10 @@ place on register edge V+1, and ``rvalid``, ``rdata`` and ``rresp`` are set on
 that edge and held until ``rready``. A read and a write of the same register
 accepted on one register edge return the value from before the write.
 
-These edges are read from the register block's RTL. No bench run checks
-them.
+These edges are read from the register block's RTL. A checker bound into
+the testbench (``tb/psc_axil_check.sv``, ``make axi-check``) holds the pins
+of ``psc_top`` to them in every run of the bench, and fails on register
+blocks whose readies rise one edge early.
 
 Resets
 ------

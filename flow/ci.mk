@@ -9,7 +9,7 @@ SIGNOFF_RUN := signoff run -j $(NUM_CORES)
 # NAME:NEEDS. A step whose needed step failed is failed at once, so that a
 # broken flow is not run a second time by the steps behind it. The lanes
 # share no build files, and each takes NUM_CORES.
-CI_BENCH_STEPS := tools lock tile-bench reset-check top-bench
+CI_BENCH_STEPS := tools lock tile-bench reset-check axi-check top-bench
 CI_FLOW_STEPS := tile-flow tile-checks:tile-flow tile-early:tile-flow tile-gate:tile-flow tile-equiv:tile-flow \
   top-flow:tile-flow top-checks:tile-flow top-early:tile-flow top-gate:top-flow top-equiv:top-flow
 
@@ -74,8 +74,10 @@ ci-tile-bench:
 ci-top-bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci-$(TOP)
 
-.PHONY: ci-reset-check
+.PHONY: ci-reset-check ci-axi-check
 ci-reset-check: $(TOP)-reset-check
+
+ci-axi-check: axi-check
 
 # Tile: flow through routing and views, the project's checks, sign-off's
 # early check of the placed tile, the gate and equivalence
