@@ -21,11 +21,20 @@ connect    spare_spine_root_nand2x1_0  B  net1194
 net        stall_clear_hold
 connect    spare_spine_root_nand2x1_0  Y  stall_clear_hold
 
+# In the shift mode, where the register block is clocked by clk, the path
+# from clear_request had 2.4 ps of hold at FF in sign-off, against 178.7 ps
+# of functional setup at SS, so a spare buffer delays it.
+use        spare_spine_root_bufx2_1  BUFx2_ASAP7_75t_R
+disconnect spare_spine_root_bufx2_1  A
+connect    spare_spine_root_bufx2_1  A  stall_clear_hold
+net        stall_clear_hold_late
+connect    spare_spine_root_bufx2_1  Y  stall_clear_hold_late
+
 use        spare_spine_root_sdfhx1_1  SDFHx1_ASAP7_75t_R
 disconnect spare_spine_root_sdfhx1_1  D
 disconnect spare_spine_root_sdfhx1_1  SE
 disconnect spare_spine_root_sdfhx1_1  SI
-connect    spare_spine_root_sdfhx1_1  D   stall_clear_hold
+connect    spare_spine_root_sdfhx1_1  D   stall_clear_hold_late
 connect    spare_spine_root_sdfhx1_1  SE  net20826
 disconnect u_spine.sum_dest[14]$_DFF_P_  SI
 connect    spare_spine_root_sdfhx1_1  SI  net47898
