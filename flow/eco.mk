@@ -23,7 +23,7 @@ $(ECO_SOURCE)/applied: $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv tb/* m
 	@for patch in $(wildcard eco/$(ECO)/*.patch); do \
 	  patch -d $(@D) -p1 --forward --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	@sed -E 's#"(rtl|tb|model)(/|")#"$(ECO_SOURCE)/\1\2#g' $(@D)/design.json > $(@D)/design.eco.json
+	@sed -E 's#"(rtl|tb|model)(/[^"]*)?"([^:]|$$)#"$(ECO_SOURCE)/\1\2"\3#g' $(@D)/design.json > $(@D)/design.eco.json
 	@ls $(wildcard eco/$(ECO)/*.patch) /dev/null > $@
 
 .PHONY: eco-source
