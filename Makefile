@@ -11,6 +11,8 @@ include $(wildcard flow/top.mk)
 include flow/release.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_bench.mk
+include tools/eco_bench.mk
 include flow/ci.mk
 
 .DELETE_ON_ERROR:
