@@ -178,11 +178,12 @@ Clear
 SRAM contents are unknown after power-up, so software writes
 ``CLEAR.START`` before the first drain. The block then:
 
-1. lowers every drain ready and ``res_ready``, from the second edge after the
-   register edge of the write,
+1. lowers every drain ready from the second edge after the register edge of
+   the write, and ``res_ready`` from the third,
 2. waits until every vector and result read already accepted has completed,
 3. writes zero to all 128 rows of every bank (128 cycles, banks in parallel),
-4. clears ``CLEAR.BUSY``, after which the readies rise again.
+4. clears ``CLEAR.BUSY``, after which the drain readies rise again, and
+   ``res_ready`` one edge after them.
 
 On a block that is idle when the write arrives, ``CLEAR.BUSY`` falls and the
 readies rise no later than 140 edges after the register edge of the write.
@@ -291,8 +292,9 @@ A stalled edge is an edge at which ``CTRL.ENABLE`` is set and some port p with
 Each adds one to ``STALL_COUNT``. The block holds the readies low for a clear
 while the clear is pending or running, that is while ``CLEAR.BUSY`` is high.
 It rises just after the register edge W that takes the ``CLEAR.START`` write
-and falls just after the register edge F that ends the clear. The readies are registered from that level, so they are low at edges
-W+2 to F+1. From release 1.2 a stalled edge e is counted only if ``CLEAR.BUSY``
+and falls just after the register edge F that ends the clear. The drain
+readies are registered from that level, so they are low at edges W+2 to
+F+1. From release 1.2 a stalled edge e is counted only if ``CLEAR.BUSY``
 was low at edge e-1, which leaves out exactly the edges W+2 to F+1. Stalled
 edges before W+2 and after F+1 are counted as before. The change adds no delay
 to the count, so reads still return it as it stood at most two edges earlier.
