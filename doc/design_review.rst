@@ -292,9 +292,11 @@ block's RTL and not by a simulation.
        these transfers one register edge early.
      - The interface specification now gives both edges (AXI4-Lite timing,
        Resets).
-     - None. The edges are read from the register block's RTL. No bench
-       run judges them, and ``test=resets`` only reports the first
-       handshake after both resets.
+     - ``make axi-check`` (run 26): the checker ``tb/psc_axil_check.sv``,
+       bound into the testbench, holds the pins to both edges in all 11
+       bench runs and fails on two register blocks with a ready one edge
+       early. It runs beside sign-off's bench, whose design check refuses a
+       bind.
    * - T4
      - serious
      - Sign-off's port-skew item of the ``clocks`` check failed in run 09.
@@ -364,3 +366,79 @@ uses them (PSC design plan, Spare cells).
        extraction, which is sign-off's, and a last stage resizes cells on
        ends under 3 ps of setup.
      - Sign-off's slack item on the top (run 23)
+
+Release 1.2
+-----------
+
+Release 1.1's spares and metal-only stage had only carried changes that
+keep the function. Release 1.2 makes two changes of function on the top in
+metal alone (PSC design plan, Release 1.2 metal change), and its bench and
+hand-off work found the rest of these items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 33 28 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - serious
+     - ``STALL_COUNT`` counted the edges at which a clear held the drain
+       readies low, up to about 140 a clear, so a sequencer that drains
+       while a clear runs read the clear as back-pressure.
+     - The register ``clear_seen`` takes ``hold`` on every edge, and
+       ``stall_event`` needs ``~clear_seen`` on its enable side, made with
+       eight spares of the top.
+     - ``test=stall_clear`` of the patched bench: passes on the patched RTL
+       and at gate level on the changed top, fails on the release's RTL
+       (``make eco-bench-on-base``) and on release 1.1's netlist
+       (``make eco-gate-bench``), run 26
+   * - M2
+     - minor
+     - Software could not tell a metal revision from the base layers.
+     - ``ID[7:0]`` is the revision, 0x01 in the base layers and 0x02 from
+       release 1.2.
+     - ``test=stall_clear`` reads ``ID``; it fails on the base as above
+   * - M3
+     - minor
+     - The path for a change of function (patches, resynthesis, sign-off with
+       ``[frozen]`` off the logic) had never been run, and ``make eco-source``
+       wrote a design file whose ``model`` key pointed into the copy.
+     - ``make eco-synth``, ``signoff/psc_top_change.toml``, and
+       ``make signoff`` now runs a change with patches under it; the design
+       file keeps its keys.
+     - Sign-off of ``stall_clear_id`` (run 26), and
+       ``make psc_top-metal-eco-negative`` sees a moved and an added cell
+       fail ``frozen`` on this change
+   * - M4
+     - minor
+     - The interface specification put ``res_ready`` low from the second
+       edge after a ``CLEAR.START`` write, while the RTL has lowered it from
+       the third since release 1.0, and raised it one edge after the drain
+       readies.
+     - The Clear section gives both edges.
+     - ``test=stall_clear`` checks the drain readies only at W+2
+   * - M5
+     - minor
+     - Sign-off's 50 drawn mutants of the patched RTL put none on the new
+       logic.
+     - Six mutants of ``clear_seen`` were made by hand in a copy of the
+       patched RTL.
+     - ``test=stall_clear`` kills five (stuck at 0 and 1, inverted,
+       ``hold`` taken directly, two edges of delay). The sixth,
+       ``clear_seen <= hold & core_rst_n``, changes the count only on the
+       edge that releases a core reset, which the interface specification
+       leaves open, so it survives and no test is written for it.
+   * - M6
+     - minor
+     - The locked testbench's ``check_register_timing`` packs 41 bits of
+       AXI outputs into a 39-bit vector and drops ``awready`` and
+       ``wready``, so its own check of output edges never sees the write
+       readies.
+     - The bench file is locked and stays as it is; the AXI4-Lite checker
+       of T3 holds both readies.
+     - ``make axi-check``
+

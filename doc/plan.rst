@@ -831,3 +831,79 @@ The outlines at freeze:
        3.456 um, the 32.832 um spine and the 20.736 um east strip across.
        The south strip, the tiles, the channel and the SRAM row up (see
        Floorplan)
+
+Release 1.2 metal change
+------------------------
+
+Release 1.2 changes two registers on the base layers of release 1.1, with
+spares alone (PSC interface, Metal revisions). ``STALL_COUNT`` no longer
+counts the stalls that a clear makes, and ``ID[7:0]`` reads 0x02. The RTL,
+bench and model of the base stay as they are, so that make still rebuilds
+release 1.1. The change lives in ``eco/stall_clear_id``: patches for the RTL
+and for the bench and model, which ``make eco-source`` applies to a copy, and
+the edit list for the routed top.
+
+The RTL patch is written in the shape that the metal change builds, so that
+sign-off's equivalence compares like with like. A new register in the spine,
+``clear_seen``, takes ``hold`` (``clear_request | clear_active``) on every
+edge. The readies at an edge were loaded from ``~hold`` one edge before it,
+so ``stall_event`` now also needs ``~clear_seen``. We put that term into the
+enable side of ``stall_event`` rather than into the counter. On the 1.1 top
+the counter's carry from ``stall_event`` to ``stall_count[31]`` had 6.4 ps
+of setup at SS in the router's timing, and ``stall_event``'s data 22.8 ps in
+sign-off's (run 24), while the block enable into its last gate had 205 ps.
+``ID_VALUE`` becomes 0x5053_4302.
+
+In the layout, synthesis had folded ``hold`` into the ready logic, so the
+change makes it again. Eight spares take the change. Two of them are buffers
+that sign-off asked for: one drives the 130 um wire to the mask, whose slew
+was 322.6 ps (at most 320), and one delays the new flop's data, whose hold
+in the shift mode was 2.4 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - spare
+     - cluster
+     - use
+   * - ``spare_spine_root_nand2x1_0``
+     - spine root
+     - ``hold``, from the inverted outputs of ``clear_request`` and
+       ``clear_active``, on branches with 160 and 238 ps of setup
+   * - ``spare_spine_root_bufx2_1``
+     - spine root
+     - delays ``hold`` into ``clear_seen`` for hold in the shift mode
+   * - ``spare_spine_root_sdfhx1_1``
+     - spine root
+     - ``clear_seen``, on chain 98 between ``u_spine.sum_dest[26]`` and
+       ``u_spine.sum_dest[14]``, on the same clock leaf as both
+   * - ``spare_spine_root_bufx2_2``
+     - spine root
+     - drives ``~clear_seen`` over 130 um to the spine port's cluster
+   * - ``spare_spine_port_oa21x2_2``
+     - spine port
+     - masks the block enable on input C of ``stall_event``'s last gate
+   * - ``spare_regs_nand2x1_0``
+     - register block
+     - the ID read select, from the decode of words 0x000 and 0x008 and
+       ``read_word[3]``
+   * - ``spare_regs_oa21x2_0``
+     - register block
+     - masks the read strobe of ``s_axi_rdata[0]`` on an ID read
+   * - ``spare_regs_oa21x2_1``
+     - register block
+     - pulls down the first term of read bit 1 on an ID read
+
+Each gate sits on an early input of the logic that it alters. Two first
+tries show why. A mask OA21 from the spine root's cluster, 100 um from the
+gate that it feeds, cost the block enable 240 ps, and a tap on the branch of
+``clear_request`` into the ready registers cost that path 92 ps. The edit
+list gives the slack of each tapped branch.
+
+Chain 98 grows from 837 to 838 flops and no longer inverts, and the hand-off
+chain list and the scan shift test follow the netlist. Sign-off judges the
+change with ``signoff/psc_top_change.toml``: the patched copy's design file
+for the bench and the rtl check, the patched RTL resynthesised
+(``make eco-synth``) for equiv, and ``[frozen]`` keeping the base layers,
+pins, pin order and outline, with no cell added, moved or removed.
