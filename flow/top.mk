@@ -159,9 +159,10 @@ $(TOP)-equiv: $(TOP_EQUIV)/equiv.pass
 
 # Scan shift through the top's own chains and those of its tiles
 # Tile t holds chains 6t to 6t+5 as the tile's trace gives them, and the top
-# adds no inversion between them and its pins. The top's chains are as the
-# stitcher reported them, each flop inverting once, and between them they must
-# hold every scan flop of the top but the spares.
+# adds no inversion between them and its pins. The top's chains are as listed
+# in its reports, each flop inverting once. Between them they must hold every
+# scan flop of the top but the spares, and those spares that a change has
+# linked in.
 TOP_SCAN := $(TOP_DIR)/scan
 $(TOP_REPORTS)/scan_chains.txt: $(TOP_RESULTS)/3_2_scan_stitch.odb
 	@test -f $@
@@ -177,13 +178,49 @@ $(TOP_SCAN)/chains.f: $(TOP_RESULTS)/6_final.v $(TOP_REPORTS)/scan_chains.txt $(
 	@awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { print "+length" $$2 "=" $$5 " +invert" $$2 "=" $$5 % 2 }' \
 	  $(TOP_REPORTS)/scan_chains.txt >> $@.new
 	@flops=$$(grep '^ SDF' $< | grep -vc ' spare_'); \
+	  spares=$$(grep -c '^  spare_' $(TOP_REPORTS)/scan_chains.txt); \
 	  chained=$$(awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { sum += $$5 } END { print sum + 0 }' $(TOP_REPORTS)/scan_chains.txt); \
-	  test $$flops -eq $$chained || { echo "$(TOP): $$chained of $$flops scan flops are on the reported chains"; exit 1; }
+	  test $$((flops + spares)) -eq $$chained \
+	    || { echo "$(TOP): the reported chains hold $$chained flops, not the $$flops scan flops and $$spares linked spares"; exit 1; }
 	@mv $@.new $@
 $(eval $(call scan_shift_sim,$(TOP_SCAN),$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v tb/fakeregfile_128x64.sv,$(TOP_SCAN)/chains.f,1))
 
 .PHONY: $(TOP)-scan-shift
 $(TOP)-scan-shift: $(TOP_SCAN)/shift.pass
+
+# Top's own chains traced through the routed netlist
+# On the base layout the trace must give the stitcher's list line for line.
+# A metal-only change can relink the chains, and then the trace of its
+# netlist stands in for that list (flow/eco.mk).
+SCAN_TRACE := python3 scripts/scan_chains_trace.py
+SCAN_TRACE_DIR := $(TOP_SCAN)/trace
+
+$(SCAN_TRACE_DIR)/scan_chains.txt: $(TOP_RESULTS)/6_final.v scripts/scan_chains_trace.py
+	@mkdir -p $(@D)
+	@$(SCAN_TRACE) --netlist $< --out $@
+
+.PHONY: $(TOP)-scan-trace-check $(TOP)-scan-trace-negative
+$(TOP)-scan-trace-check: $(SCAN_TRACE_DIR)/scan_chains.txt $(TOP_REPORTS)/scan_chains.txt
+	@cmp $^ || { echo "FAIL $(TOP) scan trace: $< differs from the stitcher's list"; exit 1; }
+	@echo "PASS $(TOP) scan trace: $$(grep -c '^chain' $<) chains, $$(grep -c '^  ' $<) flops, as the stitcher listed them"
+
+# Negative tests of the trace
+# Each case edits a copy of the routed netlist, and the trace must fail on it
+# with the reason given.
+SCAN_TRACE_CASES := broken_link:is+open+after loop:loop+of inverter:inverter wrong_end:ends+at+scan_out[98]
+
+$(TOP)-scan-trace-negative: $(TOP_RESULTS)/6_final.v scripts/scan_chains_trace.py $(wildcard tests/cases/scan_trace/*.sed)
+	@mkdir -p $(SCAN_TRACE_DIR)/negative
+	@for entry in $(SCAN_TRACE_CASES); do \
+	  case=$${entry%%:*}; expected=$$(echo "$${entry#*:}" | tr + ' '); \
+	  folder=$(SCAN_TRACE_DIR)/negative/$$case; mkdir -p $$folder; \
+	  sed -f tests/cases/scan_trace/$$case.sed $< > $$folder/6_final.v; \
+	  if cmp -s $< $$folder/6_final.v; then echo "FAIL negative $$case: the edit changed nothing"; exit 1; fi; \
+	  if $(SCAN_TRACE) --netlist $$folder/6_final.v --out $$folder/scan_chains.txt > $$folder/trace.log 2>&1; then \
+	    echo "FAIL negative $$case: the trace passed"; exit 1; fi; \
+	  grep -q -F "$$expected" $$folder/trace.log || { echo "FAIL negative $$case: no \"$$expected\" in $$folder/trace.log"; exit 1; }; \
+	  echo "PASS negative $$case: $$(grep -m1 -F "$$expected" $$folder/trace.log | sed 's/^ *//')"; \
+	done
 
 # Clock insertion and skew of the routed top at SS and FF
 # Each tile is read as its netlist and parasitics, so the tree is measured to
