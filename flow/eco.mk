@@ -138,10 +138,17 @@ $(TILE)-metal-eco-scan-shift: $(TILE)-metal-eco $(TILE_REPORTS)/scan_chains.txt
 	  -o $(TILE_ECO_DIR)/results/5_2_route.odb $(TILE)-scan-shift
 $(eval $(call metal_eco,TOP,$(TOP_ECO_BASE),5_6_setup_eco,$(top_env)))
 
-# Scan shift through all 100 chains of the changed top, the same way
+# Scan shift through all 100 chains of the changed top
+# A change can link a spare flop into one of the top's own chains, so their
+# list is traced through the changed netlist rather than copied from the
+# base. It is rewritten only when the trace gives another list.
 .PHONY: $(TOP)-metal-eco-scan-shift
-$(TOP)-metal-eco-scan-shift: $(TOP)-metal-eco $(TOP_REPORTS)/scan_chains.txt
-	@cp -p $(TOP_REPORTS)/scan_chains.txt $(TOP_ECO_DIR)/reports/scan_chains.txt
+$(TOP)-metal-eco-scan-shift: $(TOP)-metal-eco scripts/scan_chains_trace.py
+	@mkdir -p $(TOP_ECO_DIR)/reports
+	@$(SCAN_TRACE) --netlist $(TOP_ECO_DIR)/results/6_final.v --out $(TOP_ECO_DIR)/reports/scan_chains.txt.new
+	@if cmp -s $(TOP_ECO_DIR)/reports/scan_chains.txt.new $(TOP_ECO_DIR)/reports/scan_chains.txt; then \
+	  rm $(TOP_ECO_DIR)/reports/scan_chains.txt.new; \
+	else mv $(TOP_ECO_DIR)/reports/scan_chains.txt.new $(TOP_ECO_DIR)/reports/scan_chains.txt; fi
 	@$(MAKE) --no-print-directory TOP_DIR=$(TOP_ECO_DIR) -o $(TOP_ECO_DIR)/results/3_2_scan_stitch.odb \
 	  -o $(TOP_ECO_DIR)/results/5_6_setup_eco.odb $(TOP)-scan-shift
 
