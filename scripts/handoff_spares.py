@@ -68,12 +68,24 @@ def read_def(path):
 
 
 def cluster_of(name, pins):
-    """The cluster whose tie nets the spare's pins are on."""
+    """The cluster whose tie nets the spare's pins are on.
+
+    A spare that a change has taken in may have left its ties, and its name
+    then gives the cluster.
+    """
     for net in sorted(pins.values()):
         tie = re.match(r"^spare_(.+)_(?:high|low)$", net)
         if tie:
             return tie.group(1)
+    named = re.match(r"^spare_(.+)_[a-z0-9]+_\d+$", name)
+    if named:
+        return named.group(1)
     sys.exit(f"FAIL spare {name} has no pin on a cluster's tie net")
+
+
+def in_use(pins):
+    """A spare is in use once a pin other than its clock is off the tie nets."""
+    return any(not re.match(r"^spare_.+_(?:high|low)$", net) for pin, net in pins.items() if pin != "CLK")
 
 
 def write(args):
@@ -95,6 +107,9 @@ def write(args):
         out.write("# outputs are open. A spare flop's clock pin is on the clock tree leaf next to\n")
         out.write("# it; a spare clock gate's clock is tied low. Places are the cells' lower left\n")
         out.write("# corners in um, in the level's own coordinates.\n")
+        used = [name for name, spare in spares.items() if in_use(spare["pins"])]
+        if used:
+            out.write(f"# {len(used)} spares are in use by a change, with the nets it gave them: {' '.join(used)}\n")
         out.write("#\n# cluster: spares, x and y range in um, tie nets, cells\n")
         for name, cluster in clusters.items():
             cells = " ".join(f"{cell}={count}" for cell, count in sorted(cluster["cells"].items()))
