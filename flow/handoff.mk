@@ -84,7 +84,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 # give are kept for the read-back.
 define handoff_sdc
 $(HANDOFF_DIR)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(handoff_results.$(1))/6_final.def \
-  $(handoff_results.$(1))/6_final.spef $(call handoff_flow_libs,$(1),$(3)) flow/handoff/sdc.tcl
+  $(handoff_results.$(1))/6_final.spef $(call handoff_flow_lefs,$(1)) $(call handoff_flow_libs,$(1),$(3)) flow/handoff/sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@echo "$(1): $(2) constraints at $(3)"
 	@DESIGN=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc \
@@ -104,7 +104,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # routed database.
 define handoff_view
 $(HANDOFF_WORK)/$(TOP).$(1).clock_slews: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(TOP_RESULTS)/6_final.v \
-  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) flow/handoff/clock_slews.tcl
+  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_lefs,$(TOP)) $(call handoff_flow_libs,$(TOP),$(1)) \
+  flow/handoff/clock_slews.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@DESIGN=$(TOP) NETLIST=$(TOP_RESULTS)/6_final.v SPEF=$(TOP_RESULTS)/6_final.spef \
 	  SDC_FILE=$(HANDOFF_DIR)/$(TOP).func.$(1).sdc MACRO_LEFS="$(call handoff_flow_lefs,$(TOP))" OUT=$$@.new \
