@@ -12,7 +12,31 @@ corner_lib_files = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter fast
 # Level by level
 handoff_results.$(TILE) := $(TILE_RESULTS)
 handoff_results.$(TOP) := $(TOP_RESULTS)
+handoff_vt_mix.$(TILE) := $(TILE_REPORTS)/vt_mix.txt
+handoff_vt_mix.$(TOP) := $(TOP_REPORTS)/vt_mix.txt
 handoff_partitions.$(TOP) := $(TILE)
+
+# Hand-off of a metal-only change of the top (make handoff ECO=NAME)
+# The top's views come from the change's layout, which make LEVEL-metal-eco
+# builds, and the tile's stay those of the release. A change with tile edits
+# would need the tile's views made again, which this flow does not do.
+ifneq ($(ECO),)
+ifneq ($(wildcard eco/$(ECO)/$(TILE).edits),)
+$(error the hand-off of $(ECO) would need the changed tile's views, which the flow does not make)
+endif
+HANDOFF_DIR := $(BUILD_DIR)/handoff/eco-$(ECO)
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work/eco-$(ECO)
+HANDOFF_CHANGE_DIR := $(TOP_DIR)/eco/$(ECO)
+handoff_results.$(TOP) := $(HANDOFF_CHANGE_DIR)/results
+handoff_vt_mix.$(TOP) := $(HANDOFF_CHANGE_DIR)/reports/vt_mix.txt
+
+$(addprefix $(HANDOFF_CHANGE_DIR)/results/6_final.,odb def v spef gds):
+	@echo "$@ is missing: make $(TOP)-metal-eco ECO=$(ECO) builds it"
+	@exit 1
+
+$(HANDOFF_CHANGE_DIR)/reports/vt_mix.txt: $(HANDOFF_CHANGE_DIR)/results/6_final.def scripts/vt_mix.tcl
+	@$(MAKE) --no-print-directory TOP_DIR=$(HANDOFF_CHANGE_DIR) -o $< $@
+endif
 
 # Macros that the kit supplies, and the partitions' views from their flow
 handoff_kit_lefs.$(TOP) := $(SRAM_LEF)
@@ -61,11 +85,11 @@ $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(TILE).$(corner).lib,$(TILE_RESULTS)/$(TILE).$(corner).lib)))
 
 # Vt mix of each partition
-$(HANDOFF_DIR)/$(TILE).vt_mix.txt: $(TILE_REPORTS)/vt_mix.txt
+$(HANDOFF_DIR)/$(TILE).vt_mix.txt: $(handoff_vt_mix.$(TILE))
 	@mkdir -p $(@D)
 	@{ echo "# Vt mix of $(TILE), placed and routed, from scripts/vt_mix.tcl"; cat $<; } > $@
 
-$(HANDOFF_DIR)/$(TOP).vt_mix.txt: $(TOP_REPORTS)/vt_mix.txt
+$(HANDOFF_DIR)/$(TOP).vt_mix.txt: $(handoff_vt_mix.$(TOP))
 	@mkdir -p $(@D)
 	@{ echo "# Vt mix of the top's own cells, routed, from scripts/vt_mix.tcl. The tiles count at their own level."; cat $<; } > $@
 
@@ -103,23 +127,23 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # on the netlist (flow/handoff/clock_slews.tcl), and the view's from the
 # routed database.
 define handoff_view
-$(HANDOFF_WORK)/$(TOP).$(1).clock_slews: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(TOP_RESULTS)/6_final.v \
-  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_lefs,$(TOP)) $(call handoff_flow_libs,$(TOP),$(1)) \
+$(HANDOFF_WORK)/$(TOP).$(1).clock_slews: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(handoff_results.$(TOP))/6_final.v \
+  $(handoff_results.$(TOP))/6_final.spef $(call handoff_flow_lefs,$(TOP)) $(call handoff_flow_libs,$(TOP),$(1)) \
   flow/handoff/clock_slews.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	@DESIGN=$(TOP) NETLIST=$(TOP_RESULTS)/6_final.v SPEF=$(TOP_RESULTS)/6_final.spef \
+	@DESIGN=$(TOP) NETLIST=$(handoff_results.$(TOP))/6_final.v SPEF=$(handoff_results.$(TOP))/6_final.spef \
 	  SDC_FILE=$(HANDOFF_DIR)/$(TOP).func.$(1).sdc MACRO_LEFS="$(call handoff_flow_lefs,$(TOP))" OUT=$$@.new \
 	  LIB_FILES="$(call corner_lib_files,$(1)) $(call handoff_flow_libs,$(TOP),$(1))" \
 	  $(CHECK_TOOL) flow/handoff/clock_slews.tcl > $$@.log 2>&1 \
 	  || { grep -v 'STA-1212' $$@.log | tail -20; exit 1; }
 	@mv $$@.new $$@
 
-$(HANDOFF_DIR)/$(TOP).$(1).lib: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(TOP_RESULTS)/6_final.odb \
-  $(TOP_RESULTS)/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) $(HANDOFF_WORK)/$(TOP).$(1).clock_slews \
+$(HANDOFF_DIR)/$(TOP).$(1).lib: $(HANDOFF_DIR)/$(TOP).func.$(1).sdc $(handoff_results.$(TOP))/6_final.odb \
+  $(handoff_results.$(TOP))/6_final.spef $(call handoff_flow_libs,$(TOP),$(1)) $(HANDOFF_WORK)/$(TOP).$(1).clock_slews \
   flow/handoff/views.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "$(TOP): timing view at $(1)"
-	@DESIGN=$(TOP) CORNER=$(1) ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	@DESIGN=$(TOP) CORNER=$(1) ODB=$(handoff_results.$(TOP))/6_final.odb SPEF=$(handoff_results.$(TOP))/6_final.spef \
 	  SDC_FILE=$(HANDOFF_DIR)/$(TOP).func.$(1).sdc WORK_DIR=$(HANDOFF_WORK) OUT=$$@ \
 	  CLOCK_SLEWS=$(HANDOFF_WORK)/$(TOP).$(1).clock_slews \
 	  LIB_FILES="$(call corner_lib_files,$(1)) $(call handoff_flow_libs,$(TOP),$(1))" \
@@ -129,7 +153,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
 
 # Abstract of the top
-$(HANDOFF_DIR)/$(TOP).lef: $(TOP_RESULTS)/6_final.odb flow/handoff/abstract.tcl
+$(HANDOFF_DIR)/$(TOP).lef: $(handoff_results.$(TOP))/6_final.odb flow/handoff/abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "$(TOP): abstract"
 	@DESIGN=$(TOP) ODB=$< GRID_LAYERS="$(handoff_supply_layers.$(TOP))" OUT=$@ \
