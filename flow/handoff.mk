@@ -197,7 +197,7 @@ handoff_check = DESIGN=$(1) CORNER=$(2) MODE=$(3) HANDOFF=$(4) \
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
   handoff-check-$(level)-$(corner)-$(mode)))) $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level)-gds handoff-check-$(level)-spares) \
-  handoff-check-lists
+  handoff-check-$(TOP)-chains handoff-check-lists
 
 .PHONY: handoff-check $(HANDOFF_CHECKS)
 handoff-check: $(HANDOFF_CHECKS)
@@ -222,6 +222,23 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-gds: ; @$$(call 
 # Spare lists against the hand-off netlists
 $(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-spares: ; \
   @python3 scripts/handoff_spares.py check --design $(level) --list $(HANDOFF_DIR)/$(level).spares.txt --netlist $(HANDOFF_DIR)/$(level).v))
+
+# The top's own chains in its list against a second trace of the hand-off
+# netlist, which follows them from scan_in to scan_out
+handoff_own_chains = awk '/^chain [0-9]+:/ { split($$0, field, /[^0-9]+/); print field[2], field[5], (field[5] % 2 ? "yes" : "no") }' $(1) > $(2)
+handoff_listed_chains = awk '!/^\#/ && $$6 == "$(TOP)" { print $$1, $$4, $$5 }' $(1) > $(2)
+
+handoff-check-$(TOP)-chains:
+	@mkdir -p $(HANDOFF_WORK)/check
+	@$(SCAN_TRACE) --netlist $(HANDOFF_DIR)/$(TOP).v --out $(HANDOFF_WORK)/check/$(TOP).traced_chains.txt \
+	  > $(HANDOFF_WORK)/check/$(TOP).traced_chains.log 2>&1 || { cat $(HANDOFF_WORK)/check/$(TOP).traced_chains.log; exit 1; }
+	@$(call handoff_own_chains,$(HANDOFF_WORK)/check/$(TOP).traced_chains.txt,$(HANDOFF_WORK)/check/$(TOP).traced_chains.rows)
+	@$(call handoff_listed_chains,$(HANDOFF_DIR)/$(TOP).scan_chains.txt,$(HANDOFF_WORK)/check/$(TOP).listed_chains.rows)
+	@test -s $(HANDOFF_WORK)/check/$(TOP).traced_chains.rows \
+	  || { echo "FAIL $(TOP) chains: the trace found none of the top's own"; exit 1; }
+	@diff $(HANDOFF_WORK)/check/$(TOP).traced_chains.rows $(HANDOFF_WORK)/check/$(TOP).listed_chains.rows \
+	  || { echo "FAIL $(TOP) chains: $(TOP).scan_chains.txt differs from the trace (chain, flops, inverts)"; exit 1; }
+	@echo "PASS $(TOP) chains: $$(tr '\n' ' ' < $(HANDOFF_WORK)/check/$(TOP).traced_chains.rows)(chain, flops, inverts) as traced"
 
 # Checksums, and the Vt verdicts
 handoff-check-lists:
@@ -253,7 +270,8 @@ define negative_case
 endef
 
 .PHONY: handoff-check-negative
-handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views) $(TILE).spares.txt) tests/cases/handoff/missing_port.sdc
+handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views) $(TILE).spares.txt $(TOP).v $(TOP).scan_chains.txt) \
+  tests/cases/handoff/missing_port.sdc
 	$(call negative_case,liberty_pin,pin $(NEGATIVE_PIN) of $(TILE).lef is missing in $(TILE).slow.lib,\
 	  rm $(TILE).slow.lib && awk -v pin='("$(NEGATIVE_PIN)")' -f $(CURDIR)/tests/cases/handoff/drop_pin.awk \
 	  $(CURDIR)/$(HANDOFF_DIR)/$(TILE).slow.lib > $(TILE).slow.lib)
@@ -269,6 +287,16 @@ handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views) $(TILE).sp
 	  grep -q '^FAIL $(TILE) spares: 1 differences' $(NEGATIVE_DIR)/spares.log \
 	    || { echo "FAIL negative spares: no single difference in $(NEGATIVE_DIR)/spares.log"; exit 1; }; \
 	  echo "PASS negative spares: $$(head -1 $(NEGATIVE_DIR)/spares.log | sed 's/^ *//')"
+	@rm -rf $(NEGATIVE_DIR)/chains $(NEGATIVE_DIR)/chains.work && mkdir -p $(NEGATIVE_DIR)/chains
+	@ln -s $(CURDIR)/$(HANDOFF_DIR)/$(TOP).v $(NEGATIVE_DIR)/chains/$(TOP).v
+	@awk '$$6 == "$(TOP)" && !done { $$4 += 1; done = 1 } { print }' $(HANDOFF_DIR)/$(TOP).scan_chains.txt \
+	  > $(NEGATIVE_DIR)/chains/$(TOP).scan_chains.txt
+	@$(MAKE) --no-print-directory handoff-check-$(TOP)-chains HANDOFF_DIR=$(NEGATIVE_DIR)/chains \
+	  HANDOFF_WORK=$(NEGATIVE_DIR)/chains.work > $(NEGATIVE_DIR)/chains.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "FAIL negative chains: the check passed"; exit 1; fi; \
+	  grep -q '^FAIL $(TOP) chains: ' $(NEGATIVE_DIR)/chains.log \
+	    || { echo "FAIL negative chains: no verdict in $(NEGATIVE_DIR)/chains.log"; exit 1; }; \
+	  echo "PASS negative chains: $$(grep -m1 '^FAIL $(TOP) chains: ' $(NEGATIVE_DIR)/chains.log)"
 
 # Timing views against the netlists
 # Each level's view at SS and FF is timed as one cell in a wrapper, under its
