@@ -779,8 +779,12 @@ neighbouring flops of a chain in the same partition. The spare's SI takes the
 first one's QN, its QN goes to the second one's SI, and SE moves from the tie
 net to the nearest ``scan_en`` branch. The chain grows by one flop (1,027 in
 a tile chain, under the 1,200 limit), its inversion flips, and the scan
-shift test must be given the new length and inversion. A spare flop that is
-left off the chains is not tested by scan.
+shift test must be given the new length and inversion. For the top, make
+traces the changed netlist from each ``scan_in`` to its ``scan_out``
+(``scripts/scan_chains_trace.py``) and gives the test that list. The trace
+refuses an inverter in a link, because the test counts one inversion a
+flop. On the base layout it gives the stitcher's list line for line. A spare
+flop that is left off the chains is not tested by scan.
 
 The spare clock gate's CLK is tied low, so it is not in a tree. To use it,
 the fix moves CLK to the nearest leaf net of the tree and ENA and SE to their
