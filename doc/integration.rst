@@ -194,6 +194,56 @@ with the netlist and its parasitics, the hand-off copies give every port the
 same setup and hold slack as the project's constraints on the same layout,
 within 0.01 ps.
 
+Hand-off of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of the top's metal layers is handed off from its own layout, with
+the tile's views of the release. ``make psc_top-metal-eco ECO=NAME`` builds
+the change, and ``make handoff ECO=NAME`` then writes the same 32 files and
+``SHA256SUMS`` into ``build/handoff/eco-NAME``. The top's GDS, netlist,
+parasitics, abstract, timing views, constraints and spare list come from
+``build/psc_top/eco/NAME/results``, its Vt mix from that layout's DEF, and
+its chain list from a trace of the changed netlist. ``make handoff-check
+ECO=NAME`` and ``make handoff-compare ECO=NAME`` read that folder back as
+they do the release's, and the negative targets take ``ECO=NAME`` too. A
+change with tile edits is refused, since the flow does not make a changed
+tile's views.
+
+Every file that depends on the top's layout is written again, so a change
+differs from the release in more than its own cells. For ``stall_clear_id``,
+built from the edit list of release 1.2's change commit, 15 of the 32 files
+differ and 17 are the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - change against release 1.1
+   * - ``psc_top.gds``, ``.v``, ``.spef``
+     - the change's wiring and its six spares in use
+   * - ``psc_top.spares.txt``
+     - the spares in use list the nets that the change gave them, and a
+       header line names them
+   * - ``psc_top.scan_chains.txt``
+     - chain 97 holds 838 flops with the spare flop after
+       ``u_spine.stall_event`` and no longer inverts. 51 spare flops stay
+       off the chains.
+   * - ``psc_top.lef``
+     - obstructions only, where the new wires run. The size and the 5,060
+       pins are unchanged.
+   * - ``psc_top.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - arcs of about 1,200 pins move by up to 0.45 ps at SS
+       (``s_axi_awaddr[8]``), with the parasitics extracted again
+   * - six ``psc_top`` constraint files
+     - the mean clock arrival moves by 0.04 ps on the new parasitics, so
+       every port budget on ``clk`` and ``clk_reg`` moves with it, and the
+       reference register of ``clk`` becomes ``u_spine.lookup_dest[23]``
+   * - ``psc_top.vt_mix.txt``
+     - the same. The change uses cells that were placed already.
+   * - the 16 ``psc_tile`` files
+     - the same, byte for byte
+
 Clocks
 ------
 
