@@ -178,10 +178,12 @@ $(TOP_SCAN)/chains.f: $(TOP_RESULTS)/6_final.v $(TOP_REPORTS)/scan_chains.txt $(
 	@awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { print "+length" $$2 "=" $$5 " +invert" $$2 "=" $$5 % 2 }' \
 	  $(TOP_REPORTS)/scan_chains.txt >> $@.new
 	@flops=$$(grep '^ SDF' $< | grep -vc ' spare_'); \
-	  spares=$$(grep -c '^  spare_' $(TOP_REPORTS)/scan_chains.txt); \
+	  spares=$$(awk '/^ [A-Za-z]/ { spare = $$1 ~ /^SDF/ && $$2 ~ /^spare_/ } spare && /\.SI\(/ && !/\.SI\(spare_[a-z0-9_]+_low\)/ { n++ } \
+	    END { print n + 0 }' $<); \
+	  listed=$$(grep -c '^  spare_' $(TOP_REPORTS)/scan_chains.txt); \
 	  chained=$$(awk -F '[^0-9]+' '/^chain [0-9]+: .* [0-9]+ flops$$/ { sum += $$5 } END { print sum + 0 }' $(TOP_REPORTS)/scan_chains.txt); \
-	  test $$((flops + spares)) -eq $$chained \
-	    || { echo "$(TOP): the reported chains hold $$chained flops, not the $$flops scan flops and $$spares linked spares"; exit 1; }
+	  test $$((flops + spares)) -eq $$chained -a $$listed -eq $$spares \
+	    || { echo "$(TOP): the reported chains hold $$chained flops and $$listed spares, not $$flops scan flops and the $$spares spares linked in the netlist"; exit 1; }
 	@mv $@.new $@
 $(eval $(call scan_shift_sim,$(TOP_SCAN),$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v tb/fakeregfile_128x64.sv,$(TOP_SCAN)/chains.f,1))
 
