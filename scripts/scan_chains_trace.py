@@ -35,13 +35,11 @@ class Netlist:
         if re.search(r"^\s*assign\s", body, re.M):
             sys.exit(f"FAIL {path}: assign statements, which the trace does not follow")
 
-        # Cells and the instance pins that each net reaches
+        # Cells, and the instance pins on each net
         self.cells = {}
         self.pins = {}
-        self.loads = {}
+        self.on_net = {}
         for cell, name, connections in INSTANCE.findall(body):
-            if cell in ("input", "output", "inout", "wire", "module"):
-                continue
             name = plain(name)
             if name in self.cells:
                 sys.exit(f"FAIL {path}: instance {name} appears twice")
@@ -51,7 +49,7 @@ class Netlist:
                 nets = [plain(net) for net in NET.findall(value)]
                 self.pins[name][pin] = nets
                 for net in nets:
-                    self.loads.setdefault(net, []).append((name, pin))
+                    self.on_net.setdefault(net, []).append((name, pin))
 
     def follow(self, net):
         """Scan inputs and scan outputs that a net reaches through buffers and inverters.
@@ -69,7 +67,7 @@ class Netlist:
             port = PORT_BIT.match(net)
             if port and port.group(1) == "scan_out":
                 ends.append(("port", net, inverters))
-            for name, pin in self.loads.get(net, []):
+            for name, pin in self.on_net.get(net, []):
                 cell = self.cells[name]
                 if pin == "SI" and SCAN_FLOP.match(cell):
                     ends.append(("flop", name, inverters))
@@ -86,7 +84,7 @@ def trace(netlist):
     faults = []
     chains = {}
     chain_of = {}
-    scan_ins = sorted(int(PORT_BIT.match(net).group(2)) for net in netlist.loads
+    scan_ins = sorted(int(PORT_BIT.match(net).group(2)) for net in netlist.on_net
                       if PORT_BIT.match(net) and net.startswith("scan_in"))
     if not scan_ins:
         sys.exit(f"FAIL {netlist.design}: no scan_in port reaches a cell")
