@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-psc_top metal-eco-signoff-runs || failed=1; \
 	$(MAKE) --no-print-directory metal-eco-scan-shifts || failed=1; \
 	for target in psc_tile-checks psc_tile-scan-shift psc_tile-clock-tree psc_tile-equiv \
-	  psc_top-checks psc_top-reset-check psc_top-scan-shift psc_top-clock-tree psc_top-equiv \
+	  psc_top-checks psc_top-reset-check psc_top-scan-shift psc_top-scan-trace-check psc_top-clock-tree psc_top-equiv \
 	  psc_top-spares $(TOP_REPORTS)/vt_mix.txt flat-timing; do \
 	  $(MAKE) -k --no-print-directory $$target || failed=1; \
 	done; \
