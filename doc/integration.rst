@@ -503,6 +503,10 @@ The kit's scan flop has only an inverted output, so a chain inverts when it
 holds an odd number of inversions, flops and inverters together. The value
 shifted out of such a chain is the complement of the value shifted in. A
 shift simulation through all 100 chains of the routed top passes (run 19).
+``make handoff-check`` also traces the top's own chains in the hand-off
+netlist a second way, from each ``scan_in`` through buffers to its
+``scan_out`` (``scripts/scan_chains_trace.py``), and the list must give
+each of them the same length and inversion.
 
 Spare cells
 -----------
