@@ -35,7 +35,7 @@ $(addprefix $(HANDOFF_CHANGE_DIR)/results/6_final.,odb def v spef gds):
 	@exit 1
 
 $(HANDOFF_CHANGE_DIR)/reports/vt_mix.txt: $(HANDOFF_CHANGE_DIR)/results/6_final.def scripts/vt_mix.tcl
-	@$(MAKE) --no-print-directory TOP_DIR=$(HANDOFF_CHANGE_DIR) -o $< $@
+	@$(MAKE) --no-print-directory TOP_DIR=$(HANDOFF_CHANGE_DIR) -o $(HANDOFF_CHANGE_DIR)/results/5_6_setup_eco.odb $@
 endif
 
 # Macros that the kit supplies, and the partitions' views from their flow
