@@ -211,8 +211,8 @@ tile's views.
 
 Every file that depends on the top's layout is written again, so a change
 differs from the release in more than its own cells. For ``stall_clear_id``,
-built from the edit list of release 1.2's change commit, 15 of the 32 files
-differ and 17 are the same:
+built from its edit list at commit f6a20f7, 15 of the 32 files differ and 17
+are the same:
 
 .. list-table::
    :header-rows: 1
@@ -221,24 +221,25 @@ differ and 17 are the same:
    * - file
      - change against release 1.1
    * - ``psc_top.gds``, ``.v``, ``.spef``
-     - the change's wiring and its six spares in use
+     - the change's wiring and its eight spares in use
    * - ``psc_top.spares.txt``
      - the spares in use list the nets that the change gave them, and a
        header line names them
    * - ``psc_top.scan_chains.txt``
-     - chain 97 holds 838 flops with the spare flop after
-       ``u_spine.stall_event`` and no longer inverts. 51 spare flops stay
-       off the chains.
+     - chain 98 holds 838 flops, with the spare flop between
+       ``u_spine.sum_dest[26]`` and ``u_spine.sum_dest[14]``, and no longer
+       inverts. 51 spare flops stay off the chains.
    * - ``psc_top.lef``
      - obstructions only, where the new wires run. The size and the 5,060
        pins are unchanged.
    * - ``psc_top.slow.lib``, ``.typical.lib``, ``.fast.lib``
-     - arcs of about 1,200 pins move by up to 0.45 ps at SS
-       (``s_axi_awaddr[8]``), with the parasitics extracted again
+     - arcs of about 700 pins move by up to 0.27 ps at SS
+       (``s_axi_rdata[0]``), with the parasitics extracted again
    * - six ``psc_top`` constraint files
-     - the mean clock arrival moves by 0.04 ps on the new parasitics, so
-       every port budget on ``clk`` and ``clk_reg`` moves with it, and the
-       reference register of ``clk`` becomes ``u_spine.lookup_dest[23]``
+     - the mean clock arrival moves by up to 0.024 ps on the new
+       parasitics, so every port budget on ``clk`` and ``clk_reg`` moves
+       with it, and the reference register of ``clk`` becomes
+       ``u_spine.lookup_dest[19]``
    * - ``psc_top.vt_mix.txt``
      - the same. The change uses cells that were placed already.
    * - the 16 ``psc_tile`` files
