@@ -90,7 +90,17 @@
        now = settings_at(at_edge);
        earlier = settings_at(at_edge - 1);
        later = settings_at(at_edge + 1);
-@@ -581,7 +608,27 @@
+@@ -575,13 +602,36 @@
+           end
+         end
+       end
+-      if (stall && core_low_edge >= 0 && at_edge >= core_low_edge - 1 && at_edge <= core_high_edge + 3) begin
++      // A stall that a clear holds is left out on the edges around a core
++      // reset as well, because CLEAR.BUSY stays high through it
++      if (stall && core_low_edge >= 0 && at_edge >= core_low_edge - 1 && at_edge <= core_high_edge + 3
++          && !clear_holds(at_edge)) begin
+         doubtful = 1'b1;
+       end
        if (doubtful) begin
          count_exact[COUNT_STALL] = 1'b0;
        end
@@ -131,7 +141,7 @@
          finish_report();
 --- a/tb/psc_tb_runs.svh
 +++ b/tb/psc_tb_runs.svh
-@@ -1440,3 +1440,261 @@
+@@ -1440,3 +1440,305 @@
  
      finish_run();
    endtask
@@ -390,6 +400,50 @@
 +    wait_idle();
 +    read_back();
 +    check_stall_exact("core reset in a clear", left_out);
++
++    // 6. A core reset released while the clear is still pending. Every port
++    // is valid from the last edges of the reset on, so the first edges after
++    // the release stall with CLEAR.BUSY high and are left out. STALL_COUNT
++    // is read while the clear runs again and after it.
++    left_out = model.clear_stalls_left_out;
++    id = post_write(REG_CLEAR, 32'h1);
++    wait_axi(id);
++    w = axi_results[id].handshake_edge;
++    while (cycle < w + 20) begin
++      step();
++    end
++    set_core_reset(1'b1);
++    steps(3);
++    for (int p = 0; p < PORTS; p++) begin
++      send(p, tag_for(p % BANKS, $urandom % ROWS, $urandom), random_vector(), cycle + 1);
++    end
++    steps(2);
++    set_core_reset(1'b0);
++    step();
++    high = cycle;
++    record_clear_edge();
++    r = -1;
++    while (r < 0 && cycle < high + 400) begin
++      step();
++      record_clear_edge();
++      if (cycle == high + 4 || cycle == high + 60) begin
++        void'(post_read(REG_STALL_COUNT));
++      end
++      if (ready_now != '0) begin
++        r = cycle;
++      end
++    end
++    report($sformatf("clear written at register edge %0d, core reset seen high at %0d, drain readies up at %0d", w, high, r));
++    expect_stalled(high, 1'b1, "the edge at which the core reset is first seen high");
++    expect_stalled(high + 1, 1'b1, "the first edge after the core reset");
++    expect_stalled(high + 2, 1'b1, "the second edge after the core reset");
++    if (r < high + 128) begin
++      fail("clear after a core reset", $sformatf("drain readies up at edge %0d, less than 128 rows after the core reset seen high at %0d",
++                                                 r, high));
++    end
++    wait_idle();
++    read_back();
++    check_stall_exact("core reset released with a clear pending", left_out);
 +
 +    finish_run();
 +  endtask
