@@ -552,6 +552,70 @@ route only the changed nets (README, Metal-only ECOs). The spare lists give
 the places in each level's own coordinates; a tile's spares lie at the same
 places in each of its 16 instances, moved and mirrored with the instance.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's top with two register changes made in metal and
+vias alone (PSC interface, Metal revisions). ``ID`` reads 0x5053_4302, and
+``STALL_COUNT`` leaves out the stalls that a clear makes. Every base cell of
+the top stands where it stood, and the tile is release 1.1's. The function
+of the block is the RTL with the patches of ``eco/stall_clear_id`` applied
+(``make eco-source``); the committed RTL is still that of the base layers.
+
+Eight spares of the top's own clusters took the change, and 1,082 remain
+unused. In the tile none was used, so its 174 remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - spare
+     - cell
+     - place (um)
+     - nets (inputs, then output)
+   * - ``spare_spine_root_nand2x1_0``
+     - NAND2x1
+     - 486.756, 137.16
+     - ``net36286``, ``net1194``; ``stall_clear_hold``
+   * - ``spare_spine_root_bufx2_1``
+     - BUFx2
+     - 491.508, 136.35
+     - ``stall_clear_hold``; ``stall_clear_hold_late``
+   * - ``spare_spine_root_sdfhx1_1``
+     - SDFHx1
+     - 485.73, 137.7
+     - D ``stall_clear_hold_late``, SI ``net47898``, SE ``net20826``,
+       clock on its leaf; QN ``stall_clear_seen_n``
+   * - ``spare_spine_root_bufx2_2``
+     - BUFx2
+     - 491.346, 137.43
+     - ``stall_clear_seen_n``; ``stall_clear_seen_far``
+   * - ``spare_spine_port_oa21x2_2``
+     - OA21x2
+     - 406.566, 88.02
+     - ``net39323`` (A1, A2), ``stall_clear_seen_far``; ``stall_enable``
+   * - ``spare_regs_nand2x1_0``
+     - NAND2x1
+     - 436.482, 126.36
+     - ``_08036_``, ``_03214_``; ``id_read_n``
+   * - ``spare_regs_oa21x2_0``
+     - OA21x2
+     - 436.05, 126.09
+     - ``net6222`` (A1, A2), ``id_read_n``; ``id_read_strobe0``
+   * - ``spare_regs_oa21x2_1``
+     - OA21x2
+     - 438.102, 126.36
+     - ``_08477_`` (A1, A2), ``id_read_n``; ``id_read_term1``
+
+The new flop joins chain 98 between ``u_spine.sum_dest[26]`` and
+``u_spine.sum_dest[14]``, so that chain holds 838 flops and no longer
+inverts. The other 99 chains are unchanged.
+
+The top's views of release 1.2 are those of ``make handoff
+ECO=stall_clear_id`` (see Hand-off of a metal-only change above, which lists
+the files that differ from release 1.1 and why). The tile's are release
+1.1's.
+
 Estimates
 ---------
 
