@@ -20,9 +20,11 @@ handoff_partitions.$(TOP) := $(TILE)
 # The top's views come from the change's layout, which make LEVEL-metal-eco
 # builds, and the tile's stay those of the release. A change with tile edits
 # would need the tile's views made again, which this flow does not do.
+# The refusal stops the hand-off targets alone, since make signoff and the
+# metal-only stage run with ECO set to a tile change as well.
 ifneq ($(ECO),)
 ifneq ($(wildcard eco/$(ECO)/$(TILE).edits),)
-$(error the hand-off of $(ECO) would need the changed tile's views, which the flow does not make)
+HANDOFF_REFUSED := the hand-off of $(ECO) would need the changed tile's views, which the flow does not make
 endif
 HANDOFF_DIR := $(BUILD_DIR)/handoff/eco-$(ECO)
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work/eco-$(ECO)
@@ -61,8 +63,11 @@ handoff_files = $(foreach level,$(HANDOFF_LEVELS),\
     $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).$(corner).sdc)))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/SHA256SUMS
+.PHONY: handoff handoff-allowed
+handoff-allowed:
+	@test -z "$(HANDOFF_REFUSED)" || { echo "$(HANDOFF_REFUSED)"; exit 1; }
+
+handoff: handoff-allowed $(HANDOFF_DIR)/SHA256SUMS
 	@echo "$(words $(HANDOFF_FILES)) hand-off files in $(HANDOFF_DIR), listed with their checksums in SHA256SUMS"
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
@@ -200,7 +205,7 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_C
   handoff-check-$(TOP)-chains handoff-check-lists
 
 .PHONY: handoff-check $(HANDOFF_CHECKS)
-handoff-check: $(HANDOFF_CHECKS)
+handoff-check: handoff-allowed $(HANDOFF_CHECKS)
 
 define handoff_check_session
 handoff-check-$(1)-$(2)-$(3):
@@ -270,7 +275,7 @@ define negative_case
 endef
 
 .PHONY: handoff-check-negative
-handoff-check-negative: $(addprefix $(HANDOFF_DIR)/,$(negative_views) $(TILE).spares.txt $(TOP).v $(TOP).scan_chains.txt) \
+handoff-check-negative: handoff-allowed $(addprefix $(HANDOFF_DIR)/,$(negative_views) $(TILE).spares.txt $(TOP).v $(TOP).scan_chains.txt) \
   tests/cases/handoff/missing_port.sdc
 	$(call negative_case,liberty_pin,pin $(NEGATIVE_PIN) of $(TILE).lef is missing in $(TILE).slow.lib,\
 	  rm $(TILE).slow.lib && awk -v pin='("$(NEGATIVE_PIN)")' -f $(CURDIR)/tests/cases/handoff/drop_pin.awk \
@@ -331,7 +336,7 @@ endef
 
 COMPARE_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(COMPARE_CORNERS),handoff-compare-$(level)-$(corner)))
 .PHONY: handoff-compare $(COMPARE_CHECKS)
-handoff-compare: $(COMPARE_CHECKS)
+handoff-compare: handoff-allowed $(COMPARE_CHECKS)
 
 define handoff_compare_view
 handoff-compare-$(1)-$(2): $(COMPARE_DIR)/$(1).netlist.$(2).slacks
@@ -364,7 +369,7 @@ define compare_negative
 endef
 
 .PHONY: handoff-compare-negative handoff-compare-negative-$(TILE) handoff-compare-negative-$(TOP)
-handoff-compare-negative: handoff-compare-negative-$(TILE) handoff-compare-negative-$(TOP)
+handoff-compare-negative: handoff-allowed handoff-compare-negative-$(TILE) handoff-compare-negative-$(TOP)
 handoff-compare-negative-$(TILE): $(COMPARE_DIR)/$(TILE).netlist.fast.slacks tests/cases/handoff/zero_hold.awk
 	$(call compare_negative,$(TILE),drain_lane[0])
 handoff-compare-negative-$(TOP): $(COMPARE_DIR)/$(TOP).netlist.fast.slacks tests/cases/handoff/zero_hold.awk
