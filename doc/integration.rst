@@ -9,6 +9,14 @@ at its pins is specified in the PSC interface document. This page is for the
 chip team. It lists what the block hands over and what the chip must give
 it.
 
+Release 1.2 hands over the top of release 1.1 with a metal-only change of
+two registers (see Release 1.2 below) and the tile's views of release 1.1.
+``make handoff ECO=stall_clear_id`` writes that set into
+``build/handoff/eco-stall_clear_id``, and its read-back and comparison
+passed in run 26. The rest of this page describes release 1.1's views,
+which the change's share except where Hand-off of a metal-only change says
+otherwise.
+
 The views come from the routed layouts of release 1.1, with spare cells,
 which a clean checkout of commit 200ff49 rebuilt byte for byte as run 24's
 (run 25). ``make handoff``, ``make handoff-check``,
@@ -499,6 +507,9 @@ one as traced in the hand-off netlists:
      - top
      - 836
      - no
+
+In release 1.2 chain 98 holds 838 flops and does not invert, since the
+change's spare flop joined it.
 
 The kit's scan flop has only an inverted output, so a chain inverts when it
 holds an odd number of inversions, flops and inverters together. The value

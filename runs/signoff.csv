@@ -50,6 +50,23 @@ psc_top,setup_slack_ns,0.002834
 psc_top,synth_cells,12725
 psc_top,timed_endpoints,38018
 psc_top,wire_length_um,1.07002e+06
+psc_top_change-stall_clear_id,bench_cycles,3370
+psc_top_change-stall_clear_id,bench_distinct_vectors_per_kcycle,2000
+psc_top_change-stall_clear_id,bench_drain_to_read_edges,7
+psc_top_change-stall_clear_id,bench_merge_vectors_per_kcycle,8000
+psc_top_change-stall_clear_id,bench_same_bank_read_edges,13
+psc_top_change-stall_clear_id,cell_area_um2,5323.06
+psc_top_change-stall_clear_id,core_area_um2,158241
+psc_top_change-stall_clear_id,die_area_um2,158789
+psc_top_change-stall_clear_id,excepted_endpoints,200
+psc_top_change-stall_clear_id,exceptions,6
+psc_top_change-stall_clear_id,hold_slack_ns,0.007047
+psc_top_change-stall_clear_id,period_ns,0.6734
+psc_top_change-stall_clear_id,power_mw,500.437
+psc_top_change-stall_clear_id,setup_slack_ns,0.002827
+psc_top_change-stall_clear_id,synth_cells,12788
+psc_top_change-stall_clear_id,timed_endpoints,38022
+psc_top_change-stall_clear_id,wire_length_um,1.07038e+06
 psc_top_eco,bench_cycles,3370
 psc_top_eco,bench_distinct_vectors_per_kcycle,2000
 psc_top_eco,bench_drain_to_read_edges,7
