@@ -248,3 +248,14 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - as run 24
      - 0 router and sign-off
      - 3407.0 tile; 95468 top with the macros (as run 24)
+   * - r26 psc_top
+     - release 1.2: the metal-only change ``stall_clear_id`` on release 1.1's
+       top (8 spares, 24 nets rerouted, no cell added or moved), SIGNOFF
+       PASS with ``--record`` in the working build; hand-off built, checked
+       and compared; clean-checkout ``make signoff`` of b8c281d running
+     - 2.8
+     - 0
+     - 7.0
+     - none (metal-only stage)
+     - 0 router and sign-off
+     - 5323.1 top's own cells (as run 25)
