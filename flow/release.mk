@@ -35,7 +35,9 @@ $(TOP_REPORTS)/vt_mix.txt: $(TOP_RESULTS)/6_final.def scripts/vt_mix.tcl
 # each with its output in its folder's log. The project's own checks follow,
 # on the base levels and on each changed top. Every part runs, and the target
 # fails if any did. A recorded run takes SIGNOFF_FLAGS="-j 4 --record"
-# SIGNOFF_JOBS=4.
+# SIGNOFF_JOBS=2. A top-level run's own process grows to about 12 GB, and in
+# run 26 four top-level runs and a fifth beside them ran the 47 GB machine
+# out of memory, which killed two of them.
 SIGNOFF_FLAGS ?= -j 8
 SIGNOFF_JOBS ?= 1
 
