@@ -204,9 +204,20 @@ signoff NUM_CORES=4 SIGNOFF_FLAGS="-j 4 --record" SIGNOFF_JOBS=4``, from
 17:17 UTC. Its base layouts and its changed top came out byte for byte
 equal to the working build's (md5 of ``6_final.v``, ``6_final.def`` and
 ``6_final.gds``). The tile (SIGNOFF PASS, 27 checks) and the tile's ECO
-(SIGNOFF PASS, 28 checks) have passed; the top, its ECO and the change are
-running, and so is ``signoff run --release`` on the change, in
-``build/release/psc_top_change`` of the same clone with the record above.
+(SIGNOFF PASS, 28 checks) passed. The top's run and the run of its ECO
+``port_scan_link_hold`` were killed by the kernel for lack of memory about
+70 and 80 minutes into them (``Out of memory: Killed process``, 7.8 and
+12.1 GB resident), while five sign-off runs shared the 47 GB machine: four
+of this ``make signoff`` and the working build's recorded run above. They
+gave no verdict, and ``make signoff`` counts them as failed. ``make
+signoff`` now takes ``SIGNOFF_JOBS=2`` for a recorded run. The change's own
+run and ``signoff run --release`` on the change, in
+``build/release/psc_top_change`` of the same clone with the record above,
+kept running. A new run of the top, ``signoff run signoff/psc_top.toml -j 3
+--record`` into ``build/signoff/psc_top`` of the same clone, began at 19:50
+UTC with three runs on the machine. The ECO ``port_scan_link_hold`` has not
+been run again in this run; its layout is run 25's byte for byte, where it
+passed.
 An earlier start of the clean run, on commit 0b185ee, stopped at the tile's
 ECO: the hand-off include refused every make with ``ECO`` naming a tile
 change, so that change's layout was not built. Commit b8c281d moved the

@@ -14,10 +14,11 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 made in metal alone) is being signed off. Its change passed the whole
 sign-off with `--record` in the working build (SIGNOFF PASS, 30 checks),
 with every own check of the changed top passing and its hand-off built,
-read back and compared (run 26). The clean-checkout `make signoff` of commit
-b8c281d and the change's `signoff run --release` are still running; in it
-the tile and the tile's ECO have passed so far. Release 1.1 stays signed
-off (run 25).** `signoff` is the installed sign-off command that the project needs;
+read back and compared (run 26). In the clean-checkout `make signoff` of
+commit b8c281d the tile and the tile's ECO passed, the top's and its ECO's
+runs were killed for lack of memory with five runs on the machine, and the
+change's run, its `signoff run --release` and a new run of the top are
+still going. Release 1.1 stays signed off (run 25).** `signoff` is the installed sign-off command that the project needs;
 only its SIGNOFF PASS counts as signed off. The table gives the
 specification's targets against the measured figures of the head's
 layouts; each names the run that made it, as listed in the [table of
@@ -77,7 +78,7 @@ side by side, not alone as in run 25.
 | 1.0 | 865191d | commit 76e17f8, run 19 | run 19 (`make signoff` from a clean checkout); `signoff run --release` passed at both levels on cca8c03 and on b462d56 | first release |
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
 | 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
-| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: the change SIGNOFF PASS with `--record` in the working build; clean-checkout `make signoff` and `--release` on the change running (tile and tile ECO PASS so far); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
+| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: the change SIGNOFF PASS with `--record` in the working build; clean-checkout `make signoff` and `--release` on the change running (tile and tile ECO PASS; top and top ECO killed for memory, top running again); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
