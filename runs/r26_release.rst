@@ -58,11 +58,17 @@ and, in a second copy, put a buffer in place of a decap cell, and
 This ran on the edit list before its two last buffers; the cases edit a
 copy of the changed layout and do not depend on the edits.
 
-``make psc_top-metal-eco-checks ECO=stall_clear_id`` on the final list gave
-the base's figures: clock insertion and skew as run 25, flat timing func SS
-setup +5.5 ps and FF hold +6.3 ps, shift SS hold +23.0 ps (22.7 in run 25)
-and FF hold +6.3 ps, and the Vt mix of the top's own cells RVT 71.2%, LVT
-10.3%, SLVT 18.5%. ``make eco-reset-check`` passed the four-state reset
+In the clean checkout below, ``make psc_top-metal-eco-checks
+ECO=stall_clear_id`` on the final list gave clock insertion and skew as
+run 25, flat timing func SS setup +5.5 ps and FF hold +6.3 ps, shift SS
+hold +21.9 ps and FF hold +6.3 ps, and the Vt mix of the top's own cells
+RVT 71.2%, LVT 10.3%, SLVT 18.5%. The shift SS hold is 0.8 ps under the
+base's +22.7 ps on the same path, ``drain7_valid`` into
+``u_spine.port_valid[7]``: the flat check counts the input's budget from
+the registers' mean clock arrival, which reads 489.4 ps on the changed top
+against 490.1 ps, since the new flop now counts among the registers. (The
+same checks in the working build, before the last buffer, had given 23.0
+ps there.) ``make eco-reset-check`` passed the four-state reset
 check on the patched copy in all three reset orders. The scan shift of the
 changed top, on chains traced through its netlist, shifted all 100 chains,
 with chain 98 at 838 flops and not inverting.
@@ -187,7 +193,9 @@ Margins against release 1.1
      - 1.63%, 43.0, 500.44 mW
      - 1.63%, 43.0, 500.44 mW
 
-No margin is smaller than release 1.1's. ``frozen`` found 0 cells added,
+No sign-off margin is smaller than release 1.1's. Of the own checks, flat
+timing's shift SS hold is 0.8 ps smaller, on the same path, for the reason
+given above. ``frozen`` found 0 cells added,
 removed, resized or moved, and 24 nets rerouted.
 
 Full sign-off
@@ -199,26 +207,45 @@ eco=stall_clear_id -j 4 --record`` gave SIGNOFF PASS with 30 checks in
 (``runs/excerpts/r26_change_record.txt``). It wrote the change's 17
 figures into ``runs/signoff.csv``, which no other row changed.
 
-A fresh clone of commit b8c281d with an empty build folder runs ``make
-signoff NUM_CORES=4 SIGNOFF_FLAGS="-j 4 --record" SIGNOFF_JOBS=4``, from
-17:17 UTC. Its base layouts and its changed top came out byte for byte
-equal to the working build's (md5 of ``6_final.v``, ``6_final.def`` and
-``6_final.gds``). The tile (SIGNOFF PASS, 27 checks) and the tile's ECO
-(SIGNOFF PASS, 28 checks) passed. The top's run and the run of its ECO
+A fresh clone of commit b8c281d with an empty build folder ran ``make
+signoff NUM_CORES=4 SIGNOFF_FLAGS="-j 4 --record" SIGNOFF_JOBS=4`` from
+17:17 to 20:56 UTC (3 hours 39 minutes, ``runs/excerpts/r26_make_signoff.txt``).
+Its base layouts and its changed top came out byte for byte equal to the
+working build's (md5 of ``6_final.v``, ``6_final.def`` and ``6_final.gds``),
+and so byte for byte run 25's at the base. The verdicts::
+
+   SIGNOFF PASS psc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   make[1]: *** [flow/release.mk:44: signoff-psc_top] Error 137
+   make[1]: *** [flow/eco.mk:75: signoff-psc_top_eco-port_scan_link_hold] Error 137
+   SIGNOFF PASS psc_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psc_top_change-stall_clear_id: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The change's recorded figures equal the working build's, line for line in
+``runs/signoff.csv``. The top's run and the run of its ECO
 ``port_scan_link_hold`` were killed by the kernel for lack of memory about
 70 and 80 minutes into them (``Out of memory: Killed process``, 7.8 and
 12.1 GB resident), while five sign-off runs shared the 47 GB machine: four
 of this ``make signoff`` and the working build's recorded run above. They
-gave no verdict, and ``make signoff`` counts them as failed. ``make
-signoff`` now takes ``SIGNOFF_JOBS=2`` for a recorded run. The change's own
-run and ``signoff run --release`` on the change, in
-``build/release/psc_top_change`` of the same clone with the record above,
-kept running. A new run of the top, ``signoff run signoff/psc_top.toml -j 3
---record`` into ``build/signoff/psc_top`` of the same clone, began at 19:50
-UTC with three runs on the machine. The ECO ``port_scan_link_hold`` has not
-been run again in this run; its layout is run 25's byte for byte, where it
-passed.
-An earlier start of the clean run, on commit 0b185ee, stopped at the tile's
-ECO: the hand-off include refused every make with ``ECO`` naming a tile
-change, so that change's layout was not built. Commit b8c281d moved the
-refusal into the hand-off targets, and the clean run started again.
+gave no verdict, ``make signoff`` counted them as failed and ended with
+``Error 1``, and it now takes ``SIGNOFF_JOBS=2`` for a recorded run.
+
+Every own check after the sign-offs passed: utilization (67.95%), Vt mix,
+spares (174 and 1,090), floorplan and scan targets, the trace of the top's
+chains against the stitcher's list, the scan shift of all 100 chains of the
+base and of each changed top (chain 98 at 838 flops on ``stall_clear_id``),
+the four-state reset check of the RTL and of the patched copy, clock
+insertion and skew, equivalence at both levels, flat timing of the base and
+of each changed top, and the Vt mix of each changed top.
+
+In the same clone, ``signoff run signoff/psc_top.toml -j 3 --record`` began
+again at 19:50 UTC, and ``signoff/psc_top_eco.toml`` for
+``port_scan_link_hold`` at 20:49, three runs on the machine with the
+release bar below.
+
+Release bar
+-----------
+
+``signoff run signoff/psc_top_change.toml -D eco=stall_clear_id --release
+-j 6 --out build/release/psc_top_change`` began at 19:32 UTC in the clean
+clone, whose ``runs/signoff.csv`` had been given the working build's record
+of the change (the clone's own recorded run later wrote the same figures).

@@ -11,14 +11,16 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 24, drawn by make psc_top-picture-routed)](runs/r24_top_routed.png)
 
 **Status: release 1.2 (the top of release 1.1 with two register changes
-made in metal alone) is being signed off. Its change passed the whole
-sign-off with `--record` in the working build (SIGNOFF PASS, 30 checks),
-with every own check of the changed top passing and its hand-off built,
-read back and compared (run 26). In the clean-checkout `make signoff` of
-commit b8c281d the tile and the tile's ECO passed, the top's and its ECO's
-runs were killed for lack of memory with five runs on the machine, and the
-change's run, its `signoff run --release` and a new run of the top are
-still going. Release 1.1 stays signed off (run 25).** `signoff` is the installed sign-off command that the project needs;
+made in metal alone) is signed off at the change and at the tile level, and
+its base top's new run and its release bar are still going. From a clean
+checkout of commit b8c281d, one `make signoff` gave SIGNOFF PASS for
+`psc_tile`, the tile's ECO and the change `stall_clear_id` (30 checks,
+recorded), and every own check passed; the runs of the top and of its
+release 1.1 ECO were killed for lack of memory with five runs on the
+machine, and are running again in that checkout. The change's hand-off was
+built, read back and compared, and CI passed 17 of 17 (run 26). Release
+1.1, whose top layout is byte for byte the one here, stays signed off
+(run 25).** `signoff` is the installed sign-off command that the project needs;
 only its SIGNOFF PASS counts as signed off. The table gives the
 specification's targets against the measured figures of the head's
 layouts; each names the run that made it, as listed in the [table of
@@ -29,7 +31,7 @@ the cell gives both.
 |---|---|---|---|
 | core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +2.8 ps at sign-off (1.2 top: +2.8 ps) | r25, r26 |
 | hold at FF | >= 0 | tile +5.2 ps, top +7.0 ps at sign-off, every mode and corner (1.2 top: +7.0 ps) | r25, r26 |
-| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.5 ps, FF hold +6.3 ps; shift SS hold +22.7 ps, FF hold +6.3 ps (1.2 top: the same, shift SS hold +23.0 ps) | r25, r26 |
+| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.5 ps, FF hold +6.3 ps; shift SS hold +22.7 ps, FF hold +6.3 ps (1.2 top: the same, but shift SS hold +21.9 ps, see Release 1.2) | r25, r26 |
 | clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 495.2 to 580.5 ps at SS (222.2 ps at most inside a tile), `clk_reg` 572.8 to 616.3 ps (1.2 top: the same) | r25, r26 |
 | clock skew | 120 ps block, 60 ps tile | block 85.3 ps at SS for `clk`, 43.5 ps for `clk_reg`; tile 44.0 ps; sign-off's `clocks` check passes at both levels, the top's worst clock slew 43.0 ps (1.2 top: the same) | r25, r26 |
 | Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 18.5%, LVT 10.3%, RVT 71.2% (1.2 top: the same) | r25, r26 |
@@ -51,9 +53,10 @@ sign-off alone on the machine. Release 1.2's come from run 26
 ([Run 26](runs/r26_release.rst)): the change's sign-off with `--record` and
 its own checks (clock insertion and skew, flat timing, Vt mix, scan shift
 through all 100 chains, the four-state reset check of the patched copy) in
-the working build, whose layouts are byte for byte those of a fresh clone
-of commit b8c281d. That clone's `make signoff NUM_CORES=4
-SIGNOFF_FLAGS="-j 4 --record" SIGNOFF_JOBS=4` is still running.
+the clean checkout: `make signoff NUM_CORES=4 SIGNOFF_FLAGS="-j 4
+--record" SIGNOFF_JOBS=4` in a fresh clone of commit b8c281d with an empty
+build folder, which rebuilt the layouts byte for byte as run 25's and the
+working build's.
 
 Still open or thin: the top's setup margin is 2.8 ps (release 1.0: 8.2 ps),
 at the drain inputs into the tiles, whose budget counts from the top
@@ -78,7 +81,7 @@ side by side, not alone as in run 25.
 | 1.0 | 865191d | commit 76e17f8, run 19 | run 19 (`make signoff` from a clean checkout); `signoff run --release` passed at both levels on cca8c03 and on b462d56 | first release |
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
 | 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
-| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: the change SIGNOFF PASS with `--record` in the working build; clean-checkout `make signoff` and `--release` on the change running (tile and tile ECO PASS; top and top ECO killed for memory, top running again); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
+| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory and running again; `--release` on the change running; `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
@@ -185,11 +188,15 @@ RTL and the changed netlist. A checker bound into the testbench now holds
 the AXI4-Lite ports to the interface specification's edges in every bench
 run (`make axi-check`).
 
-Against release 1.1 (run 25) the changed top keeps every margin: setup
-+2.8 ps at SS and hold +7.0 ps at FF (both on the same paths as 1.1's),
-flat timing, clock insertion and skew, IR drop (1.63%), the clock slew
-(43.0 ps) and the power (500.44 mW) are unchanged to the digit, and `frozen`
-finds no base cell added, removed, resized or moved, with 24 nets rerouted.
+Against release 1.1 (run 25) the changed top keeps its sign-off margins:
+setup +2.8 ps at SS and hold +7.0 ps at FF (both on the same paths as
+1.1's), clock insertion and skew, IR drop (1.63%), the clock slew (43.0 ps)
+and the power (500.44 mW) are unchanged to the digit, and `frozen` finds no
+base cell added, removed, resized or moved, with 24 nets rerouted. One own
+figure is smaller: flat timing's shift SS hold is +21.9 ps against +22.7 ps,
+on the same path (`drain7_valid` into `u_spine.port_valid[7]`), because the
+input's budget counts from the registers' mean clock arrival, which the new
+flop moves 0.7 ps earlier.
 The new flop's data had 2.4 ps of hold at FF in the shift mode before a
 spare buffer went in front of it, and now has 19.9 ps. Of the pins that
 the change touched, `stall_event/D` is the closest: 22.6 ps of setup at SS
