@@ -249,3 +249,17 @@ Release bar
 -j 6 --out build/release/psc_top_change`` began at 19:32 UTC in the clean
 clone, whose ``runs/signoff.csv`` had been given the working build's record
 of the change (the clone's own recorded run later wrote the same figures).
+It ended at 21:11 UTC after 99 minutes (``runs/excerpts/r26_change_release.txt``)::
+
+   PASS  frozen       4 of 4 items passed, 417 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS psc_top_change-stall_clear_id: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``record`` check compared the figures with the change's 17 rows of
+``runs/signoff.csv``, which the working build's and the clone's recorded
+runs wrote alike. Release 1.2 is commit b8c281d; the commits after it
+change only documents, run records, that record and a comment in
+``flow/release.mk``.
+

@@ -11,8 +11,10 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 ![psc_top routed: the SRAM row and spine above 16 tiles (run 24, drawn by make psc_top-picture-routed)](runs/r24_top_routed.png)
 
 **Status: release 1.2 (the top of release 1.1 with two register changes
-made in metal alone) is signed off at the change and at the tile level, and
-its base top's new run and its release bar are still going. From a clean
+made in metal alone) is signed off at the change and at the tile level,
+and `signoff run --release` passed on the change (31 checks, record
+included); the new runs of its base top and of that top's release 1.1 ECO
+are still going. From a clean
 checkout of commit b8c281d, one `make signoff` gave SIGNOFF PASS for
 `psc_tile`, the tile's ECO and the change `stall_clear_id` (30 checks,
 recorded), and every own check passed; the runs of the top and of its
@@ -45,7 +47,7 @@ the cell gives both.
 | scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836 (1.2 top: 837, 837, 838, 836); shift through all 100 chains passes | r25, r26 |
 | spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,090 (2.61%), 38.5 um; 1.2 uses 8 of the top's | r25, r26 |
 | power on the workload | reported | tile 10.22 mW; block 500.4 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r25, r19 |
-| sign-off | SIGNOFF PASS at both levels | tile and top PASS in one `make signoff`, each level's ECO PASS, `--release` PASS at both levels (run 25); the 1.2 change PASS in the working build, its clean-checkout run and `--release` running (run 26) | r25, r26 |
+| sign-off | SIGNOFF PASS at both levels | tile and top PASS in one `make signoff`, each level's ECO PASS, `--release` PASS at both levels (run 25); the 1.2 change PASS in a clean-checkout `make signoff` and `--release` PASS on it (run 26) | r25, r26 |
 
 The base figures of the table come from run 25 ([Run 25](runs/r25_release.rst)):
 `make signoff` with `--record` in a fresh clone of commit 200ff49, each
@@ -81,7 +83,7 @@ side by side, not alone as in run 25.
 | 1.0 | 865191d | commit 76e17f8, run 19 | run 19 (`make signoff` from a clean checkout); `signoff run --release` passed at both levels on cca8c03 and on b462d56 | first release |
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
 | 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
-| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory and running again; `--release` on the change running; `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
+| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory and running again; `signoff run --release` on the change PASS (31 checks); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
