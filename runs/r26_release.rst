@@ -240,7 +240,14 @@ of each changed top, and the Vt mix of each changed top.
 In the same clone, ``signoff run signoff/psc_top.toml -j 3 --record`` began
 again at 19:50 UTC, and ``signoff/psc_top_eco.toml`` for
 ``port_scan_link_hold`` at 20:49, three runs on the machine with the
-release bar below.
+release bar below. At 22:00 UTC each had passed 22 checks and failed none
+(the top: slack, equiv, rtl, frozen, routing, lvs, power, ir, bench,
+coverage, mutants and gatesim among them), and the timing audits
+(``exceptions``, ``clocks``, ``constrained``, ``sdc``) and DRC were still
+running when the session ended and stopped them
+(``runs/excerpts/r26_top_reruns.txt``). So the base top, whose layout is
+run 25's byte for byte, has no whole sign-off run in run 26; its last is run
+25's SIGNOFF PASS.
 
 Release bar
 -----------
@@ -262,4 +269,15 @@ The ``record`` check compared the figures with the change's 17 rows of
 runs wrote alike. Release 1.2 is commit b8c281d; the commits after it
 change only documents, run records, that record and a comment in
 ``flow/release.mk``.
+
+Not done
+--------
+
+* A whole sign-off of the base top and of its ECO ``port_scan_link_hold``
+  in run 26 (killed for memory, then stopped by the session's end). The
+  single ``make signoff`` of the clean checkout therefore did not pass.
+* ``--release`` on the base levels and on release 1.1's ECOs.
+* The metal-only stage still times the functional mode alone, so a
+  shift-mode hold miss on an edited pin is first seen by sign-off.
+* The cause of run 24's silent ``make -j 2`` hand-off stop.
 

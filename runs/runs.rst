@@ -252,8 +252,9 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - release 1.2: the metal-only change ``stall_clear_id`` on release 1.1's
        top (8 spares, 24 nets rerouted, no cell added or moved), SIGNOFF
        PASS with ``--record`` in the working build and in the clean checkout of
-       b8c281d, with the tile and the tile's ECO; the top's runs killed for
-       memory and started again; hand-off built, checked and compared
+       b8c281d, with the tile and the tile's ECO; ``--release`` PASS on the
+       change; the top's runs killed for memory, their new runs unfinished;
+       hand-off built, checked and compared
      - 2.8
      - 0
      - 7.0

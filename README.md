@@ -13,13 +13,15 @@ control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 **Status: release 1.2 (the top of release 1.1 with two register changes
 made in metal alone) is signed off at the change and at the tile level,
 and `signoff run --release` passed on the change (31 checks, record
-included); the new runs of its base top and of that top's release 1.1 ECO
-are still going. From a clean
+included). The base top was not signed off again in this release: its two
+runs in the clean checkout were killed for memory, and their new runs had
+passed 22 checks each, with none failed, when the session ended before
+their timing audits and DRC. From a clean
 checkout of commit b8c281d, one `make signoff` gave SIGNOFF PASS for
 `psc_tile`, the tile's ECO and the change `stall_clear_id` (30 checks,
 recorded), and every own check passed; the runs of the top and of its
 release 1.1 ECO were killed for lack of memory with five runs on the
-machine, and are running again in that checkout. The change's hand-off was
+machine. The change's hand-off was
 built, read back and compared, and CI passed 17 of 17 (run 26). Release
 1.1, whose top layout is byte for byte the one here, stays signed off
 (run 25).** `signoff` is the installed sign-off command that the project needs;
@@ -83,7 +85,7 @@ side by side, not alone as in run 25.
 | 1.0 | 865191d | commit 76e17f8, run 19 | run 19 (`make signoff` from a clean checkout); `signoff run --release` passed at both levels on cca8c03 and on b462d56 | first release |
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
 | 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
-| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory and running again; `signoff run --release` on the change PASS (31 checks); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
+| 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory, their new runs unfinished (22 checks passed each, none failed); `signoff run --release` on the change PASS (31 checks); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
