@@ -80,9 +80,17 @@ module psc_regs
   logic write_ready;
   logic read_ready;
 
+  logic write_valid;
+  logic read_valid;
+
+  // The response valids fall with the readies on the first edge of a
+  // register reset, because a master that resets there no longer has the
+  // transfer that they answer.
   assign s_axi_awready = write_ready & cfg_rst_n_q;
   assign s_axi_wready = write_ready & cfg_rst_n_q;
   assign s_axi_arready = read_ready & cfg_rst_n_q;
+  assign s_axi_bvalid = write_valid & cfg_rst_n_q;
+  assign s_axi_rvalid = read_valid & cfg_rst_n_q;
 
   // The master holds its valids until the ready, so a ready register that is
   // high marks a transfer on the coming edge.
@@ -91,8 +99,8 @@ module psc_regs
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin
-      write_ready <= s_axi_awvalid & s_axi_wvalid & !s_axi_bvalid & !write_ready;
-      read_ready <= s_axi_arvalid & !s_axi_rvalid & !read_ready;
+      write_ready <= s_axi_awvalid & s_axi_wvalid & !write_valid & !write_ready;
+      read_ready <= s_axi_arvalid & !read_valid & !read_ready;
     end
   end
 
@@ -188,13 +196,13 @@ module psc_regs
   // Write response
   always_ff @(posedge clk_reg) begin
     if (!cfg_rst_n_q) begin
-      s_axi_bvalid <= 1'b0;
+      write_valid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else if (write_ready) begin
-      s_axi_bvalid <= 1'b1;
+      write_valid <= 1'b1;
       s_axi_bresp <= write_error ? SLVERR : OKAY;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      write_valid <= 1'b0;
     end
   end
 
@@ -238,15 +246,15 @@ module psc_regs
   // Read data
   always_ff @(posedge clk_reg) begin
     if (!cfg_rst_n_q) begin
-      s_axi_rvalid <= 1'b0;
+      read_valid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= OKAY;
     end else if (read_ready) begin
-      s_axi_rvalid <= 1'b1;
+      read_valid <= 1'b1;
       s_axi_rdata <= read_value;
       s_axi_rresp <= read_error ? SLVERR : OKAY;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_valid <= 1'b0;
     end
   end
 

@@ -3,6 +3,7 @@ module psc_result_port
   import psc_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          rst_n,
   input  logic                          core_rst_n,
 
   input  logic                          res_req,
@@ -20,8 +21,17 @@ module psc_result_port
   output logic                          read_event
 );
 
-  // Reset copy
+  // Reset copies
+  // close_rst_n takes the pin on the same edge as the core's reset register,
+  // so that res_ready falls on the edge at which the logic behind the port
+  // resets. It is a register of its own at the east edge, because the core's
+  // is a cycle's wire away. port_rst_n, one edge later, resets the port.
+  logic close_rst_n;
   logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    close_rst_n <= rst_n;
+  end
 
   always_ff @(posedge clk) begin
     port_rst_n <= core_rst_n;
@@ -38,7 +48,7 @@ module psc_result_port
     end
   end
 
-  assign res_ready = ready_q & port_rst_n;
+  assign res_ready = ready_q & port_rst_n & close_rst_n;
 
   // Read request, edge e
   logic                    read_valid_q;
@@ -59,10 +69,7 @@ module psc_result_port
     end
   end
 
-  // A read taken on the edge after the core reset is first seen low reaches
-  // the bank control when a one-cycle reset has already ended there, so we
-  // drop it here with our own reset copy.
-  assign read_valid = read_valid_q & port_rst_n;
+  assign read_valid = read_valid_q;
   assign read_addr = read_addr_q;
   assign read_event = read_valid;
 

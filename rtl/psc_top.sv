@@ -289,6 +289,7 @@ module psc_top
 
   psc_result_port u_result_port (
     .clk          (clk),
+    .rst_n        (rst_n),
     .core_rst_n   (core_rst_n),
     .res_req      (res_req),
     .res_addr     (res_addr),
