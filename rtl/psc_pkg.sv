@@ -46,6 +46,7 @@ package psc_pkg;
   localparam int RESULT_LATENCY = 6;
 
   // Register map
-  localparam logic [31:0] ID_VALUE = 32'h5053_4301;
+  // ID[7:0] is the layout revision: 0x01 to release 1.1, 0x02 in release 1.2, 0x03 from release 1.3
+  localparam logic [31:0] ID_VALUE = 32'h5053_4303;
 
 endpackage

@@ -267,11 +267,20 @@ module psc_spine
     end
   end
 
+  // The readies at an edge were loaded with ~hold one edge before it, so a
+  // stall at edge e is the clear's own when hold was high at edge e-1. Such
+  // stalls are not counted.
+  logic clear_seen;
+
+  always_ff @(posedge clk) begin
+    clear_seen <= hold;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stall_event <= 1'b0;
     end else begin
-      stall_event <= block_enable & |(port_enable & drain_valid & ~drain_ready);
+      stall_event <= block_enable & ~clear_seen & |(port_enable & drain_valid & ~drain_ready);
     end
   end
 
