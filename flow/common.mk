@@ -16,6 +16,13 @@ RVT_MIN := 35
 SPARE_SHARE := 1
 CHECK_TOOL := openroad -exit -no_splash -threads 1
 
+# Committed metal-only changes
+# Only the tile's change applies to this release's layouts. The other two
+# change release 1.1's top layout, which the top's new layout replaced. They
+# stay in eco/ and are made at commit b8c281d.
+ECO_CHANGES := scan_link_hold
+ECO_OTHER_LAYOUT := port_scan_link_hold stall_clear_id
+
 # Kit views
 lib_dir := $(PLATFORM_DIR)/lib/NLDM
 vts := RVT LVT SLVT

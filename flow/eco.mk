@@ -50,7 +50,6 @@ eco-synth: $(ECO_SYNTH)/$(TOP).v
 # patches changes the function, so it also gets its patched copy and that
 # copy's synthesis, and is judged by the level's _change configuration
 # rather than its _eco one.
-ECO_CHANGES := $(notdir $(wildcard eco/*))
 ECO_SIGNOFF_JOBS ?= 1
 eco_levels = $(foreach level,$(TILE) $(TOP),$(if $(wildcard eco/$(1)/$(level).edits),$(level)))
 eco_config = signoff/$(2)_$(if $(wildcard eco/$(1)/*.patch),change,eco).toml

@@ -26,6 +26,9 @@ ifneq ($(ECO),)
 ifneq ($(wildcard eco/$(ECO)/$(TILE).edits),)
 HANDOFF_REFUSED := the hand-off of $(ECO) would need the changed tile's views, which the flow does not make
 endif
+ifneq ($(filter $(ECO),$(ECO_OTHER_LAYOUT)),)
+HANDOFF_REFUSED := $(ECO) changes release 1.1's top layout; its hand-off is made at commit b8c281d
+endif
 HANDOFF_DIR := $(BUILD_DIR)/handoff/eco-$(ECO)
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work/eco-$(ECO)
 HANDOFF_CHANGE_DIR := $(TOP_DIR)/eco/$(ECO)
