@@ -8,7 +8,8 @@
 # In run 24 resizing alone stopped 0.1 ps short at sign-off on drain inputs
 # whose hold buffers leave them tens of ps of hold at FF. Only the resized cells may move in
 # legalization, and only their nets and those of the removed buffers are
-# routed again.
+# routed again. A last step gives a register that is still late on its input
+# a later clock.
 source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 5_5_hold_eco 1
 
@@ -148,6 +149,82 @@ if {[llength $touched]} {
     -top_routing_layer [lindex [split $signal_layers -] 1]
 }
 check_routed_wiring
+
+# Useful skew for registers late on their input
+# A register whose data input is still under the margin, while every path
+# that it starts and its input's hold have room, takes its clock one latency
+# buffer (about 20 ps) later. The east edge's copy of the reset register is
+# such a register: its wire from the rst_n pin under the spine is already
+# buffered with the strongest cells, its clock leaf runs early for the result
+# port, and its output has most of the 335 ps port budget to spare. Only the
+# new buffers move, and only their clock nets are routed again.
+read_openroad_parasitics 5_6_setup_eco 1
+recount_port_budgets
+set skew_room [expr {2 * $latency_step}]
+set still_late [find_timing_paths -path_delay max -slack_max $signoff_setup_margin \
+  -group_path_count 100 -endpoint_path_count 1]
+set skewed {}
+set skew_clock_pins {}
+foreach path $still_late {
+  set end [get_property $path endpoint]
+  set cell [get_cells -of_objects $end]
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst getName] in $skewed} {
+    continue
+  }
+  set onward [find_timing_paths -path_delay max -from $cell -group_path_count 1]
+  set onward_slack [expr {[llength $onward] ? [get_property [lindex $onward 0] slack] : 1e9}]
+  set hold [get_property $end slack_min]
+  set note [format "%s: setup %.2f ps, its own paths %.1f ps, hold %.1f ps" [$inst getName] \
+    [get_property $path slack] $onward_slack $hold]
+  if {$onward_slack < $skew_room || $hold < $skew_room} {
+    puts "skew left out $note"
+    continue
+  }
+  lappend skewed [$inst getName]
+  dict set skew_clock_pins [$inst getName] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  puts "skew $note"
+}
+puts "Registers given a later clock: [llength $skewed]"
+
+if {[llength $skewed]} {
+  global_route -start_incremental
+  set clock_nets {}
+  foreach name $skewed {
+    set inst [$block findInst $name]
+    lappend clock_nets [[$inst findITerm CLK] getNet]
+    set box [$inst getBBox]
+    set x [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $latency_buffer -load_pins [dict get $skew_clock_pins $name] \
+      -location [list $x $y] -buffer_name skew_delay -net_name skew_delay_out
+    lappend clock_nets [[$inst findITerm CLK] getNet]
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match skew_delay* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  foreach net [lsort -unique $clock_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_skew_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+  check_routed_wiring
+}
 check_routed_rules $::env(REPORTS_DIR)/5_6_setup_eco_drc.rpt
 
 # The result on OpenROAD's extraction

@@ -2,8 +2,8 @@
 # The functional constraints time the register block's chain links into the
 # core from the divided clock, while in shift both ends take clk. Sign-off
 # found a 14 ps hold miss on such a link (run 12), so the shift mode gets a
-# routed hold pass of its own, with scan_en and test_mode held high as
-# sign-off holds them.
+# routed hold pass of its own, with test_mode held high as sign-off holds it
+# and scan_en timed with its port budget.
 source $::env(SCRIPTS_DIR)/common.tcl
 load_checkpoint 5_3_eco 1 shift
 
