@@ -46,12 +46,12 @@
   "bench": {
     "top": "psc_tb",
     "files": [
-      "model/psc_model.sv",
-      "tb/psc_tb_pkg.sv",
-      "tb/psc_tb.sv"
+      "build/bench/model/psc_model.sv",
+      "build/bench/tb/psc_tb_pkg.sv",
+      "build/bench/tb/psc_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/tb"
     ],
     "data": [],
     "seconds": null,
@@ -66,11 +66,12 @@
       "+test=counters",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=stall_clear +then=reset_ports"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/psc_model.sv",
+  "model": "build/bench/model/psc_model.sv",
   "macros": [
     "fakeregfile_128x64",
     "psc_tile"

@@ -35,12 +35,12 @@
       "rtl/psc_result_path.sv",
       "rtl/psc_sram_2p.sv",
       "rtl/psc_top.sv",
-      "model/psc_model.sv",
-      "tb/psc_tb_pkg.sv",
-      "tb/psc_tb.sv"
+      "build/bench/model/psc_model.sv",
+      "build/bench/tb/psc_tb_pkg.sv",
+      "build/bench/tb/psc_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/tb"
     ],
     "data": [],
     "seconds": null,
@@ -60,7 +60,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/psc_model.sv",
+  "model": "build/bench/model/psc_model.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -9,7 +9,7 @@ SIGNOFF_RUN := signoff run -j $(NUM_CORES)
 # NAME:NEEDS. A step whose needed step failed is failed at once, so that a
 # broken flow is not run a second time by the steps behind it. The lanes
 # share no build files, and each takes NUM_CORES.
-CI_BENCH_STEPS := tools lock tile-bench reset-check axi-check top-bench change-bench
+CI_BENCH_STEPS := tools lock tile-bench reset-check axi-check top-bench reset-ports
 CI_FLOW_STEPS := tile-flow tile-checks:tile-flow tile-early:tile-flow tile-gate:tile-flow tile-equiv:tile-flow \
   top-flow:tile-flow top-checks:tile-flow top-early:tile-flow top-gate:top-flow top-equiv:top-flow
 
@@ -63,34 +63,24 @@ ci-tools: tools-check
 	done
 	@echo "all tools found"
 
-# Sign-off's lock, design, bench, coverage and mutant checks
+# Sign-off's lock, design, bench, coverage and mutant checks, on the bench
+# copy that both design files name
 .PHONY: ci-lock ci-tile-bench ci-top-bench
 ci-lock:
 	signoff lock
 
-ci-tile-bench:
+ci-tile-bench: bench-source
 	$(SIGNOFF_RUN) signoff/$(TILE).toml --only lock,design,bench --out $(CI_SIGNOFF)/ci-$(TILE)
 
-ci-top-bench:
+ci-top-bench: bench-source
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci-$(TOP)
 
-# Each change of function: its patched bench passes on its patched RTL and
-# its own runs fail on the release's RTL
-.PHONY: ci-change-bench
-ci-change-bench:
-	@changes=$$(for change in $(ECO_CHANGES); do ls eco/$$change/*.patch > /dev/null 2>&1 && echo $$change; done); \
-	test -n "$$changes" || { echo "skipped: no change with patches"; exit 0; }; \
-	for change in $$changes; do \
-	  $(MAKE) --no-print-directory eco-source ECO=$$change || exit 1; \
-	  $(SIGNOFF_RUN) signoff/$(TOP)_change.toml -D eco=$$change --only lock,design,bench \
-	    --out $(CI_SIGNOFF)/ci-change-$$change || exit 1; \
-	  $(MAKE) --no-print-directory eco-bench-on-base ECO=$$change || exit 1; \
-	done
+.PHONY: ci-reset-check ci-axi-check ci-reset-ports
+ci-reset-check: bench-source $(TOP)-reset-check
 
-.PHONY: ci-reset-check ci-axi-check
-ci-reset-check: $(TOP)-reset-check
+ci-axi-check: bench-source axi-check
 
-ci-axi-check: axi-check
+ci-reset-ports: bench-source reset-ports-check
 
 # Tile: flow through routing and views, the project's checks, sign-off's
 # early check of the placed tile, the gate and equivalence

@@ -78,6 +78,9 @@ $(foreach change,$(ECO_CHANGES),$(foreach level,$(call eco_levels,$(change)),\
       --out $(SIGNOFF_DIR)/$(level)_eco-$(change) > $(SIGNOFF_DIR)/$(level)_eco-$(change).log 2>&1; \
     status=$$$$?; tail -1 $(SIGNOFF_DIR)/$(level)_eco-$(change).log; exit $$$$status)))
 
+# The changes' design files name the bench copy as well
+$(addprefix signoff-,$(ECO_SIGNOFF_RUNS)): $(BENCH_SOURCE)
+
 .PHONY: metal-eco-signoff-runs
 metal-eco-signoff-runs: $(addprefix signoff-,$(ECO_SIGNOFF_RUNS))
 

@@ -1,4 +1,4 @@
-+incdir+tb
++incdir+build/bench/tb
 rtl/psc_pkg.sv
 rtl/psc_bank_ctl.sv
 rtl/psc_bank_issue.sv
@@ -20,10 +20,10 @@ rtl/psc_tile_bank.sv
 rtl/psc_tile_node.sv
 rtl/psc_tile_slot.sv
 rtl/psc_top.sv
-tb/fakeregfile_128x64.sv
-tb/cells/AO22x2_ASAP7_75t_R.sv
-tb/cells/ICGx1_ASAP7_75t_R.sv
-tb/cells/INVx1_ASAP7_75t_R.sv
-model/psc_model.sv
-tb/psc_tb_pkg.sv
-tb/psc_tb.sv
+build/bench/tb/fakeregfile_128x64.sv
+build/bench/tb/cells/AO22x2_ASAP7_75t_R.sv
+build/bench/tb/cells/ICGx1_ASAP7_75t_R.sv
+build/bench/tb/cells/INVx1_ASAP7_75t_R.sv
+build/bench/model/psc_model.sv
+build/bench/tb/psc_tb_pkg.sv
+build/bench/tb/psc_tb.sv

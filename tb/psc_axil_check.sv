@@ -197,6 +197,12 @@ module psc_axil_check (
         reads_offered++;
       end
 
+      // Responses in the register reset
+      if (reset_seen && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+        flag("response in reset", $sformatf("bvalid %b rvalid %b after a register edge with cfg_rst_n low", s_axi_bvalid,
+                                            s_axi_rvalid));
+      end
+
       if (expect_known) begin
         register_edges++;
 
@@ -270,8 +276,8 @@ module psc_axil_check (
 
       // Outputs after this edge. A ready rises one register cycle after its
       // valids, so the handshake is on the second register edge that sees
-      // them. The registered reset gates the readies at once and clears the
-      // responses one register edge later.
+      // them. The registered reset gates the readies and the responses at
+      // once.
       if (reset_seen) begin
         expect_write_ready = 1'b0;
         expect_read_ready = 1'b0;
@@ -309,6 +315,11 @@ module psc_axil_check (
           expect_rresp = s_axi_rresp;
           expect_rdata = s_axi_rdata;
           expect_rdata_known = 1'b1;
+        end
+
+        if (cfg_rst_n !== 1'b1) begin
+          expect_bvalid = 1'b0;
+          expect_rvalid = 1'b0;
         end
 
         if (write_handshake && s_axi_wstrb[0] === 1'b1 && shadowed(write_word)) begin
