@@ -7,7 +7,8 @@
 AXI_CHECK_DIR := $(BUILD_DIR)/axi_check
 AXI_CHECK_RUN := +test=registers
 AXI_CHECK_CASES := $(basename $(notdir $(wildcard tests/cases/axi/*.sed)))
-AXI_CHECK_SOURCES := $(filter-out +%,$(shell cat tb/bench.f)) tb/psc_axil_check.sv
+AXI_CHECK_SOURCES := $(filter-out +%,$(shell cat tb/bench.f)) $(BENCH_DIR)/tb/psc_axil_check.sv
+AXI_CHECK_INPUTS := $(BENCH_SOURCE) $(filter-out $(BENCH_DIR)/%,$(AXI_CHECK_SOURCES))
 
 # $(call axi_check_files,DIR,REGISTER_BLOCK)
 define axi_check_files
@@ -15,8 +16,9 @@ define axi_check_files
 endef
 
 # The RTL must pass the bench and the checker in every run, with handshakes
-# counted. poppy exits 1 on $error, so each line is also looked for.
-$(AXI_CHECK_DIR)/rtl/run.pass: $(AXI_CHECK_SOURCES) tb/bench.f design.json tools/axi_check.mk
+# counted. poppy exits 1 on $error, so each line is also looked for. The
+# bench and the checker are read from the bench copy (flow/bench.mk).
+$(AXI_CHECK_DIR)/rtl/run.pass: $(AXI_CHECK_INPUTS) tb/bench.f design.json tools/axi_check.mk
 	@rm -f $@
 	@mkdir -p $(@D)
 	@$(call axi_check_files,$(@D),rtl/psc_regs.sv)
@@ -41,7 +43,7 @@ $(AXI_CHECK_DIR)/rtl/run.pass: $(AXI_CHECK_SOURCES) tb/bench.f design.json tools
 
 # Each case must change the register block and make the checker fail. A run
 # that fails in any other way, a compile error say, fails the case.
-$(AXI_CHECK_DIR)/%/run.pass: tests/cases/axi/%.sed $(AXI_CHECK_SOURCES) tb/bench.f tools/axi_check.mk
+$(AXI_CHECK_DIR)/%/run.pass: tests/cases/axi/%.sed $(AXI_CHECK_INPUTS) tb/bench.f tools/axi_check.mk
 	@rm -f $@
 	@mkdir -p $(@D)
 	@sed -f $< rtl/psc_regs.sv > $(@D)/psc_regs.sv

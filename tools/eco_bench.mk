@@ -1,9 +1,10 @@
 # Gate-level runs of a change's own bench runs on a routed top netlist
 # make eco-gate-bench ECO=NAME ECO_GATE_NETLIST=FILE ECO_GATE_EXPECT=pass|fail
 # simulates the runs that eco/NAME/*.patch adds to design.json (the list that
-# flow/eco_bench.mk writes) with the patched copy's bench files (its
-# design.eco.json) on the top netlist FILE, beside the RTL package that the
-# bench imports, the tile's netlist and the register file's model. The
+# flow/eco_bench.mk writes) with the bench files that the patched copy's
+# design.eco.json names, which are those of the bench copy (flow/bench.mk),
+# on the top netlist FILE, beside the RTL package that the bench imports,
+# the tile's netlist and the register file's model. The
 # cells are the kit's models with run-time LVT and SLVT copies, without
 # timing, as in tools/sim.mk; flops start unknown. Each run must end with
 # the bench's own verdict, BENCH PASS or its BENCH FAIL summary: a run with
@@ -12,7 +13,8 @@
 # ECO_GATE_EXPECT=pass (the changed netlist, the default) every run must
 # pass; with fail (a netlist of the base layers) every run must fail. A PASS
 # or FAIL line is printed for each run, with the failures by check.
-# Include after tools/sim.mk, flow/top.mk, flow/eco.mk and flow/eco_bench.mk.
+# Include after flow/bench.mk, tools/sim.mk, flow/top.mk, flow/eco.mk and
+# flow/eco_bench.mk.
 
 ECO_GATE_NETLIST ?= $(TOP_DIR)/eco/$(ECO)/results/6_final.v
 ECO_GATE_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
@@ -21,7 +23,7 @@ ECO_GATE_SECONDS ?= 600
 ECO_GATE_DIR := $(BUILD_DIR)/eco/$(ECO)/gates/$(subst /,_,$(patsubst $(CURDIR)/%,%,$(abspath $(dir $(ECO_GATE_NETLIST)))))
 
 .PHONY: eco-gate-bench
-eco-gate-bench: $(ECO_ADDED_RUNS) $(ECO_SOURCE)/applied
+eco-gate-bench: $(ECO_ADDED_RUNS) $(ECO_SOURCE)/applied $(BENCH_SOURCE)
 	@test -n "$(ECO)" || { echo "ECO=NAME is needed"; exit 1; }
 	@case "$(ECO_GATE_EXPECT)" in pass|fail) ;; *) echo "ECO_GATE_EXPECT is pass or fail"; exit 1 ;; esac
 	@for file in $(ECO_GATE_NETLIST) $(ECO_GATE_TILE_NETLIST); do \
@@ -35,7 +37,7 @@ eco-gate-bench: $(ECO_ADDED_RUNS) $(ECO_SOURCE)/applied
 	  done; \
 	done
 	@{ echo $(ECO_SOURCE)/rtl/psc_pkg.sv; \
-	  echo $(ECO_GATE_NETLIST); echo $(ECO_GATE_TILE_NETLIST); echo tb/fakeregfile_128x64.sv; \
+	  echo $(ECO_GATE_NETLIST); echo $(ECO_GATE_TILE_NETLIST); echo $(BENCH_DIR)/tb/fakeregfile_128x64.sv; \
 	  ls $(ECO_GATE_DIR)/cells/*.v; \
 	  python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
 	    print("\n".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' $(ECO_SOURCE)/design.eco.json; \
