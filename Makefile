@@ -1,11 +1,14 @@
 # PSC build: one target a stage and level
 
 include flow/common.mk
+include flow/bench.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/ci.mk
 include tools/axi_check.mk
+include tools/interface_figures.mk
+include tools/reset_ports.mk
 include flow/tile.mk
 include $(wildcard flow/top.mk)
 include flow/release.mk
