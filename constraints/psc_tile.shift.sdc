@@ -23,8 +23,11 @@ set controls [get_ports {leaf_merge* mid_* root_* bank_*}]
 
 # Scan ports: the top's test port budget of 1 ns each way. Scan enable is
 # timed here rather than held, so that its tree to every flop and clock gate
-# is checked against the shift clock.
-set_input_delay {*}$outside -max 1000 [get_ports {scan_en scan_in*}]
+# is checked against the shift clock. It reaches this pin through the top's
+# own tree as well, so its budget is the top's 1 ns and 1.5 ns for that tree,
+# which the top's flat timing holds it to.
+set_input_delay {*}$outside -max 2500 [get_ports scan_en]
+set_input_delay {*}$outside -max 1000 [get_ports scan_in*]
 set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
 
 # Functional ports keep their functional budgets, which this clock meets with
