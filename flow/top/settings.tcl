@@ -171,6 +171,13 @@ set eco_hold_margin 10
 # The last setup repair reads OpenROAD's extraction, as sign-off does, and
 # needs only cover the resized cells' new routes.
 set signoff_setup_margin 3
+# Clock delay buffers for useful skew, slowest first, with their delay in ps
+# at SS on a short leaf net (the flavors differ as the latency steps do).
+set skew_buffers {
+  BUFx2_ASAP7_75t_R 20
+  BUFx2_ASAP7_75t_L 13
+  BUFx2_ASAP7_75t_SL 9
+}
 # A hold buffer adds up to about 20 ps of hold at FF, so an end with more
 # than this much hold can lose one and keep 10 ps.
 set spare_hold_floor 30

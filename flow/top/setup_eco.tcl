@@ -151,20 +151,21 @@ if {[llength $touched]} {
 check_routed_wiring
 
 # Useful skew for registers late on their input
-# A register whose data input is still under the margin, while every path
-# that it starts and its input's hold have room, takes its clock one latency
-# buffer (about 20 ps) later. The east edge's copy of the reset register is
-# such a register: its wire from the rst_n pin under the spine is already
-# buffered with the strongest cells, its clock leaf runs early for the result
-# port, and its output has most of the 335 ps port budget to spare. Only the
-# new buffers move, and only their clock nets are routed again.
+# A register whose data input is still under the margin, while the paths
+# that it starts and its input's hold have room, takes its clock one buffer
+# later. The buffer is the slowest of skew_buffers whose delay leaves the
+# register's input and its own paths about even, and covers the shortfall.
+# The east edge's copy of the reset register is such a register: its wire
+# from the rst_n pin under the spine is already buffered with the strongest
+# cells, and its clock leaf runs early for the result port's outputs. Only
+# the new buffers move, and only their clock nets are routed again.
 read_openroad_parasitics 5_6_setup_eco 1
 recount_port_budgets
-set skew_room [expr {2 * $latency_step}]
 set still_late [find_timing_paths -path_delay max -slack_max $signoff_setup_margin \
   -group_path_count 100 -endpoint_path_count 1]
 set skewed {}
 set skew_clock_pins {}
+set skew_cells {}
 foreach path $still_late {
   set end [get_property $path endpoint]
   set cell [get_cells -of_objects $end]
@@ -177,11 +178,22 @@ foreach path $still_late {
   set hold [get_property $end slack_min]
   set note [format "%s: setup %.2f ps, its own paths %.1f ps, hold %.1f ps" [$inst getName] \
     [get_property $path slack] $onward_slack $hold]
-  if {$onward_slack < $skew_room || $hold < $skew_room} {
+  set even [expr {min($onward_slack - [get_property $path slack], $hold) / 2}]
+  set shortfall [expr {$signoff_setup_margin - [get_property $path slack]}]
+  set cell_name ""
+  foreach {candidate delay} $skew_buffers {
+    if {$delay <= $even && $delay >= $shortfall} {
+      set cell_name $candidate
+      break
+    }
+  }
+  if {$cell_name eq ""} {
     puts "skew left out $note"
     continue
   }
   lappend skewed [$inst getName]
+  dict set skew_cells [$inst getName] $cell_name
+  append note ", $cell_name"
   dict set skew_clock_pins [$inst getName] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   puts "skew $note"
 }
@@ -196,7 +208,7 @@ if {[llength $skewed]} {
     set box [$inst getBBox]
     set x [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}]
     set y [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]
-    insert_buffer -buffer_cell $latency_buffer -load_pins [dict get $skew_clock_pins $name] \
+    insert_buffer -buffer_cell [dict get $skew_cells $name] -load_pins [dict get $skew_clock_pins $name] \
       -location [list $x $y] -buffer_name skew_delay -net_name skew_delay_out
     lappend clock_nets [[$inst findITerm CLK] getNet]
   }
