@@ -10,7 +10,7 @@ SIGNOFF_RUN := signoff run -j $(NUM_CORES)
 # broken flow is not run a second time by the steps behind it. The lanes
 # share no build files, and each takes NUM_CORES.
 CI_BENCH_STEPS := tools lock tile-bench reset-check axi-check top-bench reset-ports
-CI_FLOW_STEPS := tile-flow tile-checks:tile-flow tile-early:tile-flow tile-gate:tile-flow tile-equiv:tile-flow \
+CI_FLOW_STEPS := tile-flow tile-checks:tile-flow tile-early:tile-flow tile-gate:tile-flow gate-negative:tile-flow tile-equiv:tile-flow \
   top-flow:tile-flow top-checks:tile-flow top-early:tile-flow top-gate:top-flow top-equiv:top-flow
 
 .PHONY: ci
@@ -83,7 +83,10 @@ ci-axi-check: bench-source axi-check
 ci-reset-ports: bench-source reset-ports-check
 
 # Tile: flow through routing and views, the project's checks, sign-off's
-# early check of the placed tile, the gate and equivalence
+# early check of the placed tile, the gate and equivalence. The gate times
+# both modes.
+TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
+
 .PHONY: ci-tile-flow ci-tile-checks ci-tile-early ci-tile-gate ci-tile-equiv
 ci-tile-flow: $(TILE)-final $(TILE)-views
 
@@ -93,13 +96,42 @@ ci-tile-early:
 	@test -f $(TILE_RESULTS)/3_3_place.def
 	$(SIGNOFF_RUN) signoff/$(TILE).toml --early $(TILE_RESULTS)/3_3_place.def --out $(CI_SIGNOFF)/ci-early-$(TILE)
 
+tile_gate_env = LEVEL=$(TILE) DEF=$(TILE_RESULTS)/6_final.def SPEF=$(TILE_RESULTS)/6_final.spef \
+  SDC_FILE=$(TILE_SDC) LEF_FILES="$(TECH_LEF) $(SC_LEF)" DRC_REPORT=$(TILE_REPORTS)/5_2_route_drc.rpt
+
 ci-tile-gate:
 	@mkdir -p $(CI_DIR)
-	@LEVEL=$(TILE) DEF=$(TILE_RESULTS)/6_final.def SPEF=$(TILE_RESULTS)/6_final.spef SDC_FILE=$(TILE_SDC) \
-	  LEF_FILES="$(TECH_LEF) $(SC_LEF)" DRC_REPORT=$(TILE_REPORTS)/5_2_route_drc.rpt PENDING=$(PENDING_FILE) \
+	@$(tile_gate_env) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC) PENDING=$(PENDING_FILE) LOG_PREFIX=$(CI_DIR)/$(TILE).gate \
 	  $(CHECK_TOOL) scripts/flow_gate.tcl > $(CI_DIR)/$(TILE).gate.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN) |items failed' $(CI_DIR)/$(TILE).gate.log || tail -5 $(CI_DIR)/$(TILE).gate.log; \
 	  exit $$status
+
+# Negative test of the gate's shift items
+# The tile's gate runs on a copy of its shift constraints with a scan port
+# hold budget that can't be met, unconstrained scan outputs and a name that
+# matches nothing, and with no pending rows. The shift items for these must
+# fail and the functional ones pass, so that neither mode's figures can stand
+# in for the other's.
+GATE_NEGATIVE_DIR := $(CI_DIR)/negative
+GATE_NEGATIVE_FAILS := shift_hold_ss shift_hold_ff shift_sdc shift_unconstrained
+GATE_NEGATIVE_PASSES := sdc unconstrained setup_ss hold_ss setup_ff hold_ff
+
+.PHONY: ci-gate-negative
+ci-gate-negative: tests/cases/gate/shift_constraints.sed
+	@mkdir -p $(GATE_NEGATIVE_DIR)
+	@sed -f $< $(TILE_SHIFT_SDC) > $(GATE_NEGATIVE_DIR)/$(TILE).shift.sdc
+	@! cmp -s $(TILE_SHIFT_SDC) $(GATE_NEGATIVE_DIR)/$(TILE).shift.sdc || { echo "FAIL negative gate: the edit changed nothing"; exit 1; }
+	@log=$(GATE_NEGATIVE_DIR)/$(TILE).gate.log; \
+	  $(tile_gate_env) SHIFT_SDC_FILE=$(GATE_NEGATIVE_DIR)/$(TILE).shift.sdc PENDING=/dev/null \
+	    LOG_PREFIX=$(GATE_NEGATIVE_DIR)/$(TILE).gate $(CHECK_TOOL) scripts/flow_gate.tcl > $$log 2>&1 \
+	    && { echo "FAIL negative gate: the gate passed on $(GATE_NEGATIVE_DIR)/$(TILE).shift.sdc"; exit 1; }; \
+	  for item in $(GATE_NEGATIVE_FAILS); do \
+	    grep "^FAIL $(TILE).flow.$$item " $$log || { echo "FAIL negative gate: $$item did not fail in $$log"; exit 1; }; \
+	  done; \
+	  for item in $(GATE_NEGATIVE_PASSES); do \
+	    grep -q "^PASS $(TILE).flow.$$item " $$log || { echo "FAIL negative gate: $$item did not pass in $$log"; exit 1; }; \
+	  done; \
+	  echo "PASS negative gate: the four shift items fail and the functional ones pass"
 
 ci-tile-equiv: $(TILE)-equiv
 
@@ -124,7 +156,8 @@ ci-top-gate:
 	@mkdir -p $(CI_DIR)
 	@stage=$$(cat $(CI_DIR)/$(TOP).stage) || exit 1; \
 	  case $$stage in 5_2_route) drc=$(TOP_REPORTS)/5_2_route_drc.rpt ;; 6_final) drc=$(TOP_REPORTS)/5_6_setup_eco_drc.rpt ;; *) drc=none ;; esac; \
-	  LEVEL=$(TOP) DEF=$(TOP_RESULTS)/$$stage.def SPEF=$(TOP_RESULTS)/$$stage.spef SDC_FILE=$(TOP_SDC) \
+	  LEVEL=$(TOP) DEF=$(TOP_RESULTS)/$$stage.def SPEF=$(TOP_RESULTS)/$$stage.spef \
+	  SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) LOG_PREFIX=$(CI_DIR)/$(TOP).gate \
 	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS)" DRC_REPORT=$$drc PENDING=$(PENDING_FILE) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_VIEW_SLOW_LIB) $(SRAM_LIB)" \
 	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(TILE_VIEW_FAST_LIB) $(SRAM_LIB)" \

@@ -1,9 +1,62 @@
 # Faults that stop CI, held against one level's routed layout
-# Reads LEVEL, DEF, SPEF, SDC_FILE, LEF_FILES, SLOW_LIB_FILES, FAST_LIB_FILES,
-# DRC_REPORT and PENDING from the environment.
+# Reads LEVEL, DEF, SPEF, SDC_FILE, SHIFT_SDC_FILE, LEF_FILES, SLOW_LIB_FILES,
+# FAST_LIB_FILES, DRC_REPORT, PENDING, LOG_PREFIX and NUM_CORES from the
+# environment.
 set level $::env(LEVEL)
 set failures 0
 set used {}
+
+# Timing sessions
+# Each mode and corner is timed in a session of its own, since with several
+# corners loaded a divided clock's latency mixes them. They start here and run
+# beside the checks below, one thread each and at most NUM_CORES - 1 at a
+# time, so that with this session they keep to NUM_CORES. Each writes its own
+# log, LOG_PREFIX.MODE_CORNER.log.
+set modes [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+set timing_script [file join [file dirname [info script]] gate_timing.tcl]
+set sessions {}
+foreach mode [dict keys $modes] {
+  foreach {corner tag} {slow ss fast ff} {
+    lappend sessions [list $mode $corner $tag]
+  }
+}
+set waiting $sessions
+set running {}
+set session_failed {}
+set slots [expr {max(1, $::env(NUM_CORES) - 1)}]
+
+proc session_log {session} {
+  lassign $session mode corner tag
+  return "$::env(LOG_PREFIX).${mode}_$tag.log"
+}
+
+proc start_sessions {} {
+  while {[llength $::waiting] && [llength $::running] < $::slots} {
+    set ::waiting [lassign $::waiting session]
+    lassign $session mode corner
+    set log [session_log $session]
+    file delete $log
+    set command [list env CORNER_LIB_FILES=$::env([string toupper $corner]_LIB_FILES) \
+                   SDC_FILE=[dict get $::modes $mode] \
+                   [info nameofexecutable] -exit -no_splash -threads 1 $::timing_script >& $log]
+    if {[catch {open |$command w} channel]} {
+      dict set ::session_failed $session "not started: $channel"
+    } else {
+      lappend ::running [list $session $channel]
+    }
+  }
+}
+
+proc finish_session {} {
+  set ::running [lassign $::running entry]
+  lassign $entry session channel
+  if {[catch {close $channel} message]} {
+    dict set ::session_failed $session [lindex [split $message \n] end]
+  }
+  start_sessions
+}
+
+start_sessions
 
 # Open rows of this level, as LEVEL.flow.ITEM with * allowed. Sign-off reads
 # the same file and takes a key with a colon for one of its own checks, so
@@ -39,7 +92,7 @@ proc verdict {item ok detail} {
     set word FAIL
     incr ::failures
   }
-  puts [format "%-4s %-30s %s" $word $key $detail]
+  puts [format "%-4s %-34s %s" $word $key $detail]
 }
 
 # Tool warnings and errors among the lines of a captured log
@@ -315,30 +368,82 @@ if {[file exists $::env(DRC_REPORT)]} {
   verdict drc 0 "no router DRC report ($::env(DRC_REPORT))"
 }
 
-# Setup and hold at each corner, each in a session of its own, since with
-# several corners loaded a divided clock's latency mixes them. A corner whose
-# run fails or prints no figure fails both of its items.
-foreach {corner tag} {slow ss fast ff} {
-  set ::env(CORNER_LIB_FILES) $::env([string toupper $corner]_LIB_FILES)
+# Setup and hold in each mode at each corner
+# A session that fails, leaves out a figure, repeats one or prints a TIMING
+# line that is not understood fails every item of its mode and corner, so a
+# figure of one mode can never stand in for the other's. A slack beyond a
+# microsecond is the timer's value for no path, and fails too.
+while {[llength $running]} {
+  finish_session
+}
+set shift_counts {}
+foreach session $sessions {
+  lassign $session mode corner tag
+  set log [session_log $session]
+  set output ""
+  if {[file exists $log]} {
+    set file [open $log]
+    set output [read $file]
+    close $file
+  }
   set figures {}
-  set run_error [catch {exec [info nameofexecutable] -exit -no_splash -threads 1 \
-                          [file join [file dirname [info script]] gate_timing.tcl] 2>@1} output]
+  set unread {}
   foreach line [split $output \n] {
+    if {![string match TIMING* $line]} {
+      continue
+    }
     if {[regexp {^TIMING (setup|hold) (\S+) (\S+)$} $line -> check wns tns]
-        && [string is double -strict $wns] && [string is double -strict $tns]} {
+        && [string is double -strict $wns] && [string is double -strict $tns]
+        && ![dict exists $figures $check]} {
       dict set figures $check [list $wns $tns]
+    } elseif {[regexp {^TIMING (sdc|unconstrained) (\d+)$} $line -> section count]
+              && ![dict exists $figures $section]} {
+      dict set figures $section $count
+    } else {
+      lappend unread $line
     }
   }
+  set fault ""
+  if {[dict exists $session_failed $session]} {
+    set fault "the session failed ([dict get $session_failed $session])"
+  } elseif {[llength $unread]} {
+    set fault [count_of $unread {lines not understood}]
+  } elseif {[llength [dict keys $figures]] != 4} {
+    set fault "[join [lmap section {sdc unconstrained setup hold} {
+      if {[dict exists $figures $section]} continue
+      set section
+    }] {, }] missing"
+  }
+  set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
   foreach check {setup hold} {
-    if {$run_error || ![dict exists $figures $check]} {
-      verdict ${check}_$tag 0 "no $check figure from the $corner session: [lindex [split $output \n] end]"
+    set item $prefix${check}_$tag
+    if {$fault ne ""} {
+      verdict $item 0 "no figure taken from the $mode $corner session ($fault): [file tail $log]"
       continue
     }
     lassign [dict get $figures $check] slack tns
-    verdict ${check}_$tag [expr {$slack >= 0}] \
-      [format "WNS %.1f ps, TNS %.1f ps, %s, %s corner alone" $slack $tns $parasitics $corner]
+    if {abs($slack) >= 1e6} {
+      verdict $item 0 "no $check path timed in the $mode mode at the $corner corner: [file tail $log]"
+      continue
+    }
+    verdict $item [expr {$slack >= 0}] \
+      [format "WNS %.1f ps, TNS %.1f ps, %s mode, %s, %s corner alone" $slack $tns $mode $parasitics $corner]
+  }
+  if {$mode ne "func"} {
+    foreach section {sdc unconstrained} {
+      dict lappend shift_counts $section [expr {$fault eq "" ? [dict get $figures $section] : "no count"}]
+    }
   }
 }
+
+# Constraints of the shift mode, read in its sessions as the functional ones
+# are read above
+lassign [dict get $shift_counts sdc] at_ss at_ff
+verdict shift_sdc [expr {$at_ss eq "0" && $at_ff eq "0"}] \
+  "[file tail [dict get $modes shift]]: warnings and errors $at_ss at SS, $at_ff at FF"
+lassign [dict get $shift_counts unconstrained] at_ss at_ff
+verdict shift_unconstrained [expr {$at_ss eq "0" && $at_ff eq "0"}] \
+  "check_setup in the shift mode: lines $at_ss at SS, $at_ff at FF"
 
 # A row that covers no failure must go
 set stale [lmap row $pending {

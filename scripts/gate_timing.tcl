@@ -1,7 +1,9 @@
-# Worst setup and hold slack of one routed layout at one corner, in a session
-# of its own: with several corners loaded, a divided clock's latency mixes
-# them. Reads CORNER_LIB_FILES, LEF_FILES, DEF, SDC_FILE and SPEF from the
-# environment and prints one line a check:
+# Worst setup and hold slack of one routed layout in one mode at one corner,
+# in a session of its own: with several corners loaded, a divided clock's
+# latency mixes them. Reads CORNER_LIB_FILES, LEF_FILES, DEF, SDC_FILE and SPEF
+# from the environment and prints these lines, each once:
+#   TIMING sdc COUNT             warnings and errors while reading SDC_FILE
+#   TIMING unconstrained COUNT   lines of check_setup
 #   TIMING setup|hold WNS_PS TNS_PS
 foreach file $::env(CORNER_LIB_FILES) {
   read_liberty $file
@@ -10,15 +12,42 @@ foreach file $::env(LEF_FILES) {
   read_lef $file
 }
 read_def $::env(DEF)
+
+# Constraints
+# A name that matches nothing is only a warning in the timer, so the read's
+# warnings and errors are counted, and repeated below for the log.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+utl::redirectStringBegin
+set sdc_error [catch {read_sdc $::env(SDC_FILE)} message]
+set sdc_faults [lsearch -all -inline -regexp [split [utl::redirectStringEnd] \n] {(WARNING|ERROR|Error)}]
+if {$sdc_error} {
+  lappend sdc_faults $message
+}
+foreach fault $sdc_faults {
+  puts "sdc fault: $fault"
+}
+puts "TIMING sdc [llength $sdc_faults]"
+if {$sdc_error} {
+  exit 1
+}
 set_propagated_clock [all_clocks]
+
 if {[file exists $::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
+
+# Unconstrained endpoints
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock
+set unconstrained [lsearch -all -inline -regexp [split [utl::redirectStringEnd] \n] {\S}]
+foreach line $unconstrained {
+  puts "check_setup: $line"
+}
+puts "TIMING unconstrained [llength $unconstrained]"
+
 foreach {side check} {max setup min hold} {
   puts [format "TIMING %s %.1f %.1f" $check [sta::worst_slack -$side] [sta::total_negative_slack -$side]]
 }
