@@ -38,7 +38,8 @@ set_input_delay {*}$outside -max 300 [get_ports sram_rdata*]
 set_output_delay {*}$outside -max 150 [get_ports sram_wdata*]
 
 # Hold budgets, as in the functional mode
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside -min 10 [get_ports drain_lane*]
 set_input_delay {*}$outside -min 30 $controls

@@ -4,8 +4,11 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
 # Flat timing of the top with every tile netlist, per mode and corner
 FLAT_DIR := $(TOP_DIR)/flat
+# The tiles' scan_en budget is read from their shift constraints
+TILE_SCAN_EN_BUDGET := $(shell sed -n 's/^set_input_delay {\*}$$outside -\(max\|min\) \([0-9.]*\) \[get_ports scan_en\]$$/\2/p' constraints/$(TILE).shift.sdc)
 flat_env = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef
+  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+  SCAN_EN_BUDGET="$(TILE_SCAN_EN_BUDGET)"
 
 # $(call flat_check,MODE,CORNER,SDC,LIBS)
 define flat_check
@@ -22,6 +25,29 @@ $(eval $(call flat_check,shift,FF,$(TOP_SHIFT_SDC),$(FAST_LIB_FILES)))
 
 .PHONY: flat-timing
 flat-timing: $(foreach check,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(check).txt)
+
+# Negative test of the tiles' scan_en budget in the flat shift runs
+# Both shift runs get a late budget a whole shift period before the tiles'
+# mean clock arrival and an early one a period after it, which no layout can
+# meet, and each must fail on its scan_en line.
+FLAT_NEGATIVE_DIR := $(FLAT_DIR)/negative
+FLAT_NEGATIVE_BUDGET := -4000 4000
+
+.PHONY: flat-timing-negative
+flat-timing-negative: $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb $(TOP_SHIFT_SDC) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_NEGATIVE_DIR)
+	@for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	  log=$(FLAT_NEGATIVE_DIR)/shift_$$corner.log; \
+	  if $(flat_env) LIB_FILES="$$libs $(SRAM_LIB)" SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift CORNER=$$corner \
+	    REPORT=$(FLAT_NEGATIVE_DIR)/shift_$$corner.rpt SCAN_EN_BUDGET="$(FLAT_NEGATIVE_BUDGET)" \
+	    $(PNR) scripts/flat_timing.tcl > $$log 2>&1; then \
+	    echo "FAIL negative flat shift $$corner: the run passed"; exit 1; \
+	  fi; \
+	  line=$$(grep -m1 "^FAIL flat shift $$corner, scan_en at the tile pins" $$log) \
+	    || { echo "FAIL negative flat shift $$corner: no failed scan_en line in $$log"; exit 1; }; \
+	  echo "PASS negative flat shift $$corner: $$line"; \
+	done
 
 # Vt mix of the top's own cells
 $(TOP_REPORTS)/vt_mix.txt: $(TOP_RESULTS)/6_final.def scripts/vt_mix.tcl

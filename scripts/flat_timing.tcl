@@ -96,12 +96,125 @@ dict for {group values} $arrivals {
 puts [format "flat %s %s, mean clk arrival: top registers %.1f ps, tile flops %.1f ps" \
   $::env(MODE) $::env(CORNER) {*}$means]
 
+set failed 0
+
+# Scan enable in the shift mode
+if {$::env(MODE) eq "shift"} {
+  # The top's own cells on scan_en: flops and clock gates
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set ends [dict create flops {} {clock gates} {}]
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {[string match u_tile_* [get_full_name $pin]] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    dict lappend ends [expr {[dict exists $registers $cell] ? "flops" : "clock gates"}] $pin
+  }
+  set figures {}
+  dict for {kind pins} $ends {
+    if {![llength $pins]} {
+      lappend figures "no $kind"
+      continue
+    }
+    lappend figures [format "%d %s setup %.1f ps, hold %.1f ps" [llength $pins] $kind \
+      [worst_slack max -from [get_ports scan_en] -to $pins] [worst_slack min -from [get_ports scan_en] -to $pins]]
+  }
+  puts "flat shift $::env(CORNER), scan_en into the top's own cells: [join $figures {; }]"
+
+  # Each tile's scan_en pin against the tile's own budget
+  # The tile is signed off with scan_en at most SCAN_EN_BUDGET's first value
+  # late and at least its second early against the mean clock arrival of its
+  # own flops (the tile's shift constraints), so every tile pin must keep to
+  # that in the flat view: the late side at SS, the early side at FF. The pin
+  # is hierarchical and has no arrival of its own, so it is bounded from both
+  # sides: late by the tile's cells on scan_en, early by the top's driver of
+  # the net.
+  if {![info exists ::env(SCAN_EN_BUDGET)] || [llength $::env(SCAN_EN_BUDGET)] != 2
+      || ![string is double -strict [lindex $::env(SCAN_EN_BUDGET) 0]]
+      || ![string is double -strict [lindex $::env(SCAN_EN_BUDGET) 1]]} {
+    puts "FAIL flat shift $::env(CORNER), scan_en at the tile pins: no late and early budget in SCAN_EN_BUDGET"
+    exit 1
+  }
+  lassign $::env(SCAN_EN_BUDGET) late_budget early_budget
+
+  # Mean clock arrival of each tile's flops, midway between early and late
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![regexp {^(u_tile_[^/]+)/} [get_full_name $pin] -> tile]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      dict lappend arrivals $tile [expr {($early + $late) / 2}]
+    }
+  }
+
+  set rows {}
+  set unmeasured {}
+  foreach tile [lsort [lmap cell $tiles { get_full_name $cell }]] {
+    set late_times {}
+    foreach pin [get_pins -of_objects [get_nets $tile/scan_en]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend late_times [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
+      }
+    }
+    set early_times {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $tile/scan_en]]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+        lappend early_times [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]
+      }
+    }
+    set numbers [lmap time [concat $late_times $early_times] {
+      if {![string is double -strict $time] || abs($time) >= 1e6} continue
+      set time
+    }]
+    if {![dict exists $arrivals $tile] || ![llength $late_times] || ![llength $early_times]
+        || [llength $numbers] != [llength $late_times] + [llength $early_times]} {
+      lappend unmeasured $tile
+      continue
+    }
+    set flops [dict get $arrivals $tile]
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    lappend rows [list $tile [llength $flops] $mean \
+      [expr {[tcl::mathfunc::max {*}$late_times] - $mean}] [expr {[tcl::mathfunc::min {*}$early_times] - $mean}]]
+  }
+
+  set report [open $::env(REPORT) a]
+  puts $report "\nscan_en at each tile pin after the mean clock arrival of the tile's flops (ps)"
+  puts $report [format "%-10s %6s %10s %10s %10s" tile flops mean latest earliest]
+  foreach row $rows {
+    puts $report [format "%-10s %6d %10.1f %10.1f %10.1f" {*}$row]
+  }
+  close $report
+
+  if {[llength $rows] != 16} {
+    set verdict FAIL
+    set text [format "%d of 16 tiles measured, no arrival at %s" [llength $rows] [join $unmeasured {, }]]
+  } elseif {$::env(CORNER) eq "SS"} {
+    lassign [lindex [lsort -real -decreasing -index 3 $rows] 0] tile count mean worst
+    set verdict [expr {$worst <= $late_budget ? "PASS" : "FAIL"}]
+    set text [format "latest %.1f ps at %s (at most %.1f ps)" $worst $tile $late_budget]
+  } else {
+    lassign [lindex [lsort -real -increasing -index 4 $rows] 0] tile count mean late worst
+    set verdict [expr {$worst >= $early_budget ? "PASS" : "FAIL"}]
+    set text [format "earliest %.1f ps at %s (at least %.1f ps)" $worst $tile $early_budget]
+  }
+  puts "$verdict flat shift $::env(CORNER), scan_en at the tile pins after their flops' mean clock arrival: $text"
+  if {$verdict ne "PASS"} {
+    set failed 1
+  }
+}
+
 set verdict PASS
 if {$setup < 0 || $hold < 0} {
   set verdict FAIL
 }
 puts [format "%s flat %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" \
   $verdict $::env(MODE) $::env(CORNER) $setup $setup_tns $hold $hold_tns]
-if {$verdict ne "PASS"} {
+if {$verdict ne "PASS" || $failed} {
   exit 1
 }
