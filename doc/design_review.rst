@@ -232,10 +232,12 @@ Each is now a rule of the interface specification and a bench case.
      - ``res_ready`` leaves at the east edge, about 420 um from the reset
        register and the drain logic, and cannot follow either within the
        318 ps that its output budget leaves.
-     - ``res_ready`` and its reset are registered at the east edge, so the
-       port closes one edge after the drain ports. A read is ordered against
+     - ``res_ready`` is registered at the east edge and takes a copy of the
+       core reset register there, fed from the ``rst_n`` pin, so the port
+       closes on the same edge as the drain ports (from release 1.3; before
+       it the port closed one edge later, see N2). A read is ordered against
        drains by the rule of the interface specification.
-     - ``test=ordering`` (reads on the edges around a core reset)
+     - ``test=ordering`` (reads on the edges around a core reset), and N2
 
 Changes of run 10
 -----------------

@@ -333,6 +333,13 @@ master runs on the SoC's register clock, and the block's AXI budgets (670 ps
 each way) count from the mean arrival of the block's ``clk_reg`` at its
 registers, 593.5 ps late at SS.
 
+Because the divider takes a registered copy of the phase, ``clk_reg`` rises
+once more than the SoC's register clock when the phase stops alternating,
+and misses the SoC's first edge after a restart. A transfer across a stop
+would then complete on an edge that the master does not have, so the SoC may
+stop its register clock only after an edge that leaves no AXI4-Lite valid
+and no ``bvalid`` or ``rvalid`` high.
+
 Resets
 ------
 
@@ -348,7 +355,8 @@ must run and ``clk_reg_phase`` alternate while it is low.
 After power-up, software must write ``CLEAR.START`` and wait for
 ``CLEAR.BUSY`` to fall before the first drain, because the SRAM contents are
 unknown. On an idle block ``BUSY`` falls no later than 140 edges after the
-register edge of the write.
+register edge W of the write, and the first drain transfer can take place
+on edge W+140 and the first result read on edge W+141 at the latest.
 
 Port budgets
 ------------

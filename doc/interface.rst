@@ -21,7 +21,9 @@ and the divider register takes the complement of that copy on the next edge.
 While the phase alternates every core cycle this is the phase of the same
 edge, so the block's ``clk_reg`` rises on the same core edge as the SoC's
 register clock, which is the clock that the AXI master uses. If the phase
-stops alternating, ``clk_reg`` stops one edge after it. The divider has no
+stops alternating, ``clk_reg`` stops one edge after it. The SoC may stop its
+register clock only after an edge that leaves no AXI4-Lite valid and no
+``bvalid`` or ``rvalid`` high. The divider has no
 reset and runs through both resets. With ``test_mode`` high the register domain is
 clocked by ``clk``.
 
@@ -91,8 +93,9 @@ Ports
      - in/out
      - one pair for each scan chain
 
-Every output is driven by a register, except the ready outputs, which are the
-AND of a register and the registered reset of the logic behind the port.
+Every output is driven by a register, except the ready outputs and
+``s_axi_bvalid`` and ``s_axi_rvalid``, which are the AND of a register and a
+registered copy of the reset of the logic behind the port.
 
 Drain ports
 -----------
@@ -135,15 +138,22 @@ that is a collision: the surplus waits in the node's buffers.
 * While no middle node and not the root sees more than two distinct
   destinations in a cycle, and the root's two lie in different banks, all
   eight ports are ready every cycle (8,000 vectors per 1,000 cycles).
-* When every vector has its own destination and consecutive root results fall
-  in different banks, the block accepts two vectors a cycle on average.
-* Service is fair. When many ports wait, a port that holds ``valid`` gets
-  its turn within a bounded time whatever the other ports send; with every
-  port sending distinct rows of one bank, each port is accepted at about the
-  same rate, one vector a cycle in all.
+* When every vector has its own destination, the root sends two vectors a
+  cycle while the heads of its four buffers hold two banks. The block
+  accepts two vectors a cycle when ports 0 to 3 send to banks that ports 4
+  to 7 do not use, and when both middle nodes get the four banks in the same
+  order by port, as in the sustained workload. With banks shared by both
+  middle nodes in other ways it accepts fewer: 1.98 to 2.00 a cycle with the
+  four banks in other orders, about 1.97 with a random bank for every
+  vector, and down to 1.85 with the same two banks on both middle nodes.
+* Service is fair. When many ports wait, a port that holds ``valid`` is
+  accepted within 64 edges whatever the other ports send. With every port
+  sending distinct rows of one bank, each port gets an eighth of the
+  vectors, within 2%, one vector a cycle in all.
 * The buffer depth (10 entries for each of the twelve buffer positions) sets
   how long a burst of distinct destinations is absorbed before ready falls,
-  not either rate.
+  not either rate. From an empty block all eight readies stay high for the
+  first 16 edges of all-distinct traffic.
 
 Result port
 -----------
@@ -185,8 +195,10 @@ SRAM contents are unknown after power-up, so software writes
 4. clears ``CLEAR.BUSY``, after which the drain readies rise again, and
    ``res_ready`` one edge after them.
 
-On a block that is idle when the write arrives, ``CLEAR.BUSY`` falls and the
-readies rise no later than 140 edges after the register edge of the write.
+On a block that is idle when the write arrives at register edge W,
+``CLEAR.BUSY`` falls no later than 140 edges after W, and the first drain
+transfer can take place on edge W+140 and the first result read on edge
+W+141 at the latest.
 
 ``CLEAR.BUSY`` reads 1 from the write until the last row is written and the
 core has reported completion, at most one register cycle later. A write of
@@ -212,9 +224,9 @@ ignored. Every write honours ``wstrb``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5053_4302
-     - identification word; bits [7:0] give the metal revision (see
-       `Metal revisions`_)
+     - 0x5053_4303
+     - identification word; bits [7:0] give the revision (see
+       `Revisions`_)
    * - 0x004
      - ``CTRL``
      - RW
@@ -256,7 +268,7 @@ ignored. Every write honours ``wstrb``.
      - 0
      - cycles in which some enabled drain port had ``valid`` high and
        ``ready`` low, leaving out those in which a clear held the readies low,
-       modulo 2\ :sup:`32` (see `Metal revisions`_)
+       modulo 2\ :sup:`32` (see `Revisions`_)
 
 Unused bits read as zero and ignore writes. A read or write of any other
 address gets an ``SLVERR`` response and has no effect; such a read returns
@@ -267,25 +279,40 @@ The three counters live in the core domain and are cleared by a core reset
 alone. A read returns the count as it stood at most two edges before the read
 data is returned, so a read taken while the block is idle is exact.
 
-Metal revisions
-~~~~~~~~~~~~~~~
+Revisions
+~~~~~~~~~
 
-Release 1.2 changes two registers in metal and vias alone, on the base layers
-of release 1.1. Software tells the two apart by ``ID[7:0]``.
+Release 1.2 changed two registers in metal and vias alone, on the base layers
+of release 1.1. Release 1.3 has a new top layout, whose base layers hold
+release 1.2's changes and two mends of the reset behaviour at the ports.
+Software tells the revisions apart by ``ID[7:0]``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 22 26 26 26
 
    * - item
-     - base layers (releases 1.0 and 1.1)
+     - releases 1.0 and 1.1
      - release 1.2
+     - release 1.3
    * - ``ID``
      - 0x5053_4301
      - 0x5053_4302
+     - 0x5053_4303
    * - ``STALL_COUNT``
      - counts every stalled edge
      - counts a stalled edge only if no clear held the readies low at it
+     - as release 1.2
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` at a register reset
+     - still high on the register edge after the one at which ``cfg_rst_n``
+       is first seen low
+     - as releases 1.0 and 1.1
+     - low from that edge, as in `Resets`_
+   * - ``res_ready`` at a core reset
+     - still high on the edge after the one at which ``rst_n`` is first seen
+       low, where a read is accepted and then lost
+     - as releases 1.0 and 1.1
+     - low from that edge, as in `Resets`_
 
 A stalled edge is an edge at which ``CTRL.ENABLE`` is set and some port p with
 ``PORT_ENABLE[p]`` set has ``drain<p>_valid`` high and ``drain<p>_ready`` low.
@@ -296,14 +323,16 @@ and falls just after the register edge F that ends the clear. The drain
 readies are registered from that level, so they are low at edges W+2 to
 F+1. From release 1.2 a stalled edge e is counted only if ``CLEAR.BUSY``
 was low at edge e-1, which leaves out exactly the edges W+2 to F+1. Stalled
-edges before W+2 and after F+1 are counted as before. The change adds no delay
+edges before W+2 and after F+1 are counted as in releases 1.0 and 1.1. The change adds no delay
 to the count, so reads still return it as it stood at most two edges earlier.
 
 Register changes and vectors in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write of ``BANK_MAP`` or a ``BANK_BASE`` register, and a register reset,
-takes effect at a register edge W. Vectors accepted on edge W+1 or earlier use
+takes effect at a register edge W. For a write, W is the register edge of
+its handshake. For a register reset, W is the register edge after the one at
+which ``cfg_rst_n`` is first seen low. Vectors accepted on edge W+1 or earlier use
 the old values, and vectors accepted on edge W+2 or later use the new ones. A
 vector keeps the destination that it was given, so a later write or reset
 never moves it. These writes are allowed while the block is enabled.
@@ -343,7 +372,10 @@ before use, so the block sees a reset one edge after the pin. A transfer on the
 edge at which a reset pin is first seen low is taken while the logic behind the
 port is still running, and is then discarded with everything else in flight.
 From the next edge on no port of that domain accepts a transfer until the
-reset ends.
+reset ends. Either reset may be as short as one cycle of its own clock.
+
+In the table, ``rst_n`` is first seen low at edge r and ``cfg_rst_n`` at
+register edge R. Core edges after a register reset are counted from R.
 
 .. list-table::
    :header-rows: 1
@@ -353,38 +385,45 @@ reset ends.
      - ``rst_n`` alone (core)
      - ``cfg_rst_n`` alone (register)
    * - buffers, tree, bank pipelines
-     - emptied; rows with updates in flight are left unspecified, all others
-       keep their sums
+     - emptied; rows that a drain or result read accepted on edge r-14 or
+       later was bound for, and rows of drains that still waited in a
+       collision buffer on edge r-14, are left unspecified; all others keep
+       their sums
      - run on; vectors in flight finish with the destination that they carry
    * - drain ports
-     - ready low from the edge after the pin is first seen low
-     - ready low from the second edge, since the enables reset
+     - ready low from edge r+1
+     - ready low from edge R+4, since the enables reset, so the last
+       transfer, with the old map and bases, can take place on edge R+3
    * - result port
-     - ``res_ready`` low from the second edge after the pin is first seen low.
-       With the pin first seen low on edge r, reads accepted on edge r-5 or
-       earlier are returned; reads accepted on edges r-4 to r+1 are discarded
-       and return no data
+     - ``res_ready`` low from edge r+1. Reads accepted on edge r-5 or
+       earlier are returned, and reads accepted on edges r-4 to r are
+       discarded and return no data
      - runs on
    * - registers
      - kept
-     - reset values; an AXI transfer on the first register edge is discarded
+     - reset values; an AXI transfer on register edge R is discarded, and
+       ``bvalid`` and ``rvalid``, like the AXI readies, are low at register
+       edge R+1 and later, so no response of a discarded transfer is seen
    * - counters
      - cleared
      - kept
    * - clear
      - a pending or running clear starts again from row 0 after the reset
-     - a running clear finishes; a clear not yet started is dropped
+     - a running clear finishes, and ``CLEAR.BUSY`` reads 1 until it ends; a
+       clear not yet started is dropped
    * - register clock
      - runs
      - runs
 
-The result port sees the core reset one edge later than the drain ports,
-because its registers sit at the east edge, one cycle's wire away from the
-reset register. That is why a result read on the edge after the pin is first
-seen low is still taken, and then discarded.
+The result port closes on the same edge as the drain ports, because
+``res_ready`` takes its own copy of the reset pin's register at the east
+edge. The port's other registers sit a cycle's wire away from the core's
+reset register and reset one edge later, so at the end of a reset
+``res_ready`` rises one edge after the drain readies.
 
-After ``rst_n`` is first seen high at edge k, drain readies can rise from edge
-k+1 and ``res_ready`` from edge k+2, each subject to its other conditions.
+After ``rst_n`` is first seen high at edge k, the first drain transfer can
+take place on edge k+2 and the first result read on edge k+3, each subject
+to its other conditions.
 After ``cfg_rst_n`` is first seen high at register edge k, the AXI readies
 can rise after edge k+1, so the first AXI transfer takes place on register
 edge k+2 at the earliest. A core reset does not stop the AXI port, and a
