@@ -444,3 +444,67 @@ hand-off work found the rest of these items.
        of T3 holds both readies.
      - ``make axi-check``
 
+
+Release 1.3
+-----------
+
+These faults were found after release 1.2, at the port boundaries of a
+reset and in the timing checks. The two reset faults needed new logic, so
+release 1.3 lays out the top again (PSC design plan, Release 1.3 layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 33 28 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - serious
+     - A write to ``CTRL`` is accepted and the master holds ``bready`` low.
+       ``cfg_rst_n`` is low for one register cycle, first seen at register
+       edge R, where the master resets too. At R+1 the master samples
+       ``s_axi_bvalid`` high, a response of a transfer that the reset
+       discarded (the same with a read and ``s_axi_rvalid``). AMBA AXI asks
+       a slave to drive both valids low during reset.
+     - Both valids are their registers ANDed with the registered reset, as
+       the AXI readies are.
+     - ``test=reset_ports`` (8 register resets with a response held) and the
+       AXI4-Lite checker's rule for valids in reset; both fail with the mend
+       undone (``make reset-ports-check``)
+   * - N2
+     - serious
+     - Drains idle, ``res_req`` high on every edge, ``rst_n`` first seen low
+       at edge r. The core logic resets at r+1, but ``res_ready``, closed by
+       the port's later reset copy, is still high there, so a read completes
+       its handshake at r+1 and is dropped, and no ``res_valid`` follows.
+     - ``res_ready`` also takes ``close_rst_n``, a copy of the core reset
+       register at the east edge fed from the ``rst_n`` pin. The locked
+       bench's ordering run offered a read at r+1 and counted it; the bench
+       patch now expects that read after the reset.
+     - ``test=reset_ports`` (28 core resets of 1 to 24 edges with a read on
+       every edge) and the model's rule that ``res_ready`` is low from r+1;
+       both fail with the mend undone (``make reset-ports-check``)
+   * - N3
+     - minor
+     - The CI gate timed each routed level in the functional mode alone, so
+       a shift-mode hold miss such as run 22's (3.0 ps at FF) landed and was
+       first seen by sign-off.
+     - The gate also times both levels in the shift mode at SS and FF,
+       setup and hold, under keys of their own.
+     - ``make ci-gate-negative`` (the shift items fail on broken shift
+       constraints while the functional ones pass), in CI
+   * - N4
+     - minor
+     - The top held ``scan_en`` by case analysis in both modes, so its tree
+       to the top's flops, clock gates and tile pins was timed in no mode.
+       Timed flat, it reaches the tiles' pins up to 1,160 ps after the 1 ns
+       test-port budget at SS, against a tile budget of 1 ns that left the
+       top no time for its tree.
+     - The top's shift constraints time ``scan_en`` with the 1 ns budget.
+       The tile's ``scan_en`` budget is the top's 1 ns and 1.5 ns for the
+       top's tree, and the flat timing holds each tile's pin to it.
+     - ``make flat-timing`` (shift SS and FF lines for the tile pins) and
+       ``make flat-timing-negative``; sign-off's shift mode at both levels

@@ -378,8 +378,9 @@ accepting edge e at the east port register.
      - ``clear_request | clear_active``: every drain ready low
    * - ``read_valid``, ``read_addr``
      - result port, bank control
-     - the east port register, at e, masked by the port's own reset copy so
-       that a read taken just before a short reset is not executed after it
+     - the east port register, at e. The port takes no read on the edge at
+       which the core logic resets, because ``res_ready`` is closed by
+       ``close_rst_n``, a copy of the core reset register at the east edge
    * - ``read_allow``
      - bank control, result port
      - registered at x: in the cycle before x the tree was not busy, no clear
@@ -607,7 +608,13 @@ the mean clock arrival at the tile's registers.
      - 150
      - 0
      - the SRAM's setup and the wire to it
-   * - scan
+   * - ``scan_en``
+     - 2500
+     - 0
+     - the block's shift budget of 1000 ps and 1500 ps for the top's
+       ``scan_en`` tree, which takes up to 1,160 ps to the farthest tile at
+       SS (run 28)
+   * - ``scan_in``, ``scan_out``
      - 1000
      - 0
      - the block's shift budget
@@ -840,10 +847,10 @@ Release 1.2 metal change
 ------------------------
 
 Release 1.2 changes two registers on the base layers of release 1.1, with
-spares alone (PSC interface, Metal revisions). ``STALL_COUNT`` no longer
+spares alone (PSC interface, Revisions). ``STALL_COUNT`` no longer
 counts the stalls that a clear makes, and ``ID[7:0]`` reads 0x02. The RTL,
-bench and model of the base stay as they are, so that make still rebuilds
-release 1.1. The change lives in ``eco/stall_clear_id``: patches for the RTL
+bench and model of the base stayed as they were, so that make rebuilt
+release 1.1, until release 1.3 took the change into the RTL. The change lives in ``eco/stall_clear_id``: patches for the RTL
 and for the bench and model, which ``make eco-source`` applies to a copy, and
 the edit list for the routed top.
 
@@ -911,3 +918,26 @@ change with ``signoff/psc_top_change.toml``: the patched copy's design file
 for the bench and the rtl check, the patched RTL resynthesised
 (``make eco-synth``) for equiv, and ``[frozen]`` keeping the base layers,
 pins, pin order and outline, with no cell added, moved or removed.
+
+Release 1.3 layout
+------------------
+
+Release 1.3 lays out the top again, because two reset faults at the ports
+need new logic (design review N1 and N2). Its RTL holds release 1.2's
+change in the same structure as the patch did, so ``eco/stall_clear_id``
+and release 1.1's top ECO no longer apply. They stay in ``eco/`` and are
+made at commit b8c281d. ``ID[7:0]`` reads 0x03. The tile keeps its layout.
+
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` are their registers ANDed with
+  ``cfg_rst_n_q``, as the AXI readies are.
+* ``res_ready`` is ``ready_q & port_rst_n & close_rst_n``. ``close_rst_n``
+  takes the ``rst_n`` pin on the same edge as the core's reset register, in
+  a register of its own at the east edge, because the core's is a cycle's
+  wire away. Its input runs 420 um from the pin under the spine, which nine
+  SLVT buffers cover with nothing to spare, while its output to
+  ``res_ready`` has about 23 ps. The last routed stage therefore gives it a
+  clock about 9 ps later with one buffer, and gives ``stall_event`` one of
+  about 20 ps (run 28).
+* The shift constraints time ``scan_en`` at the top with the test ports'
+  1 ns budget, and the tile's ``scan_en`` budget allows for the top's tree.
+

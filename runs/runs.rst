@@ -261,3 +261,13 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - none (metal-only stage)
      - 0 router and sign-off
      - 5323.1 top's own cells (as run 25)
+   * - r27 psc_top RTL
+     - interface figures at the pins by ``make interface-figures`` (25 cases
+       of ``tb/psc_interface_tb.sv``, every row read back exact), on the
+       RTL of release 1.3
+     - not a layout
+     - -
+     - -
+     - -
+     - -
+     - -
