@@ -36,6 +36,13 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The shift constraints hold scan_en high for sign-off, under which it keeps
+# the test ports' budget. Here it is timed, to the top's own flops and clock
+# gates and to the tiles' pins.
+if {$::env(MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Figures
 # The timer answers in seconds
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]

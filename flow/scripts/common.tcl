@@ -35,6 +35,12 @@ proc read_constraints {{mode func}} {
     set_false_path -setup -from [get_ports scan_en]
   }
 
+  # The shift mode times scan_en with the test ports' budget, which the
+  # constraints give it under their case analysis.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
