@@ -503,8 +503,13 @@ release 1.3 lays out the top again (PSC design plan, Release 1.3 layout).
        Timed flat, it reaches the tiles' pins up to 1,160 ps after the 1 ns
        test-port budget at SS, against a tile budget of 1 ns that left the
        top no time for its tree.
-     - The top's shift constraints time ``scan_en`` with the 1 ns budget.
+     - The flow's shift repair and the flat timing time ``scan_en`` with the
+       1 ns budget, to the top's flops and clock gates and the tiles' pins.
        The tile's ``scan_en`` budget is the top's 1 ns and 1.5 ns for the
        top's tree, and the flat timing holds each tile's pin to it.
+       Sign-off's shift mode at the top still holds ``scan_en`` high,
+       because timed there it makes the register clock divider, clocked
+       about 400 ps early on purpose, a port register outside the 200 ps
+       port skew window.
      - ``make flat-timing`` (shift SS and FF lines for the tile pins) and
-       ``make flat-timing-negative``; sign-off's shift mode at both levels
+       ``make flat-timing-negative``; the tile's sign-off in shift

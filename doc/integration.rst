@@ -9,23 +9,16 @@ at its pins is specified in the PSC interface document. This page is for the
 chip team. It lists what the block hands over and what the chip must give
 it.
 
-Release 1.2 hands over the top of release 1.1 with a metal-only change of
-two registers (see Release 1.2 below) and the tile's views of release 1.1.
-``make handoff ECO=stall_clear_id`` writes that set into
-``build/handoff/eco-stall_clear_id``, and its read-back and comparison
-passed in run 26. The rest of this page describes release 1.1's views,
-which the change's share except where Hand-off of a metal-only change says
-otherwise.
-
-The views come from the routed layouts of release 1.1, with spare cells,
-which a clean checkout of commit 200ff49 rebuilt byte for byte as run 24's
-(run 25). ``make handoff``, ``make handoff-check``,
-``make handoff-check-negative``, ``make handoff-compare`` and
-``make handoff-compare-negative`` were run on them in that checkout
-(run 25), and every read-back and comparison passed; the 32 files' checksums
-equal run 24's. Figures below that
-name run 19 were measured on release 1.0's layouts and have not been
-measured again; the files themselves carry the current numbers.
+Release 1.3 hands over a new layout of the top (see Release 1.3 below) with
+the tile of release 1.1, whose layout and views are unchanged but for its
+shift-mode constraints. ``make
+handoff`` writes both levels' views into ``build/handoff``; ``make
+handoff-check``, ``handoff-check-negative``, ``handoff-compare`` and
+``handoff-compare-negative`` passed on them in run 28. Figures below that
+name run 19, 24 or 25 were measured on earlier layouts of the top and have
+not been measured again on this one; the files themselves carry the current
+numbers. Release 1.2's hand-off, of release 1.1's top with a metal-only
+change, is made at commit b8c281d (``make handoff ECO=stall_clear_id``).
 
 Hand-off views
 --------------
@@ -575,7 +568,7 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's top with two register changes made in metal and
-vias alone (PSC interface, Metal revisions). ``ID`` reads 0x5053_4302, and
+vias alone (PSC interface, Revisions). ``ID`` reads 0x5053_4302, and
 ``STALL_COUNT`` leaves out the stalls that a clear makes. Every base cell of
 the top stands where it stood, and the tile is release 1.1's. The function
 of the block is the RTL with the patches of ``eco/stall_clear_id`` applied
@@ -652,3 +645,32 @@ These figures rest on models rather than on the layout alone:
   separately (run 19).
 * LVS of the top took the SRAMs as black boxes and traced the metal to the
   cells' pins, since ASAP7 has no LVS deck (run 19).
+
+Release 1.3
+-----------
+
+Release 1.3 lays the top out again from RTL that holds release 1.2's two
+register changes and two mends of the reset behaviour at the ports (PSC
+interface, Revisions and Resets): ``ID`` reads 0x5053_4303, ``s_axi_bvalid``
+and ``s_axi_rvalid`` are low from the register edge after the one at which
+``cfg_rst_n`` is first seen low, and ``res_ready`` is low from the edge
+after the one at which ``rst_n`` is first seen low. The pins, their order
+and the outline are those of release 1.1. The tile's layout is release
+1.1's, so its GDS, LEF, netlist, SPEF, timing views and lists are the same
+files. Its shift-mode constraints give ``scan_en`` 2.5 ns, the top's 1 ns
+budget and 1.5 ns for the top's own tree (PSC design plan, Tile port
+budgets).
+
+Every file of the top's hand-off is new: GDS, LEF, netlist, SPEF, chain list,
+spare list, Vt mix, timing views and constraints. The top carries 1,112
+spares in 68 clusters. Its own chains 96 to 99 hold 838, 838, 838 and 835
+flops, and chain 99 inverts. Against the netlist, the top's views read from
+-5.2 ps (``res_req`` hold) to +1.6 ps at SS and from -2.7 to +0.9 ps at FF
+(run 28).
+
+The shift mode's constraints hold ``scan_en`` high, as before. The chip's
+own scan timing should give ``scan_en`` the 1 ns test-port budget: inside
+the block its tree reaches the tiles' pins up to 1,160 ps after that budget
+at SS, and every flop and clock gate still meets setup by 587 ps at SS and
+hold at FF in the block's flat timing (run 28).
+

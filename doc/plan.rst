@@ -938,6 +938,9 @@ made at commit b8c281d. ``ID[7:0]`` reads 0x03. The tile keeps its layout.
   ``res_ready`` has about 23 ps. The last routed stage therefore gives it a
   clock about 9 ps later with one buffer, and gives ``stall_event`` one of
   about 20 ps (run 28).
-* The shift constraints time ``scan_en`` at the top with the test ports'
-  1 ns budget, and the tile's ``scan_en`` budget allows for the top's tree.
+* The flow's shift repair and the flat timing time ``scan_en`` at the top
+  with the test ports' 1 ns budget, and the tile's ``scan_en`` budget
+  allows for the top's tree. Sign-off's shift mode holds it high, because
+  timed there it makes the divider, clocked about 400 ps ahead on purpose,
+  a port register (see Clocks).
 
