@@ -37,7 +37,7 @@ proc start_sessions {} {
     set log [session_log $session]
     file delete $log
     set command [list env CORNER_LIB_FILES=$::env([string toupper $corner]_LIB_FILES) \
-                   SDC_FILE=[dict get $::modes $mode] \
+                   SDC_FILE=[dict get $::modes $mode] TIMING_MODE=$mode \
                    [info nameofexecutable] -exit -no_splash -threads 1 $::timing_script >& $log]
     if {[catch {open |$command w} channel]} {
       dict set ::session_failed $session "not started: $channel"

@@ -1,7 +1,7 @@
 # Worst setup and hold slack of one routed layout in one mode at one corner,
 # in a session of its own: with several corners loaded, a divided clock's
-# latency mixes them. Reads CORNER_LIB_FILES, LEF_FILES, DEF, SDC_FILE and SPEF
-# from the environment and prints these lines, each once:
+# latency mixes them. Reads CORNER_LIB_FILES, LEF_FILES, DEF, SDC_FILE, SPEF
+# and TIMING_MODE from the environment and prints these lines, each once:
 #   TIMING sdc COUNT             warnings and errors while reading SDC_FILE
 #   TIMING unconstrained COUNT   lines of check_setup
 #   TIMING setup|hold WNS_PS TNS_PS
@@ -31,6 +31,14 @@ if {$sdc_error} {
   exit 1
 }
 set_propagated_clock [all_clocks]
+
+# The top's shift constraints hold scan_en high for sign-off. A clock gate
+# whose test enable is held high passes no rising edge in this timer, which
+# leaves its registers unconstrained, so the shift mode times scan_en with
+# its port budget here, as the flow's shift repair does.
+if {$::env(TIMING_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 if {[file exists $::env(SPEF)]} {
   read_spef $::env(SPEF)
