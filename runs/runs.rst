@@ -271,3 +271,15 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - -
      - -
      - -
+   * - r28 psc_top
+     - release 1.3 layout: the reset mends and release 1.2's change in the
+       RTL; useful skew on two registers in the last routed stage; tile and
+       tile ECO SIGNOFF PASS, top SIGNOFF OPEN (port skew in the
+       functional mode, listed); own checks pass but the spares' reach
+       (40.7 um, listed); hand-off built, checked and compared
+     - 3.0
+     - 0
+     - 2.5
+     - 110 tracks on 108 edges after repair
+     - 0 router and sign-off
+     - 5161.5 top's own cells
