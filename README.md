@@ -8,75 +8,65 @@ results into four banks of SRAM, from which finished rows are read out over a
 one hardened lane tile (`psc_tile`) and a top level (`psc_top`) that holds the
 control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
-![psc_top routed: the SRAM row and spine above 16 tiles (run 24, drawn by make psc_top-picture-routed)](runs/r24_top_routed.png)
+![psc_top routed: the SRAM row and spine above 16 tiles (run 28, drawn by make psc_top-picture-routed)](runs/r28_top_routed.png)
 
-**Status: release 1.2 (the top of release 1.1 with two register changes
-made in metal alone) is signed off at the change and at the tile level,
-and `signoff run --release` passed on the change (31 checks, record
-included). The base top was not signed off again in this release: its two
-runs in the clean checkout were killed for memory, and their new runs had
-passed 22 checks each, with none failed, when the session ended before
-their timing audits and DRC. From a clean
-checkout of commit b8c281d, one `make signoff` gave SIGNOFF PASS for
-`psc_tile`, the tile's ECO and the change `stall_clear_id` (30 checks,
-recorded), and every own check passed; the runs of the top and of its
-release 1.1 ECO were killed for lack of memory with five runs on the
-machine. The change's hand-off was
-built, read back and compared, and CI passed 17 of 17 (run 26). Release
-1.1, whose top layout is byte for byte the one here, stays signed off
-(run 25).** `signoff` is the installed sign-off command that the project needs;
-only its SIGNOFF PASS counts as signed off. The table gives the
-specification's targets against the measured figures of the head's
-layouts; each names the run that made it, as listed in the [table of
-runs](runs/runs.rst). Where release 1.2's top differs from release 1.1's,
-the cell gives both.
+**Status: release 1.3 (a new top layout with release 1.2's register
+changes in its base layers and two reset mends at the ports) is not signed
+off at the top. The tile passed sign-off (28 checks) and so did its ECO.
+The top's sign-off ended SIGNOFF OPEN (28 checks passed, record
+written). Its one
+open item is the clock check's port skew in the functional mode: the result
+port's 512 data registers are clocked up to 65.3 ps after the registers'
+mean, against 33.7 ps, and it stands in `signoff/pending`. One own check
+misses too: a clock leaf buffer lies 40.7 um from the nearest spare
+cluster, against 40 um. Every other own check passes, the hand-off was
+built, read back and compared, and CI passed 18 of 18 steps (run 28). The sign-off figures are the
+working build's at commit bcfc1c4, whose layouts a clean clone rebuilt
+byte for byte; CI ran on commit 7d86c30. Release 1.2 (commit b8c281d) and release 1.1 (commit
+200ff49) keep the top layout of runs 24 to 26.** `signoff` is the installed
+sign-off command that the project needs; only its SIGNOFF PASS counts as
+signed off. The table gives the specification's targets against the
+measured figures of the head's layouts; each names the run that made it,
+as listed in the [table of runs](runs/runs.rst). Release 1.2's figures
+stand beside them where the new top differs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +2.8 ps at sign-off (1.2 top: +2.8 ps) | r25, r26 |
-| hold at FF | >= 0 | tile +5.2 ps, top +7.0 ps at sign-off, every mode and corner (1.2 top: +7.0 ps) | r25, r26 |
-| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +5.5 ps, FF hold +6.3 ps; shift SS hold +22.7 ps, FF hold +6.3 ps (1.2 top: the same, but shift SS hold +21.9 ps, see Release 1.2) | r25, r26 |
-| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 495.2 to 580.5 ps at SS (222.2 ps at most inside a tile), `clk_reg` 572.8 to 616.3 ps (1.2 top: the same) | r25, r26 |
-| clock skew | 120 ps block, 60 ps tile | block 85.3 ps at SS for `clk`, 43.5 ps for `clk_reg`; tile 44.0 ps; sign-off's `clocks` check passes at both levels, the top's worst clock slew 43.0 ps (1.2 top: the same) | r25, r26 |
-| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 18.5%, LVT 10.3%, RVT 71.2% (1.2 top: the same) | r25, r26 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.45%; top 1.63% (1.2 top: 1.63%) | r25, r26 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +3.0 ps at sign-off (1.2: +2.8 ps) | r25, r28 |
+| hold at FF | >= 0 | tile +5.2 ps, top +2.5 ps at sign-off, every mode and corner (1.2: +7.0 ps) | r25, r28 |
+| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +1.8 ps, FF hold +6.3 ps; shift SS setup +587.4 ps and hold +28.8 ps, FF hold +6.3 ps; `scan_en` at the tiles' pins 2,160.0 ps late at most (budget 2,500) and 63.1 ps early at least (budget 0) (1.2: func SS setup +5.5 ps, shift SS hold +21.9 ps) | r28 |
+| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 504.3 to 605.9 ps at SS (220.4 ps at most inside a tile), `clk_reg` 563.3 to 605.8 ps (1.2: 495.2 to 580.5 and 572.8 to 616.3 ps) | r28 |
+| clock skew | 120 ps block, 60 ps tile | block 101.6 ps at SS for `clk`, 42.5 ps for `clk_reg`; tile 44.0 ps; the top's worst clock slew 24.0 ps; sign-off's port skew at the top misses (above) (1.2: 85.3 and 43.5 ps) | r28 |
+| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 18.8%, LVT 11.7%, RVT 69.5% (1.2: 18.5%, 10.3%, 71.2%) | r25, r28 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.45%; top 1.63% (VSS; VDD 1.37%) (1.2: 1.63%) | r25, r28 |
 | die area | tile <= 5,059 um2, top <= 158,790 um2 | 5,058.4 um2 and 158,789 um2 | r25 |
 | tile utilization | 68%, spares counted | 67.95% routed | r25 |
 | plain channel between tiles | <= 10 um | 3.456 um | r25 |
-| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 (1.2: 8,000) | r25, r26 |
-| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 (1.2: 2,000) | r25, r26 |
+| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r28 |
+| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 in the workload's traffic; by the banks that the ports send to, 1,999 to 2,000 when the middle nodes send to different banks or to the four banks in the same order, down to 1,850.5 when both send to the same two banks | r27, r28 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
-| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 3 x 837 and 1 x 836 (1.2 top: 837, 837, 838, 836); shift through all 100 chains passes | r25, r26 |
-| spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,090 (2.61%), 38.5 um; 1.2 uses 8 of the top's | r25, r26 |
-| power on the workload | reported | tile 10.22 mW; block 500.4 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r25, r19 |
-| sign-off | SIGNOFF PASS at both levels | tile and top PASS in one `make signoff`, each level's ECO PASS, `--release` PASS at both levels (run 25); the 1.2 change PASS in a clean-checkout `make signoff` and `--release` PASS on it (run 26) | r25, r26 |
+| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 838, 838, 838 and 835; shift through all 100 chains passes | r28 |
+| spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,112 (2.80%), 40.7 um: a miss, listed | r28 |
+| power on the workload | reported | tile 10.22 mW; block 500.57 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r28, r19 |
+| sign-off | SIGNOFF PASS at both levels | tile and the tile's ECO PASS; top SIGNOFF OPEN, 28 checks passed, port skew open (run 28); release 1.1's layouts PASS at both levels with `--release` (run 25) | r25, r28 |
 
-The base figures of the table come from run 25 ([Run 25](runs/r25_release.rst)):
-`make signoff` with `--record` in a fresh clone of commit 200ff49, each
-sign-off alone on the machine. Release 1.2's come from run 26
-([Run 26](runs/r26_release.rst)): the change's sign-off with `--record` and
-its own checks (clock insertion and skew, flat timing, Vt mix, scan shift
-through all 100 chains, the four-state reset check of the patched copy) in
-the clean checkout: `make signoff NUM_CORES=4 SIGNOFF_FLAGS="-j 4
---record" SIGNOFF_JOBS=4` in a fresh clone of commit b8c281d with an empty
-build folder, which rebuilt the layouts byte for byte as run 25's and the
-working build's.
+The tile's figures come from run 25 and again from run 28, whose tile
+layout is the same. The top's come from run 28
+([Run 28](runs/r28_top_layout.rst)): the layout of commit 905e8e1, which a
+clean clone rebuilt byte for byte, signed off in the working build with
+`--record` at commit bcfc1c4, and the project's own checks there. The
+interface figures come from run 27 ([Run 27](runs/r27_interface_figures.rst)).
 
-Still open or thin: the top's setup margin is 2.8 ps (release 1.0: 8.2 ps),
-at the drain inputs into the tiles, whose budget counts from the top
-registers' mean clock arrival; the last routed stages read sign-off's
-extraction, but the routed repair before them still reads the router's own,
-which can read single paths up to 17 ps better. The metal-only stage's own
-timing report covers the functional mode alone, so the change's shift-mode
-hold (2.4 ps at FF before its last buffer) was first seen by sign-off. The
-SRAM timing is an estimate from a typical-only view, and the power leaves
-out glitches. A `make -j 2` hand-off run once stopped with no message (run
-24). In run 26 it did not happen again in two `-j 2` runs, a `-j 4` run and
-two shuffled runs, one missing prerequisite (the tile's abstract for the
-top's constraint sessions) was added, and its cause is still not known.
-The AXI4-Lite checker runs beside sign-off's bench rather than in it,
-since sign-off's design check refuses its bind. Run 26's sign-offs ran four
-side by side, not alone as in run 25.
+Still open or thin: the top's port skew (above), and its setup margin of
++3.0 ps, at the drain inputs into the tiles, whose budget counts from the
+top registers' mean clock arrival; the east edge's copy of the reset
+register (15.7 ps) and `stall_event` take useful skew from one clock buffer
+each. Sign-off's shift mode holds `scan_en` high; the flow's shift repair
+and the flat timing time it. The SRAM timing is an estimate from a
+typical-only view, and the power leaves out glitches. A `make -j 2`
+hand-off run once stopped with no message (run 24), and its cause is still
+not known. The AXI4-Lite checker runs beside sign-off's bench rather than in it,
+since sign-off's design check refuses its bind.
 
 ## Releases
 
@@ -86,6 +76,7 @@ side by side, not alone as in run 25.
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
 | 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
 | 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory, their new runs unfinished (22 checks passed each, none failed); `signoff run --release` on the change PASS (31 checks); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
+| 1.3, not signed off | 7d86c30 | commit 905e8e1, run 28: a new top layout, the tile of release 1.1 | run 28: the tile and its ECO SIGNOFF PASS; the top SIGNOFF OPEN (28 passed), port skew in the functional mode listed; own checks pass but the spares' reach (40.7 um, listed); `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 18 of 18 on 7d86c30 | `s_axi_bvalid` and `s_axi_rvalid` low from the first register edge of a register reset; `res_ready` low from the edge at which the core resets; release 1.2's `STALL_COUNT` in the RTL and `ID[7:0]` 0x03; a bench copy with the release's patches (`tb/patches`), tests of both mends and an interface bench; CI's gate in both modes; `scan_en` timed by the flow and the flat timing, the tile's `scan_en` budget with the top's tree; useful skew in the last routed stage |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
@@ -97,19 +88,21 @@ byte for byte equal to run 19's ([Run 19](runs/r19_signoff.rst), Release
 * the flow of both levels from RTL to GDS, with its settings and the routed
   repair stages, rebuilt by `make` from committed files;
 * the sign-off configurations with the specification's locked limits, and
-  an empty `signoff/pending`;
+  `signoff/pending`, empty up to 1.2;
 * the hand-off views of both levels, built by `make handoff`, read back
   by `make handoff-check` and compared with the netlists by
   `make handoff-compare` ([Integration notes](doc/integration.rst));
 * the run records in the [table of runs](runs/runs.rst), the release run
   being [Run 19](runs/r19_signoff.rst) for 1.0 and 1.0.1 and
-  [Run 25](runs/r25_release.rst) for 1.1 and [Run 26](runs/r26_release.rst)
-  for 1.2;
+  [Run 25](runs/r25_release.rst) for 1.1, [Run 26](runs/r26_release.rst)
+  for 1.2 and [Run 28](runs/r28_top_layout.rst) for 1.3;
 * from 1.1 on, the spare cells of both levels, listed in the hand-off, and
   the metal-only ECO stage with its sign-off configurations;
 * from 1.2 on, the change `eco/stall_clear_id` (RTL and bench patches, edit
   list), whose patched copy is the function of release 1.2, and the hand-off
-  of the changed top in `build/handoff/eco-stall_clear_id`.
+  of the changed top in `build/handoff/eco-stall_clear_id`;
+* from 1.3 on, the bench's patches in `tb/patches`, applied to a copy of
+  the locked bench by `make bench-source`, which both design files name.
 
 Release 1.1 keeps every figure of run 24's layouts, which make rebuilt from
 its commit byte for byte.
@@ -120,7 +113,7 @@ on its clock-to-output arcs, which the chip's timer must apply itself (its
 input checks already hold them). The views carry the functional mode only,
 so scan shift is timed at the chip from the netlists. Sign-off counts each
 SRAM's view power and the specification's 1.5 mW on top of it, so its
-power (500.4 mW in 1.1, 502.2 mW in 1.0) and IR drop are pessimistic against the specification's
+power (500.57 mW in 1.3, 500.4 mW in 1.1, 502.2 mW in 1.0) and IR drop are pessimistic against the specification's
 count of 240.2 mW.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
@@ -172,12 +165,13 @@ spares count in the 68% (Run 20; Run 25, Margins).
 ## Release 1.2 (run 26)
 
 Release 1.2 changes two registers of the top in metal and vias alone, on
-release 1.1's base layers (PSC interface, Metal revisions). `STALL_COUNT`
+release 1.1's base layers (PSC interface, Revisions). `STALL_COUNT`
 no longer counts the edges at which a clear holds the drain readies low,
 and `ID` reads 0x5053_4302, its low byte giving the metal revision. The
 function of release 1.2 is the RTL with the patches of `eco/stall_clear_id`
-applied (`make eco-source`); the committed RTL, bench and model are still
-those of the base layers, so make rebuilds release 1.1 as it was.
+applied (`make eco-source`); at its commit, b8c281d, the committed RTL,
+bench and model were those of the base layers, so make rebuilt release 1.1
+as it was there.
 
 The RTL patch adds `clear_seen` (`hold` one edge late) beside
 `stall_event` and masks `stall_event`'s enable with it, and the edit list
@@ -208,17 +202,54 @@ from `drain2_valid` (22.8 ps in run 24; the mask takes the block enable's
 input, not this one) and 7.0 ps of hold at FF from `port_enable[3]`, as in
 1.1.
 
+## Release 1.3 (runs 27 and 28)
+
+Two reset faults at the ports were mended at their cause (PSC interface,
+Resets; design review N1 and N2). A register reset now closes
+`s_axi_bvalid` and `s_axi_rvalid` with the AXI readies, so a master that
+resets with the block never sees the response of a transfer that the reset
+discarded. `res_ready` takes `close_rst_n`, a copy of the core reset
+register at the east edge fed from the `rst_n` pin, so no read is accepted
+on the edge at which the core logic resets and then lost. Both needed new
+logic, so the top was laid out again, with release 1.2's two register
+changes in the RTL in the structure of their patch and `ID[7:0]` at 0x03.
+`eco/port_scan_link_hold` and `eco/stall_clear_id` change release 1.1's
+top layout; they stay in `eco/`, out of the build and CI, and are made at
+commit b8c281d.
+
+The locked bench stays as it is. `make bench-source` copies it to
+`build/bench` and applies `tb/patches`: release 1.2's model rule and run
+`test=stall_clear`, and the run `test=reset_ports` with the model's rule
+that `res_ready` falls on r+1 and a check of the response valids in reset.
+`make reset-ports-check` sees that run fail on copies of the RTL with
+either mend undone. The CI gate now times both levels in the shift mode
+too, and the flat timing holds the tiles' `scan_en` pins to the tile's
+budget, which now allows for the top's own tree. The interface
+specification gives the rates, fairness, bursts and reset edges that the
+interface bench of run 27 measured at the pins.
+
+The new layout met timing after one change to the last routed stage: a
+register still late on its input takes its clock one buffer later, sized so
+that its input and its own paths come out about even. That took
+`close_rst_n`, whose wire from the pin under the spine has nothing to
+spare, and `stall_event`. Against release 1.2 the top's setup margin went
+from +2.8 to +3.0 ps and its hold from +7.0 to +2.5 ps (Run 28,
+Margins). Sign-off's clock check fails on the port skew of the result
+port's data registers, which the tree builder clocked late in this layout,
+and a trial that moved them earlier cost the east edge's input registers
+up to 25 ps of setup; it stands in `signoff/pending` as the next work.
+
 ## Layout
 
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `model/` | self-checking testbench, reference model, four-state reset check, macro and cell models for simulation |
+| `tb/`, `model/` | self-checking testbench, reference model, four-state reset check, macro and cell models for simulation (locked), the bench's patches (`tb/patches`), the AXI4-Lite checker and the interface bench |
 | `constraints/` | SDC per level and mode |
 | `flow/` | one Tcl script per stage, level settings, make includes, the hand-off scripts (`flow/handoff/`) |
 | `tools/` | tool command lines, synthesis script, equivalence set-up, tool versions |
 | `scripts/` | the project's own checks (utilization, Vt mix, floorplan and scan targets, clock tree, scan shift, flat timing, hand-off GDS) and the GDS merge |
-| `tests/cases/` | inputs of the negative tests of the hand-off read-back, the view comparison and the metal-only ECO |
+| `tests/cases/` | inputs of the negative tests: hand-off read-back, view comparison, metal-only ECO, AXI4-Lite checker, reset mends, CI gate |
 | `eco/` | metal-only changes after tape-out, one folder each, with an edit list per level |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
@@ -237,8 +268,12 @@ make psc_tile-all      # tile from RTL to GDS, abstract and timing views
 make psc_top-final     # top level, using the tile's views
 make ci                # the test command: what CI runs
 make signoff           # every level and change from a clean checkout, then sign-off
-                       # (SIGNOFF_FLAGS="-j 4 --record" SIGNOFF_JOBS=4 for a recorded run)
+                       # (SIGNOFF_FLAGS="-j 4 --record" SIGNOFF_JOBS=2 for a recorded run)
+make bench-source      # the locked bench copied to build/bench with tb/patches applied
 make axi-check         # AXI4-Lite edge checker in every bench run, and its negative cases
+make reset-ports-check # run reset_ports on the RTL and on copies with a reset mend undone
+make interface-figures # the interface bench's figures at the pins
+make flat-timing       # the top flat with every tile netlist, both modes, SS and FF
 make handoff           # hand-off views of both levels in build/handoff
 make handoff-check     # every hand-off view read back in a fresh session
 make handoff-compare   # each level's timing view against its netlist
@@ -254,8 +289,9 @@ flops and timing repair in the functional mode (`flow/top/eco.tcl`), hold on
 the scan chain links and chain outputs in shift mode
 (`flow/top/shift_eco.tcl`), one buffer at each pin still short of hold, and
 on each branch from the register block that is short of hold in shift
-(`flow/top/hold_eco.tcl`), and resizing alone on the ends still short of
-setup (`flow/top/setup_eco.tcl`). The last three pick their cells on
+(`flow/top/hold_eco.tcl`), and resizing on the ends still short of setup,
+then one clock buffer of useful skew on a register still late on its input
+(`flow/top/setup_eco.tcl`). The last three pick their cells on
 OpenROAD's extraction of the routed DEF, which is sign-off's
 (`flow/scripts/extract.tcl`); the router's own extraction read single paths
 up to 17 ps better. The tile closed without one. The GDS of each
@@ -319,27 +355,24 @@ moves one cell, and adds another, in copies of the change's layout, and
 passes only if `frozen` then fails on the base layers
 (`tests/cases/eco/`).
 
-`make signoff` builds every committed change after the two levels, runs
-its configuration in full beside the top's own run, and shifts all chains
-of the changed level (`make LEVEL-metal-eco-scan-shift ECO=NAME`, on the
-chains traced through the changed netlist). Three changes are committed.
-Two put a spare buffer in front of a scan input that is short of hold and
-keep the function:
+`make signoff` builds every committed change of the current layouts after
+the two levels, runs its configuration in full beside the top's own run,
+and shifts all chains of the changed level (`make LEVEL-metal-eco-scan-shift
+ECO=NAME`, on the chains traced through the changed netlist). One change
+applies to the current layouts: `eco/scan_link_hold`, in the tile, puts a
+spare buffer in front of two scan links that were its worst hold endpoints
+in run 21 and keeps the function. Its whole sign-off passed in runs 23, 25,
+26 and 28 (SIGNOFF PASS, `frozen` with 6 nets rerouted and no cell added,
+removed, resized or moved).
 
-* `eco/scan_link_hold`, in the tile, on two scan links that were its worst
-  hold endpoints in run 21. Its whole sign-off passed in the clean
-  checkouts of runs 23, 25 and 26 (SIGNOFF PASS, 28 checks, `frozen` with 6
-  nets rerouted and no cell added, removed, resized or moved).
-* `eco/port_scan_link_hold`, at the top, on the worst hold endpoint whose
-  setup can pay for a buffer (`u_result_port.res_data[257]/SI`, from
-  +9.9 to +37.2 ps of hold at FF). Its whole sign-off passed in runs 24, 25
-  and 26 (SIGNOFF PASS, 30 checks, `frozen` with 0 cells added, removed,
-  resized or moved and 3 nets rerouted), and all 100 chains of the changed
-  top shift.
-
-The third, `eco/stall_clear_id`, changes the function and is release 1.2
-(see Release 1.2 above). A change that needs new RTL or tests carries them
-as `eco/NAME/*.patch`:
+Two more are changes of release 1.1's top layout, which release 1.3
+replaced, and are made at commit b8c281d, where they passed sign-off in
+runs 24 to 26: `eco/port_scan_link_hold` (a spare buffer on the top's worst
+hold endpoint whose setup can pay for it) and `eco/stall_clear_id`, which
+changes the function and is release 1.2. The flow names the changes of the
+current layouts in `ECO_CHANGES` (`flow/common.mk`), and `make handoff
+ECO=NAME` refuses the other two with that reason. A change that needs new
+RTL or tests carries them as `eco/NAME/*.patch`:
 
 ```
 make eco-source ECO=NAME         # patched copy of rtl/, tb/, model/, design.json
@@ -356,32 +389,36 @@ layers. The copy's design file names its own files, and a change with
 patches is judged by `signoff/psc_top_change.toml`: the copy for the bench
 and the `rtl` check, its synthesis for `equiv`, and `[frozen]` on the base
 layers, pins, pin order and outline but not the logic, with no cell added,
-moved or removed. `make psc_top-metal-eco-negative ECO=stall_clear_id`
-sees a moved and an added cell fail `frozen` on that change too.
+moved or removed.
 
 ## Test
 
 The test command is `make ci`, which is what CI runs. It takes sign-off's
 lock, design and bench checks on both levels and the coverage and mutants on
-the top, the four-state reset check, the AXI4-Lite edge checker with its
-early-ready cases (`make axi-check`), each change's patched bench and its
-new runs on the release's RTL, the flow at full size through detailed
-routing at each level, sign-off's early check of each placed layout, the
-floorplan, scan and utilization checks, and the equivalence of each level's
-routed netlist with its RTL. A gate (`scripts/flow_gate.tcl`) then holds each
-routed layout to the faults that stop a landing: an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro, a loose supply pin, an
-unrouted or open net, a router DRC marker, or negative setup or hold slack at
-SS or FF. A gate failure that is known and accepted for now is listed in
-`signoff/pending` under a key such as `psc_top.flow.setup_ss`, with its
-figure.
+the top, all on the bench copy of `make bench-source`, the four-state reset
+check, the AXI4-Lite edge checker with its early-ready cases
+(`make axi-check`), the reset-port runs with their undone mends
+(`make reset-ports-check`), the flow at full size through detailed routing
+at each level, sign-off's early check of each placed layout, the floorplan,
+scan and utilization checks, and the equivalence of each level's routed
+netlist with its RTL. A gate (`scripts/flow_gate.tcl`) then holds each
+routed layout to the faults that stop a landing: an unconstrained endpoint,
+a constraint that matches nothing, an illegal macro, a loose supply pin, an
+unrouted or open net, a router DRC marker, or negative setup or hold slack
+at SS or FF in the functional or the shift mode, each mode and corner timed
+in a session of its own. `make ci-gate-negative` sees the shift items fail
+on broken shift constraints while the functional ones pass. A gate failure
+that is known and accepted for now is listed in `signoff/pending` under a
+key such as `psc_top.flow.setup_ss` or `psc_top.flow.shift_hold_ff`, with
+its figure.
 
 The steps run in two lanes side by side, each on `NUM_CORES` (4): the
-benches, reset check, coverage and mutants in one, the flow of both levels
+benches, reset checks, coverage and mutants in one, the flow of both levels
 and its checks in the other. Every step runs even when one before it fails,
 but a step that needs a flow that failed is counted as failed without
 running. Each step prints one line with its time, the logs are in
 `build/ci/`, and the run ends with the count of steps passed and failed; it
-fails unless every step of both lanes reported. In a fresh clone of commit b8c281d with an
-empty `HOME` the two lanes took 32.4 minutes and passed 17 of 17 steps
-(run 26).
+fails unless every step of both lanes reported. In a fresh clone of commit 7d86c30 with an
+empty `HOME` the two lanes took 34.0 minutes and passed 18 of 18 steps
+(run 28). On commit d1094fa the top's gate had failed its shift item for
+unconstrained ends (1,081 at each corner), which the next commit mended.
