@@ -163,11 +163,20 @@ foreach half $level side {west east} {
 }
 set spine_node [clock_buffer clock_spine_node $clock_trunk_buffer $halves $spine_x $channel_y]
 
+# Result port root beside the spine node
+# The result port's registers stand in the east strip, 400 um from the
+# spine. On the register tree the builder left their branch 14 to 65 ps
+# after the registers' mean (run 28), where sign-off holds registers on port
+# paths to 5% of the period. They get a tree of their own, whose latency
+# buffers bring it to result_lag after the registers' mean.
+set result_loads [lmap pin [result_pins] { get_full_name $pin }]
+set result_root [clock_buffer clock_result $clock_trunk_buffer $result_loads $spine_x [expr {$channel_y + 8.0}]]
+
 # Register root beside the spine node
 set register_loads {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   set name [get_full_name $pin]
-  if {$name ne "$spine_node/A"} {
+  if {$name ni [list $spine_node/A $result_root/A]} {
     lappend register_loads $name
   }
 }
@@ -204,7 +213,7 @@ set divider_root [clock_buffer clock_divider $clock_trunk_buffer [list $divider_
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 set trunk_nets {}
 foreach inst [$block getInsts] {
-  if {[string match clock_* [$inst getName]] && [$inst getName] ni [list $register_root $sram_root $divider_root]} {
+  if {[string match clock_* [$inst getName]] && [$inst getName] ni [list $register_root $result_root $sram_root $divider_root]} {
     set net [[$inst findITerm Y] getNet]
     lappend trunk_nets [$net getName]
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -247,7 +256,7 @@ foreach inst [get_cells -regexp {clock_register_clock_.+}] {
 # few flops of one slot entry. The builder is kept from delaying one tree to
 # meet another, since the latency buffers below do that to our targets.
 set tree_nets {}
-foreach root [list $register_root $sram_root $divider_root $register_clock_root] {
+foreach root [list $register_root $result_root $sram_root $divider_root $register_clock_root] {
   lappend tree_nets [get_name [get_nets -of_objects [get_pins $root/Y]]]
 }
 estimate_parasitics -placement
@@ -329,10 +338,11 @@ set register_mean [mean [measure_registers]]
 pad_root $sram_root srams [expr {$register_mean - $sram_lead}]
 pad_root $divider_root divider [expr {$register_mean - $divider_advance}]
 pad_root $register_clock_root register_clock $register_mean
+pad_root $result_root result [expr {$register_mean + $result_lag}]
 detailed_placement
 
 estimate_parasitics -placement
-foreach name {tiles registers srams register_clock} {
+foreach name {tiles registers result srams register_clock} {
   report_latency $name
 }
 report_clock_skew

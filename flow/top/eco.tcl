@@ -20,7 +20,7 @@ read_routed_parasitics
 # the tiles' flops than on the global routes (run 15), so they are trimmed
 # to routed_register_lag after the flops here. Only the tiles move against
 # the rest of the top.
-foreach name {tiles registers srams register_clock} {
+foreach name {tiles registers result srams register_clock} {
   report_latency $name
 }
 set target [expr {[mean [measure_tiles]] + $routed_register_lag}]
@@ -47,7 +47,9 @@ if {[llength $trim]} {
 }
 read_routed_parasitics
 trim_root_flavor $target
-foreach name {tiles registers srams register_clock} {
+trim_result_flavor [expr {[mean [measure_registers]] + $result_lag}]
+even_port_leaves $port_leaf_cap
+foreach name {tiles registers result srams register_clock} {
   report_latency $name
 }
 report_worst_slack -max

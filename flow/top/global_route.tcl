@@ -67,7 +67,7 @@ proc mend_slew {} {
 proc root {name} {
   get_name [get_cells -regexp "${name}\\d*"]
 }
-foreach name {tiles registers srams register_clock} {
+foreach name {tiles registers result srams register_clock} {
   report_latency $name
 }
 pad_root [root clock_registers] registers [expr {[mean [measure_tiles]] + $register_lag}]
@@ -75,7 +75,8 @@ set register_mean [mean [measure_registers]]
 pad_root [root clock_srams] srams [expr {$register_mean - $sram_lead}]
 pad_root [root clock_divider] divider [expr {$register_mean - $divider_advance}]
 pad_root [root clock_register_clock_end] register_clock $register_mean
-foreach name {tiles registers srams divider register_clock} {
+pad_root [root clock_result] result [expr {$register_mean + $result_lag}]
+foreach name {tiles registers result srams divider register_clock} {
   report_latency $name
 }
 

@@ -73,8 +73,25 @@ proc register_pins {clock} {
   return $found
 }
 
+# The core registers, without the result port's, which follow them
 proc measure_registers {} {
-  arrivals [register_pins clk]
+  set result {}
+  foreach pin [result_pins] {
+    dict set result [get_full_name $pin] 1
+  }
+  arrivals [lmap pin [register_pins clk] {
+    if {[dict exists $result [get_full_name $pin]]} continue
+    set pin
+  }]
+}
+
+# Clock pins of the result port's registers, which have a tree of their own
+proc result_pins {} {
+  get_pins -of_objects [get_cells u_result_port.*] -filter "is_register_clock == 1"
+}
+
+proc measure_result {} {
+  arrivals [result_pins]
 }
 
 proc measure_srams {} {
@@ -114,9 +131,9 @@ proc report_latency {name} {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
 }
 
-# Roots of the registers, the SRAMs and the divider
+# Roots of the registers, the result port, the SRAMs and the divider
 proc trimmed_roots {} {
-  lmap name {clock_registers clock_srams clock_divider} {
+  lmap name {clock_registers clock_result clock_srams clock_divider} {
     get_name [get_cells -regexp "${name}\\d*"]
   }
 }
@@ -171,4 +188,89 @@ proc trim_root_flavor {target} {
     replace_cell [get_cells $root] ${base}_[lindex $best 0]
   }
   puts [format "latency trim: roots as %s, registers %.1f ps from the target" {*}$best]
+}
+
+# The result port's root, its trims and its latency buffers, each in the
+# flavor that lands the result port's registers nearest the target, one
+# after another. The flavors share one layout, so the routes stay as they
+# are. The latency buffers come in steps of about 20 ps, and on the global
+# routes the result port ended 24 ps after the core registers against a
+# target of 10 (run 29); each buffer in SLVT takes about 11 ps off.
+proc trim_result_flavor {target} {
+  set names [lsort [lmap cell [get_cells -regexp {(clock_result|result_delay).*}] { get_name $cell }]]
+  foreach name $names {
+    set cell [get_cells $name]
+    regsub {_[A-Z]+$} [get_property $cell ref_name] {} base
+    set best {}
+    foreach flavor {R L SL} {
+      replace_cell $cell ${base}_$flavor
+      set miss [expr {abs([mean [measure_result]] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $flavor $miss]
+      }
+    }
+    replace_cell $cell ${base}_[lindex $best 0]
+  }
+  puts [format "latency trim: result port's %d clock buffers, registers %.1f ps from the target" \
+    [llength $names] [expr {[mean [measure_result]] - $target}]]
+}
+
+# Clock pins of the registers on port paths: those that an input reaches
+# and those that reach an output, which sign-off holds to the registers'
+# mean arrival
+proc port_register_pins {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] \
+      -group_path_count 100000 -endpoint_path_count 20] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  set pins {}
+  foreach pin [register_pins clk] {
+    if {[dict exists $found [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "no register on a port path"
+  }
+  return $pins
+}
+
+# Leaf clock buffers of port registers that lie more than cap ps from the
+# registers' mean take the flavor that brings them nearest it. The tree
+# builder leaves single leaves up to 35 ps after the mean (the spine's drain
+# ready registers, run 29). The flavors share one layout, so the routes
+# stay as they are.
+proc even_port_leaves {cap} {
+  set pins [port_register_pins]
+  set mean [mean [concat [measure_registers] [measure_result]]]
+  set leaves {}
+  foreach pin $pins {
+    if {abs([get_property $pin arrival_max_rise] - $mean) <= $cap} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[string match BUF* [get_property $driver ref_name]]} {
+      dict lappend leaves [get_full_name $driver] $pin
+    }
+  }
+  dict for {leaf leaf_pins} $leaves {
+    set cell [get_cells $leaf]
+    regsub {_[A-Z]+$} [get_property $cell ref_name] {} base
+    set best {}
+    foreach flavor {R L SL} {
+      replace_cell $cell ${base}_$flavor
+      set miss [tcl::mathfunc::max {*}[lmap pin $leaf_pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $flavor $miss]
+      }
+    }
+    replace_cell $cell ${base}_[lindex $best 0]
+    puts [format "port leaf %s: %d port registers, %s, at most %.1f ps from the mean" $leaf [llength $leaf_pins] {*}$best]
+  }
+  puts [format "port leaves: %d of %d port registers' leaves changed" [dict size $leaves] [llength $pins]]
 }

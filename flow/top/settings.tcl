@@ -147,6 +147,16 @@ set divider_cell SDFHx4_ASAP7_75t_R
 # be able to reach the core registers' mean, which asks at least 440 ps of
 # lead and a latency step more for the divider's own padding.
 set divider_advance 460
+# The result port's registers are clocked this long after the core
+# registers. Sign-off holds registers on port paths within 33.7 ps of the
+# registers' mean, and its 5% derates take about 60 ps off every port path
+# at the mean: the outputs want the registers early, the inputs late. At
+# 20 ps after the core registers one output missed by 14.8 ps (run 29); the
+# inputs that then miss take a later clock in the last routed stage.
+set result_lag 0
+# The routed stage evens the leaves of port registers that lie further than
+# this from the registers' mean, against sign-off's 33.7 ps
+set port_leaf_cap 20
 set max_skew 40
 set register_tree_options {}
 
@@ -178,6 +188,9 @@ set skew_buffers {
   BUFx2_ASAP7_75t_L 13
   BUFx2_ASAP7_75t_SL 9
 }
+# Useful skew keeps a register on a port path within this many ps after the
+# registers' mean, against sign-off's 33.7 ps
+set port_skew_cap 25
 # A hold buffer adds up to about 20 ps of hold at FF, so an end with more
 # than this much hold can lose one and keep 10 ps.
 set spare_hold_floor 30

@@ -166,6 +166,16 @@ set still_late [find_timing_paths -path_delay max -slack_max $signoff_setup_marg
 set skewed {}
 set skew_clock_pins {}
 set skew_cells {}
+# A register on a port path, from an input or to an output, stays within
+# port_skew_cap of the registers' mean arrival, below sign-off's 5% of the
+# period.
+set clock_arrivals {}
+foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
+  if {"clk" in [lmap each [get_property $pin clocks] { get_name $each }]} {
+    lappend clock_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / double([llength $clock_arrivals])}]
 foreach path $still_late {
   set end [get_property $path endpoint]
   set cell [get_cells -of_objects $end]
@@ -180,9 +190,17 @@ foreach path $still_late {
     [get_property $path slack] $onward_slack $hold]
   set even [expr {min($onward_slack - [get_property $path slack], $hold) / 2}]
   set shortfall [expr {$signoff_setup_margin - [get_property $path slack]}]
+  set room 1e9
+  set from_ports [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $cell -group_path_count 1]
+  set to_ports [find_timing_paths -path_delay max -from $cell -to [all_outputs] -group_path_count 1]
+  if {[llength $from_ports] || [llength $to_ports]} {
+    set arrival [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+    set room [expr {$register_mean + $port_skew_cap - $arrival}]
+    append note [format ", port register %.1f ps after the mean" [expr {$arrival - $register_mean}]]
+  }
   set cell_name ""
   foreach {candidate delay} $skew_buffers {
-    if {$delay <= $even && $delay >= $shortfall} {
+    if {$delay <= $even && $delay <= $room && $delay >= $shortfall} {
       set cell_name $candidate
       break
     }
