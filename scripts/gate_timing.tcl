@@ -13,6 +13,20 @@ foreach file $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
+# Parasitics
+# The constraints count the port budgets from the registers' mean clock
+# arrival, and pick the registers that stand for it when they are read, so
+# an extracted layout's parasitics come first, as in sign-off. Read after
+# them, the top's budgets counted from registers picked on bare wires, and
+# the gate read -0.9 ps of hold at SS on a layout that sign-off gave
+# +25.8 ps (run 29). A placement estimate stays after the constraints:
+# openroad crashes on their set_load once the timing graph has estimated
+# wires.
+set extracted [file exists $::env(SPEF)]
+if {$extracted} {
+  read_spef $::env(SPEF)
+}
+
 # Constraints
 # A name that matches nothing is only a warning in the timer, so the read's
 # warnings and errors are counted, and repeated below for the log.
@@ -40,9 +54,7 @@ if {$::env(TIMING_MODE) eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-if {[file exists $::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
+if {!$extracted} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
