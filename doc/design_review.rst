@@ -448,9 +448,10 @@ hand-off work found the rest of these items.
 Release 1.3
 -----------
 
-These faults were found after release 1.2, at the port boundaries of a
-reset and in the timing checks. The two reset faults needed new logic, so
-release 1.3 lays out the top again (PSC design plan, Release 1.3 layout).
+N1 to N4 were found after release 1.2, at the port boundaries of a reset
+and in the timing checks. The two reset faults needed new logic, so release
+1.3 lays out the top again (PSC design plan, Release 1.3 layout). N5 was
+found in that layout's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +514,19 @@ release 1.3 lays out the top again (PSC design plan, Release 1.3 layout).
        port skew window.
      - ``make flat-timing`` (shift SS and FF lines for the tile pins) and
        ``make flat-timing-negative``; the tile's sign-off in shift
+   * - N5
+     - serious
+     - Release 1.3's first top layout (run 28) hung the result port's 512
+       data registers on one branch of the register tree in the east strip,
+       which the tree builder left 14 to 65 ps after the registers' mean at
+       SS. Sign-off holds registers on port paths to 33.7 ps, so its clock
+       check failed. Faster buffers on that branch would have cost the
+       strip's input registers, on the same branch, up to 25 ps of setup.
+     - The result port's registers get a clock tree of their own, brought
+       to the core registers' mean by latency buffers and, on the routed
+       wires, by the flavors of its root and latency buffers. The routed
+       stage evens the leaf buffers of port registers more than 20 ps from
+       the mean, and useful skew keeps a port register within 25 ps of it
+       (PSC design plan, Clocks).
+     - sign-off's clock check on run 29's layout (port skew at SS, TT and
+       FF in both modes)

@@ -14,10 +14,13 @@ the tile of release 1.1, whose layout and views are unchanged but for its
 shift-mode constraints. ``make
 handoff`` writes both levels' views into ``build/handoff``; ``make
 handoff-check``, ``handoff-check-negative``, ``handoff-compare`` and
-``handoff-compare-negative`` passed on them in run 28. Figures below that
-name run 19, 24 or 25 were measured on earlier layouts of the top and have
-not been measured again on this one; the files themselves carry the current
-numbers. Release 1.2's hand-off, of release 1.1's top with a metal-only
+``handoff-compare-negative`` ran on them in run 29, on the top's second
+release 1.3 layout: all passed but one comparison, where the top's slow view
+reads the hold of ``s_axi_awaddr[11]`` 2.04 ps above the netlist, against
+the comparison's 2.0 ps (the netlist gives that input 317.3 ps of hold
+there). Figures below that name run 19, 24 or 25 were measured on earlier
+layouts of the top and have not been measured again on this one; the files
+themselves carry the current numbers. Release 1.2's hand-off, of release 1.1's top with a metal-only
 change, is made at commit b8c281d (``make handoff ECO=stall_clear_id``).
 
 Hand-off views
@@ -665,12 +668,14 @@ Every file of the top's hand-off is new: GDS, LEF, netlist, SPEF, chain list,
 spare list, Vt mix, timing views and constraints. The top carries 1,112
 spares in 68 clusters. Its own chains 96 to 99 hold 838, 838, 838 and 835
 flops, and chain 99 inverts. Against the netlist, the top's views read from
--5.2 ps (``res_req`` hold) to +1.6 ps at SS and from -2.7 to +0.9 ps at FF
-(run 28).
+-1.7 ps (``s_axi_rdata[28]`` hold) to +2.04 ps (``s_axi_awaddr[11]`` hold)
+at SS and from -2.9 to +1.6 ps at FF (run 29). The top's own clock tree
+changed from run 28's, whose sign-off failed its port skew: the result
+port's registers have a tree of their own (PSC design plan, Clocks).
 
 The shift mode's constraints hold ``scan_en`` high, as before. The chip's
 own scan timing should give ``scan_en`` the 1 ns test-port budget: inside
-the block its tree reaches the tiles' pins up to 1,160 ps after that budget
-at SS, and every flop and clock gate still meets setup by 587 ps at SS and
-hold at FF in the block's flat timing (run 28).
+the block its tree reaches the tiles' pins up to 1,059 ps after that budget
+at SS, and every flop and clock gate still meets setup by 689 ps at SS and
+hold at FF in the block's flat timing (run 29).
 

@@ -561,6 +561,24 @@ SRAMs' 50 ps input hold needs few buffers and their read data gains the same
 time. ``clk_reg`` is a divide-by-2 clock defined on the output of the register
 clock select.
 
+Sign-off holds every register on a port path, from an input or to an
+output, within 5% of the period (33.7 ps) of the registers' mean arrival.
+The result port's 526 registers stand in the east strip, 400 um from the
+spine, and on the register tree the builder left their branch 14 to 65 ps
+after the mean (run 28). They have a root and a tree of their own beside
+the register root, whose latency buffers bring them to the core registers'
+mean on the placement and again on the global routes (the flow's
+``result_lag``, 0 ps). On the routed wires the trim then gives the result
+tree's root and latency buffers the flavors that land its registers nearest
+that mean, and each leaf buffer whose port registers lie more than 20 ps
+from the mean takes the flavor that evens them (``port_leaf_cap``). The
+port budgets lose about 60 ps to sign-off's 5% derates at the mean, so the
+outputs want their registers early and the inputs late: at 20 ps after the
+core registers one result output missed setup by 14.8 ps in the flow (run
+29). In run 29's layout the port registers lie 14.4 ps before to 21.1 ps
+after the mean at SS and up to 30.0 ps after it at FF, in sign-off's
+timing.
+
 The divider does not take ``clk_reg_phase`` straight from the pin. A port
 register takes the phase at the core registers' mean arrival, like every other
 input, and the divider takes that register's complement one edge later, which
@@ -612,8 +630,8 @@ the mean clock arrival at the tile's registers.
      - 2500
      - 0
      - the block's shift budget of 1000 ps and 1500 ps for the top's
-       ``scan_en`` tree, which takes up to 1,160 ps to the farthest tile at
-       SS (run 28)
+       ``scan_en`` tree, which takes up to 1,160 ps (run 28) and 1,059 ps
+       (run 29) to the farthest tile at SS
    * - ``scan_in``, ``scan_out``
      - 1000
      - 0
@@ -934,10 +952,13 @@ made at commit b8c281d. ``ID[7:0]`` reads 0x03. The tile keeps its layout.
   takes the ``rst_n`` pin on the same edge as the core's reset register, in
   a register of its own at the east edge, because the core's is a cycle's
   wire away. Its input runs 420 um from the pin under the spine, which nine
-  SLVT buffers cover with nothing to spare, while its output to
-  ``res_ready`` has about 23 ps. The last routed stage therefore gives it a
-  clock about 9 ps later with one buffer, and gives ``stall_event`` one of
-  about 20 ps (run 28).
+  SLVT buffers cover with little to spare. The last routed stage can give
+  a register still late on its input a clock one buffer later, within 25 ps
+  of the registers' mean for a port register (``port_skew_cap``). In run
+  28 it took ``close_rst_n`` and ``stall_event``; in run 29's layout, with
+  the result port on its own tree (see Clocks), neither needed it, and
+  sign-off's timing gives ``close_rst_n`` 14.2 ps on its input and 75.1 ps
+  to ``res_ready``.
 * The flow's shift repair and the flat timing time ``scan_en`` at the top
   with the test ports' 1 ns budget, and the tile's ``scan_en`` budget
   allows for the top's tree. Sign-off's shift mode holds it high, because

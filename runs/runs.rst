@@ -283,3 +283,16 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - 110 tracks on 108 edges after repair
      - 0 router and sign-off
      - 5161.5 top's own cells
+   * - r29 psc_top
+     - release 1.3's second top layout: the result port's registers on a
+       clock tree of their own, port register leaves evened in the routed
+       stage; top SIGNOFF PASS with ``--record`` (29 checks) in the
+       working build; own checks pass but the spares' reach (40.7 um) and
+       one view comparison (2.04 ps against 2.0), both listed; hand-off
+       built and checked; CI 18 of 18 after the gate's fix
+     - 3.9
+     - 0
+     - 4.6
+     - 132 tracks on 131 edges after repair
+     - 0 router and sign-off
+     - 5412.2 top's own cells

@@ -38,18 +38,18 @@ psc_top,bench_distinct_vectors_per_kcycle,2000
 psc_top,bench_drain_to_read_edges,7
 psc_top,bench_merge_vectors_per_kcycle,8000
 psc_top,bench_same_bank_read_edges,13
-psc_top,cell_area_um2,5161.52
+psc_top,cell_area_um2,5412.15
 psc_top,core_area_um2,158241
 psc_top,die_area_um2,158789
 psc_top,excepted_endpoints,200
 psc_top,exceptions,6
-psc_top,hold_slack_ns,0.002525
+psc_top,hold_slack_ns,0.004567
 psc_top,period_ns,0.6734
-psc_top,power_mw,500.569
-psc_top,setup_slack_ns,0.002985
+psc_top,power_mw,501.054
+psc_top,setup_slack_ns,0.003875
 psc_top,synth_cells,12659
 psc_top,timed_endpoints,38026
-psc_top,wire_length_um,1.0599e+06
+psc_top,wire_length_um,1.07384e+06
 psc_top_change-stall_clear_id,bench_cycles,3370
 psc_top_change-stall_clear_id,bench_distinct_vectors_per_kcycle,2000
 psc_top_change-stall_clear_id,bench_drain_to_read_edges,7

@@ -8,22 +8,25 @@ results into four banks of SRAM, from which finished rows are read out over a
 one hardened lane tile (`psc_tile`) and a top level (`psc_top`) that holds the
 control spine, 32 SRAMs, the AXI4-Lite register block and the port logic.
 
-![psc_top routed: the SRAM row and spine above 16 tiles (run 28, drawn by make psc_top-picture-routed)](runs/r28_top_routed.png)
+![psc_top routed: the SRAM row and spine above 16 tiles (run 29, drawn by make psc_top-picture-routed)](runs/r29_top_routed.png)
 
 **Status: release 1.3 (a new top layout with release 1.2's register
-changes in its base layers and two reset mends at the ports) is not signed
-off at the top. The tile passed sign-off (28 checks) and so did its ECO.
-The top's sign-off ended SIGNOFF OPEN (28 checks passed, record
-written). Its one
-open item is the clock check's port skew in the functional mode: the result
-port's 512 data registers are clocked up to 65.3 ps after the registers'
-mean, against 33.7 ps, and it stands in `signoff/pending`. One own check
-misses too: a clock leaf buffer lies 40.7 um from the nearest spare
-cluster, against 40 um. Every other own check passes, the hand-off was
-built, read back and compared, and CI passed 18 of 18 steps (run 28). The sign-off figures are the
-working build's at commit bcfc1c4, whose layouts a clean clone rebuilt
-byte for byte; CI ran on commit 7d86c30. Release 1.2 (commit b8c281d) and release 1.1 (commit
-200ff49) keep the top layout of runs 24 to 26.** `signoff` is the installed
+changes in its base layers and two reset mends at the ports) is signed off
+at both levels in the working build: the tile and its ECO passed sign-off
+(run 28, 28 and 29 checks), and the top's second layout passed sign-off
+with 29 checks and its record written (run 29). The first layout's
+port skew miss (run 28) is mended: the result port's registers have a
+clock tree of their own. Two own checks miss and stand in
+`signoff/pending`: a clock leaf buffer lies 40.7 um from the nearest spare
+cluster, against 40 um, and the hand-off's comparison reads one input's
+hold in the top's slow timing view 2.04 ps above the netlist, against
+2.0 ps. Every other own check passes, the hand-off was built and read back,
+and CI passed 18 of 18 steps on commit e27e879. The figures are the working
+build's at commits 64f872c (layout) and cc9e6c5 (sign-off), whose layouts
+CI's clean clone rebuilt byte for byte; `make signoff` from a clean
+checkout of this layout was not run to its end (run 29). Release 1.2
+(commit b8c281d) and release 1.1 (commit 200ff49) keep the top layout of
+runs 24 to 26.** `signoff` is the installed
 sign-off command that the project needs; only its SIGNOFF PASS counts as
 signed off. The table gives the specification's targets against the
 measured figures of the head's layouts; each names the run that made it,
@@ -32,36 +35,38 @@ stand beside them where the new top differs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +3.0 ps at sign-off (1.2: +2.8 ps) | r25, r28 |
-| hold at FF | >= 0 | tile +5.2 ps, top +2.5 ps at sign-off, every mode and corner (1.2: +7.0 ps) | r25, r28 |
-| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +1.8 ps, FF hold +6.3 ps; shift SS setup +587.4 ps and hold +28.8 ps, FF hold +6.3 ps; `scan_en` at the tiles' pins 2,160.0 ps late at most (budget 2,500) and 63.1 ps early at least (budget 0) (1.2: func SS setup +5.5 ps, shift SS hold +21.9 ps) | r28 |
-| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 504.3 to 605.9 ps at SS (220.4 ps at most inside a tile), `clk_reg` 563.3 to 605.8 ps (1.2: 495.2 to 580.5 and 572.8 to 616.3 ps) | r28 |
-| clock skew | 120 ps block, 60 ps tile | block 101.6 ps at SS for `clk`, 42.5 ps for `clk_reg`; tile 44.0 ps; the top's worst clock slew 24.0 ps; sign-off's port skew at the top misses (above) (1.2: 85.3 and 43.5 ps) | r28 |
-| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 18.8%, LVT 11.7%, RVT 69.5% (1.2: 18.5%, 10.3%, 71.2%) | r25, r28 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.45%; top 1.63% (VSS; VDD 1.37%) (1.2: 1.63%) | r25, r28 |
+| core clock at SS, 5% OCV | 673.4 ps, setup slack >= 0 | tile +19.6 ps, top +3.9 ps at sign-off (1.2: +2.8 ps) | r25, r29 |
+| hold at FF | >= 0 | tile +5.2 ps, top +4.6 ps at sign-off, every mode and corner (1.2: +7.0 ps) | r25, r29 |
+| flat timing of the top with all tile netlists | setup and hold >= 0, func and shift, SS and FF | func SS setup +6.1 ps, FF hold +6.3 ps; shift SS setup +689.6 ps and hold +12.7 ps, FF hold +6.3 ps; `scan_en` at the tiles' pins 2,059.2 ps late at most (budget 2,500) and 59.1 ps early at least (budget 0) (1.2: func SS setup +5.5 ps, shift SS hold +21.9 ps) | r29 |
+| clock insertion, pin to flop | 640 ps for `clk` (380 ps of it in a tile), 760 ps for `clk_reg` | `clk` 487.4 to 586.5 ps at SS (221.0 ps at most inside a tile), `clk_reg` 549.5 to 589.5 ps (1.2: 495.2 to 580.5 and 572.8 to 616.3 ps) | r29 |
+| clock skew | 120 ps block, 60 ps tile | block 99.1 ps at SS for `clk`, 40.1 ps for `clk_reg`; tile 44.0 ps; the top's worst clock slew 27.5 ps; sign-off's port skew 30.0 ps at most against 33.7 (1.2: 85.3 and 43.5 ps) | r29 |
+| Vt mix per partition | SLVT <= 32%, RVT >= 35% | tile SLVT 5.3%, RVT 86.8%; top SLVT 24.8%, LVT 8.9%, RVT 66.3% (1.2: 18.5%, 10.3%, 71.2%) | r25, r29 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.45%; top 1.63% (VSS; VDD 1.37%) (1.2: 1.63%) | r25, r29 |
 | die area | tile <= 5,059 um2, top <= 158,790 um2 | 5,058.4 um2 and 158,789 um2 | r25 |
 | tile utilization | 68%, spares counted | 67.95% routed | r25 |
 | plain channel between tiles | <= 10 um | 3.456 um | r25 |
-| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r28 |
-| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 in the workload's traffic; by the banks that the ports send to, 1,999 to 2,000 when the middle nodes send to different banks or to the four banks in the same order, down to 1,850.5 when both send to the same two banks | r27, r28 |
+| merge throughput | 8,000 vectors per 1,000 cycles | 8,000 | r28, r29 |
+| all-distinct throughput | 2,000 vectors per 1,000 cycles | 2,000 in the workload's traffic; by the banks that the ports send to, 1,999 to 2,000 when the middle nodes send to different banks or to the four banks in the same order, down to 1,850.5 when both send to the same two banks | r27, r28, r29 |
 | drain acceptance to bank write | <= 14 cycles | 11 cycles; a read is accepted 7 edges after the last drain | r06 |
-| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 838, 838, 838 and 835; shift through all 100 chains passes | r28 |
-| spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,112 (2.80%), 40.7 um: a miss, listed | r28 |
-| power on the workload | reported | tile 10.22 mW; block 500.57 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r28, r19 |
-| sign-off | SIGNOFF PASS at both levels | tile and the tile's ECO PASS; top SIGNOFF OPEN, 28 checks passed, port skew open (run 28); release 1.1's layouts PASS at both levels with `--release` (run 25) | r25, r28 |
+| scan chains | <= 1,200 flops, inside one partition | tile 6 x 1,026; top 838, 838, 838 and 835; shift through all 100 chains passes | r29 |
+| spare cells | about 1% of each level, no cell over about 40 um from a cluster | tile 174 (1.03%), 28.4 um; top 1,112 (2.49%), 40.7 um: a miss, listed | r29 |
+| power on the workload | reported | tile 10.22 mW; block 501.05 mW as sign-off counts it (each SRAM at its view's power plus the specification's 1.5 mW); release 1.0's split by the specification's SRAM figure: 240.2 mW | r28, r29, r19 |
+| sign-off | SIGNOFF PASS at both levels | tile and the tile's ECO PASS (run 28); top PASS, 29 checks (run 29); release 1.1's layouts PASS at both levels with `--release` (run 25) | r28, r29, r25 |
 
 The tile's figures come from run 25 and again from run 28, whose tile
-layout is the same. The top's come from run 28
-([Run 28](runs/r28_top_layout.rst)): the layout of commit 905e8e1, which a
-clean clone rebuilt byte for byte, signed off in the working build with
-`--record` at commit bcfc1c4, and the project's own checks there. The
-interface figures come from run 27 ([Run 27](runs/r27_interface_figures.rst)).
+layout is the same. The top's come from run 29
+([Run 29](runs/r29_top_port_skew.rst)): the layout of commit 64f872c, which
+CI's clean clone rebuilt byte for byte, signed off in the working build
+with `--record` at commit cc9e6c5, and the project's own checks there.
+The merge and all-distinct rates come from sign-off's bench, which is the
+RTL's and did not change since run 28. The interface figures come from run
+27 ([Run 27](runs/r27_interface_figures.rst)).
 
-Still open or thin: the top's port skew (above), and its setup margin of
-+3.0 ps, at the drain inputs into the tiles, whose budget counts from the
-top registers' mean clock arrival; the east edge's copy of the reset
-register (15.7 ps) and `stall_event` take useful skew from one clock buffer
-each. Sign-off's shift mode holds `scan_en` high; the flow's shift repair
+Still open or thin: the spares' reach and the one view comparison
+(above); the top's setup margin of +3.9 ps, on a path from the spine's root
+into a tile; its hold of +4.6 ps in the shift mode at FF, from the
+register block into the spine; and the port registers' clock, up to
+30.0 ps from the registers' mean at FF against 33.7 ps. Sign-off's shift mode holds `scan_en` high; the flow's shift repair
 and the flat timing time it. The SRAM timing is an estimate from a
 typical-only view, and the power leaves out glitches. A `make -j 2`
 hand-off run once stopped with no message (run 24), and its cause is still
@@ -76,7 +81,7 @@ since sign-off's design check refuses its bind.
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
 | 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
 | 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory, their new runs unfinished (22 checks passed each, none failed); `signoff run --release` on the change PASS (31 checks); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
-| 1.3, not signed off | 7d86c30 | commit 905e8e1, run 28: a new top layout, the tile of release 1.1 | run 28: the tile and its ECO SIGNOFF PASS; the top SIGNOFF OPEN (28 passed), port skew in the functional mode listed; own checks pass but the spares' reach (40.7 um, listed); `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 18 of 18 on 7d86c30 | `s_axi_bvalid` and `s_axi_rvalid` low from the first register edge of a register reset; `res_ready` low from the edge at which the core resets; release 1.2's `STALL_COUNT` in the RTL and `ID[7:0]` 0x03; a bench copy with the release's patches (`tb/patches`), tests of both mends and an interface bench; CI's gate in both modes; `scan_en` timed by the flow and the flat timing, the tile's `scan_en` budget with the top's tree; useful skew in the last routed stage |
+| 1.3 | FINALCOMMIT | commit 64f872c, run 29: a new top layout, the tile of release 1.1 | run 28: the tile and its ECO SIGNOFF PASS; run 29: the top SIGNOFF PASS (29 checks, `--record`, working build); own checks pass but the spares' reach (40.7 um) and one view comparison (2.04 ps against 2.0), both listed; `make handoff`, `handoff-check` and its negative cases pass; CI 18 of 18 on e27e879; run 28's first top layout failed its port skew | `s_axi_bvalid` and `s_axi_rvalid` low from the first register edge of a register reset; `res_ready` low from the edge at which the core resets; release 1.2's `STALL_COUNT` in the RTL and `ID[7:0]` 0x03; a bench copy with the release's patches (`tb/patches`), tests of both mends and an interface bench; CI's gate in both modes; `scan_en` timed by the flow and the flat timing, the tile's `scan_en` budget with the top's tree; useful skew in the last routed stage |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
@@ -95,7 +100,7 @@ byte for byte equal to run 19's ([Run 19](runs/r19_signoff.rst), Release
 * the run records in the [table of runs](runs/runs.rst), the release run
   being [Run 19](runs/r19_signoff.rst) for 1.0 and 1.0.1 and
   [Run 25](runs/r25_release.rst) for 1.1, [Run 26](runs/r26_release.rst)
-  for 1.2 and [Run 28](runs/r28_top_layout.rst) for 1.3;
+  for 1.2 and [Run 29](runs/r29_top_port_skew.rst) for 1.3;
 * from 1.1 on, the spare cells of both levels, listed in the hand-off, and
   the metal-only ECO stage with its sign-off configurations;
 * from 1.2 on, the change `eco/stall_clear_id` (RTL and bench patches, edit
@@ -113,7 +118,7 @@ on its clock-to-output arcs, which the chip's timer must apply itself (its
 input checks already hold them). The views carry the functional mode only,
 so scan shift is timed at the chip from the netlists. Sign-off counts each
 SRAM's view power and the specification's 1.5 mW on top of it, so its
-power (500.57 mW in 1.3, 500.4 mW in 1.1, 502.2 mW in 1.0) and IR drop are pessimistic against the specification's
+power (501.05 mW in 1.3, 500.4 mW in 1.1, 502.2 mW in 1.0) and IR drop are pessimistic against the specification's
 count of 240.2 mW.
 
 **RTL freeze** is declared as of run 10: the tile is 44.928 x 112.59 um
@@ -202,7 +207,7 @@ from `drain2_valid` (22.8 ps in run 24; the mask takes the block enable's
 input, not this one) and 7.0 ps of hold at FF from `port_enable[3]`, as in
 1.1.
 
-## Release 1.3 (runs 27 and 28)
+## Release 1.3 (runs 27 to 29)
 
 Two reset faults at the ports were mended at their cause (PSC interface,
 Resets; design review N1 and N2). A register reset now closes
@@ -234,10 +239,17 @@ that its input and its own paths come out about even. That took
 `close_rst_n`, whose wire from the pin under the spine has nothing to
 spare, and `stall_event`. Against release 1.2 the top's setup margin went
 from +2.8 to +3.0 ps and its hold from +7.0 to +2.5 ps (Run 28,
-Margins). Sign-off's clock check fails on the port skew of the result
-port's data registers, which the tree builder clocked late in this layout,
-and a trial that moved them earlier cost the east edge's input registers
-up to 25 ps of setup; it stands in `signoff/pending` as the next work.
+Margins). Sign-off's clock check then failed on the port skew of the result
+port's data registers, which the tree builder had clocked up to 65 ps late
+on one branch in the east strip (design review N5). The second layout (run
+29) gives the result port's registers a clock tree of their own, brought to
+the core registers' mean, and evens the leaves of the other port registers;
+useful skew was no longer needed, and the top passed sign-off with setup
++3.9 ps and hold +4.6 ps ([Run 29](runs/r29_top_port_skew.rst), Margins).
+CI's gate now reads the parasitics before the constraints, as sign-off
+does: read after them, it counted the top's port budgets from registers
+picked on bare wires and failed hold at SS by 0.9 ps where sign-off reads
++25.8 ps.
 
 ## Layout
 
@@ -283,15 +295,20 @@ make power-breakdown   # sign-off's power of each level by part
 `build/` holds every result and can be deleted at any time. Stages are redone
 when the content of their inputs changes.
 
-The top has four scripted repair stages on its routed database, run by
-`make psc_top-eco`: a trim of its registers' clock latency to the tiles'
-flops and timing repair in the functional mode (`flow/top/eco.tcl`), hold on
+The top's clock tree stage gives the result port's registers a tree of
+their own, balanced to the core registers' mean, since sign-off holds every
+register on a port path to 5% of the period from that mean (PSC design
+plan, Clocks). The top has four scripted repair stages on its routed
+database, run by `make psc_top-eco`: a trim of its registers' clock latency
+to the tiles' flops, of the result port's tree to the core registers and of
+the port registers' leaves, and timing repair in the functional mode
+(`flow/top/eco.tcl`), hold on
 the scan chain links and chain outputs in shift mode
 (`flow/top/shift_eco.tcl`), one buffer at each pin still short of hold, and
 on each branch from the register block that is short of hold in shift
 (`flow/top/hold_eco.tcl`), and resizing on the ends still short of setup,
-then one clock buffer of useful skew on a register still late on its input
-(`flow/top/setup_eco.tcl`). The last three pick their cells on
+then one clock buffer of useful skew on a register still late on its input,
+within 25 ps of the mean for a port register (`flow/top/setup_eco.tcl`). The last three pick their cells on
 OpenROAD's extraction of the routed DEF, which is sign-off's
 (`flow/scripts/extract.tcl`); the router's own extraction read single paths
 up to 17 ps better. The tile closed without one. The GDS of each
@@ -418,7 +435,11 @@ and its checks in the other. Every step runs even when one before it fails,
 but a step that needs a flow that failed is counted as failed without
 running. Each step prints one line with its time, the logs are in
 `build/ci/`, and the run ends with the count of steps passed and failed; it
-fails unless every step of both lanes reported. In a fresh clone of commit 7d86c30 with an
-empty `HOME` the two lanes took 34.0 minutes and passed 18 of 18 steps
-(run 28). On commit d1094fa the top's gate had failed its shift item for
-unconstrained ends (1,081 at each corner), which the next commit mended.
+fails unless every step of both lanes reported. In a fresh clone of commit e27e879 with an
+empty `HOME` the two lanes took 25.2 minutes and passed 18 of 18 steps
+(run 29). On commit 64f872c the top's gate had failed its hold item at SS
+by 0.9 ps, because its timing sessions read the constraints before the
+parasitics, so that the port budgets counted from registers picked on bare
+wires; the gate now reads the extracted parasitics first, as sign-off
+does. On commit d1094fa (run 28) the top's gate had failed its shift item
+for unconstrained ends (1,081 at each corner).
