@@ -105,6 +105,11 @@ skew: 21.1 ps at SS, 27.8 ps at TT and 30.0 ps at FF for ``clk``
 sign-off of run 28 (SIGNOFF PASS, 28 checks) stands for the same tile
 layout, and the top's levels check read it.
 
+On the release's commit (c0b3b3e), ``signoff run --release`` passed at
+both levels, each with its own output folder: the tile with 28 checks and
+the top with 30, its record now compared with the rows of the run above
+(``runs/excerpts/r29_release.txt``).
+
 Own checks
 ----------
 

@@ -287,7 +287,8 @@ sign-off DRC markers, and area the cell area in um2 without fill.
      - release 1.3's second top layout: the result port's registers on a
        clock tree of their own, port register leaves evened in the routed
        stage; top SIGNOFF PASS with ``--record`` (29 checks) in the
-       working build; own checks pass but the spares' reach (40.7 um) and
+       working build, ``--release`` PASS at both levels; own checks pass
+       but the spares' reach (40.7 um) and
        one view comparison (2.04 ps against 2.0), both listed; hand-off
        built and checked; CI 18 of 18 after the gate's fix
      - 3.9
