@@ -82,7 +82,7 @@ since sign-off's design check refuses its bind.
 | 1.0.1 | 9e3a1bb | commit 76e17f8, run 19 | run 19; no file that sign-off reads has changed. From a clean checkout of 9e3a1bb with an empty build folder, make rebuilt both layouts bit for bit (GDS included), and `make handoff`, `handoff-check`, `handoff-compare` and `handoff-compare-negative` passed; CI passed on 87a6730 | power by part and by the specification's SRAM figure; the top's timing view takes the sign-off timer's slew at the register clock's source; every budgeted port of both views compared, the AXI ports included; two more DRC samples at each level, all clean; a flow comment corrected |
 | 1.1 | 200ff49 | commit 200ff49, run 25 (byte for byte run 24's) | run 25: `make signoff` with `--record` from a clean checkout, both levels and both ECOs SIGNOFF PASS, own checks pass; `make handoff`, `handoff-check`, `handoff-compare` and their negative cases pass; `signoff run --release` passed at both levels | spare cells at both levels (174 in the tile, 1,090 at the top); a metal-only ECO stage with a `[frozen]` sign-off configuration for each level, shown on one change a level; the top's last routed stages on sign-off's extraction, a setup resizing stage, leaf clock buffers in their sinks' region |
 | 1.2 | b8c281d | commit b8c281d, run 26: release 1.1's layouts byte for byte and the top changed in metal by `eco/stall_clear_id` | run 26: clean-checkout `make signoff`: tile, tile ECO and the change SIGNOFF PASS, own checks pass, the top's and top ECO's runs killed for memory, their new runs unfinished (22 checks passed each, none failed); `signoff run --release` on the change PASS (31 checks); `make handoff ECO=stall_clear_id`, `handoff-check`, `handoff-compare` and their negative cases pass; CI 17 of 17 | `STALL_COUNT` leaves out the stalls that a clear makes and `ID[7:0]` reads 0x02, in metal and vias alone with eight spares; the function is the RTL with `eco/stall_clear_id`'s patches applied; a path for changes of function (patched copy, resynthesis, `signoff/psc_top_change.toml`); chains traced through the netlist; AXI4-Lite edge checker |
-| 1.3 | 22757d9 | commit 64f872c, run 29: a new top layout, the tile of release 1.1 | run 28: the tile and its ECO SIGNOFF PASS; run 29: the top SIGNOFF PASS (29 checks, `--record`, working build), `signoff run --release` PASS at both levels; own checks pass but the spares' reach (40.7 um) and one view comparison (2.04 ps against 2.0), both listed; `make handoff`, `handoff-check` and its negative cases pass; CI 18 of 18 on e27e879; run 28's first top layout failed its port skew | `s_axi_bvalid` and `s_axi_rvalid` low from the first register edge of a register reset; `res_ready` low from the edge at which the core resets; release 1.2's `STALL_COUNT` in the RTL and `ID[7:0]` 0x03; a bench copy with the release's patches (`tb/patches`), tests of both mends and an interface bench; CI's gate in both modes; `scan_en` timed by the flow and the flat timing, the tile's `scan_en` budget with the top's tree; useful skew in the last routed stage |
+| 1.3 | c142bc3 | commit 64f872c, run 29: a new top layout, the tile of release 1.1 | run 28: the tile and its ECO SIGNOFF PASS; run 29: the top SIGNOFF PASS (29 checks, `--record`, working build), `signoff run --release` PASS at both levels; own checks pass but the spares' reach (40.7 um) and one view comparison (2.04 ps against 2.0), both listed; `make handoff`, `handoff-check` and its negative cases pass; CI 18 of 18 on e27e879; run 28's first top layout failed its port skew | `s_axi_bvalid` and `s_axi_rvalid` low from the first register edge of a register reset; `res_ready` low from the edge at which the core resets; release 1.2's `STALL_COUNT` in the RTL and `ID[7:0]` 0x03; a bench copy with the release's patches (`tb/patches`), tests of both mends and an interface bench; CI's gate in both modes; `scan_en` timed by the flow and the flat timing, the tile's `scan_en` budget with the top's tree; useful skew in the last routed stage |
 
 Release 1.0.1 keeps the layouts of release 1.0. Its one change to a flow
 input, a comment in `flow/top/settings.tcl`, made the top's stages run
