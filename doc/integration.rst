@@ -505,12 +505,12 @@ one as traced in the hand-off netlists:
      - no
    * - 96 to 98
      - top
-     - 837 each
-     - yes
+     - 838 each
+     - no
    * - 99
      - top
-     - 836
-     - no
+     - 835
+     - yes
 
 In release 1.2 chain 98 holds 838 flops and does not invert, since the
 change's spare flop joined it.
